@@ -1,0 +1,24 @@
+// Reset synchronizer: asynchronous assertion, synchronous release
+
+module kite_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_sync_n = stage2;
+
+endmodule
