@@ -1,0 +1,18 @@
+# KITE-ZC build and check targets
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+.PHONY: all test ci help
+all: test
+
+-include mk/sim.mk
+-include mk/model.mk
+-include mk/flow.mk
+-include mk/signoff.mk
+
+help:
+	@echo "make test       checks that CI runs: lock, design, bench, mutants, early sign-off, flow to global placement"
+	@echo "make sim        testbench runs under Verilator"
+	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make signoff    every level from a clean checkout to GDS and the sign-off run (hours)"

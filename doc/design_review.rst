@@ -1,0 +1,146 @@
+==========================
+KITE-ZC design review
+==========================
+
+Before design work started, the plan of KITE-ZC was reviewed against the requirements alone. Each fault below was
+shown by working a concrete case through the plan. Its fix is part of the KITE-ZC specification, and no requirement
+was eased. The last two columns name the test or run that covers the fault, and whether it has passed there yet. A
+row stays open until its covering test or run has passed.
+
+Bench runs are named by their ``+test=`` argument. Model properties belong to the two Murphi models described in
+the KITE-ZC protocol models, the message model (slices, fill/evict unit and L2) and the pipeline model (one slice,
+cycle by cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - The fill/evict unit drives a ready that falls when its fill slots are full, and the slices see it through two
+       registers. With 31 of 32 slots taken, the four slices send several more misses before ready reaches them.
+       Those misses are dropped with their ways still reserved. The slice input link fails in the same way when the
+       tag stage stalls with quad pairs in flight.
+     - major
+     - Every link between levels (``in``, ``res``, ``fr``, ``ev``, ``fd``) uses credits, and each receiving queue
+       covers the 4-cycle round trip. The fill/evict unit queues requests per slice, and a slice's requests take
+       slots in order. One slice may hold all 32 fill and 32 eviction slots.
+     - Message model: credits conserved on ``fr``, ``ev`` and ``fd``, and no deadlock. ``+test=slots``: all slots
+       taken by one slice, then by four.
+     - open
+   * - DR-02
+     - Dirty line X is chosen as a victim while 40 entries wait in the latency FIFO, and X misses again one cycle
+       later. X's release reaches the fill/evict unit about 40 cycles later, so the new fill's read of X reaches
+       the L2 before X's write and returns stale data.
+     - major
+     - A fill request carries the victim's key and dirty bit. The fill/evict unit records the eviction when the
+       request takes its slots, and holds any fill of that key until the eviction's write response (rule R2).
+     - Message model: the data properties. ``+test=hazards``: evict and miss again on one tile with the FIFO full.
+     - open
+   * - DR-03
+     - Quad pair A hits line X with a depth write, and the next quad pair B misses and takes X's way. A reads at
+       t+1, X's release reads at t+2 and A writes back at t+4. The eviction carries X without A's update.
+     - major
+     - A release waits at the FIFO head until no older write-back to either half of its (set, way) is between RD
+       and WB.
+     - Pipeline model: the data property. ``+test=hazards``: a hit and an eviction of the same line back to back.
+     - open
+   * - DR-04
+     - A hit on X waits behind 20 FIFO entries when B takes X's way. If line-ready were cleared at allocation, A
+       would wait for B's fill, the fill would wait for X's release (rule R1), and the release waits behind A. No
+       entry moves again.
+     - major
+     - Line-ready is kept per (set, way), cleared when the release leaves the FIFO head and set by the fill write.
+     - Pipeline model: no deadlock. ``+test=hazards``: a hit and an eviction of one line with a deep FIFO
+       ahead.
+     - open
+   * - DR-05
+     - Five tiles of one set miss within one L2 round trip. Four ways are reserved and the fifth lookup stalls at
+       the tag stage. If fill completion had to pass the tag stage to clear reserved, nothing would move again.
+     - major
+     - Fill completion and the invalidate and flush walks take the tag write port first. A stalled lookup reads
+       its set again, and every tag write is forwarded to the lookup in flight.
+     - Pipeline model: no deadlock. ``+test=hazards``: five misses to one set in every slice.
+     - open
+   * - DR-06
+     - Valid, dirty and reserved live in SRAM, which no reset clears. After ``rst_n`` in mid-traffic a set can stay
+       fully reserved for ever. After power-up random lines hit, and a flush writes random addresses.
+     - major
+     - After every core reset the slice invalidates all 32 sets (32 cycles) and clears pseudo-LRU and line-ready.
+       ``rp<i>_ready`` stays low until every slice is done. The specification states that dirty lines are lost.
+     - Message model: core reset with the invalidate walk. ``+test=core_reset``: a core reset alone in
+       mid-traffic, then an access in the first cycle after it. The four-state reset simulation of the netlist,
+       with the SRAMs starting from random and from all-ones contents.
+     - open
+   * - DR-07
+     - ``rst_n`` alone while read ID 3 is outstanding and a write burst has sent one W beat. After the reset the
+       next burst's beats are shifted by one at the L2, and the old R and B beats land in new slots.
+     - major
+     - ``rst_n`` is the AXI interface reset (ARESETn). The interconnect port that serves KITE-ZC is reset with it,
+       as the AXI protocol requires. The integration notes state it, and the bench's L2 model resets with it.
+     - Message model: core reset with the port reset. ``+test=core_reset``: a core reset alone with fills and a
+       write burst open, then traffic that checks every returned line.
+     - open
+   * - DR-08
+     - With a register copy in each domain, ``rst_n`` alone zeroes the fill/evict unit's surface base while APB
+       still reads back the old value. With a toggle handshake, ``presetn`` alone creates a false request that
+       writes register 0.
+     - major
+     - One register copy, in the ``clk`` domain. Every APB access crosses on a four-phase level handshake, and the
+       ``clk`` side acts only while neither domain is in reset. An APB access during a core reset completes at once
+       with ``pslverr``.
+     - ``+test=apb_reset``: an APB reset alone in mid-traffic. ``+test=core_reset``: a core reset alone with APB
+       traffic. Both with an APB access in the first cycle after the reset.
+     - open
+   * - DR-09
+     - A 128x64 bank is 8.36 x 33.6 um with all pins on its 33.6 um edge. Four banks facing one lane group stack to
+       134.4 um, more than the slice's height.
+     - major
+     - Four bank columns of two banks (67.2 um) and two lane groups of ``LANES``/2 pixels, each between the two
+       columns that it serves, with every pin edge facing it.
+     - Placement of ``kite_zs``: layout picture and the path report from RD to TA.
+     - open
+   * - DR-10
+     - The result credit loop takes 8 cycles from the head decision to the returned credit, and the plan had only
+       2 or 3 registers of storage on it. A slice then delivers 8 to 12 pixels a cycle instead of 32.
+     - major
+     - A 10-entry result FIFO in each slice, bypassed when empty, with 10 result credits.
+     - ``+test=workload``: ``FIGURE hit_pixels_per_cycle`` and ``FIGURE hit_latency_cycles``.
+       ``+test=functions``, ``+test=random_a`` and ``+test=random_b``: ``pm<i>_ready`` toggling, random and in
+       bursts.
+     - open
+   * - DR-11
+     - The plan put the supply mesh on M8 and M9 above the top level's M7. With point feeds at about 1.6 W/mm2 the
+       top level's grid drops about 2.7%, more than its 2.0% share.
+     - major
+     - The top level's grid ends at M7 with its supply pins on M7 straps. The IR analysis feeds them at the
+       crossings of an assumed chip M8 pitch of 40 um, stated in the specification. The top level's supply layer
+       is locked at M7.
+     - Sign-off power and IR drop at every level.
+     - open
+   * - DR-12
+     - The middle of the strip carries about 1,130 bits. At 40 um that is 78% of the M4 and M6 tracks, and the
+       1.6:1 outline held only if the strip did not grow.
+     - minor
+     - The strip is 55 um (56% of the tracks), and the outline is derived again with it: slice 146 x 79 um,
+       fill/evict unit 52 x 163 um, die 354 x 223 um (1.59:1).
+     - Global route of ``kite_zc``: overflow and congestion map.
+     - open
+   * - DR-13
+     - With one in-order queue per pipe, uniformly random hits give about 2.6 quad pairs a cycle over four slices,
+       about 21 pixels a cycle.
+     - minor
+     - The crossbar arbiter may take either input-buffer entry of a pipe when they go to different slices. The
+       throughput is specified on traffic with four different target slices in every cycle, and the figure on
+       random traffic is reported beside it.
+     - ``+test=workload``, ``+test=random_a`` and ``+test=random_b``, each printing its figure.
+     - open
+
+The review also recomputed the tag cycle, the hit latency, the data read to write-back latency, the AXI4 path, the
+partition outlines and the hold buffers at the macro pins, and found that they close. The KITE-ZC specification
+derives each of them.

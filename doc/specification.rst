@@ -1,0 +1,646 @@
+=======================
+KITE-ZC specification
+=======================
+
+KITE-ZC is the depth-stencil line cache of a desktop GPU render backend. The GPU has 12 render backends, each with
+one KITE-ZC, so the block's area sets a noticeable part of the die cost. Four raster pipes each send one quad pair a
+cycle. The cache routes every quad pair to one of four slices by a hash of its screen tile, tests its eight pixels'
+depth and stencil against the stored surface, writes the results back, and returns an 8-bit pass mask to the blend
+unit of the pipe. Lines of 64 bytes move to and from the L2 over one 256-bit AXI4 master. The block is built in
+ASAP7 for 1.06 GHz.
+
+This document describes how KITE-ZC is built: its partitions, pipeline, memories, floorplan, clocks, power grid and
+sign-off targets. What you can see at the ports and registers is given in the KITE-ZC interface, which is the
+reference for verification. Where this document and the customer's requirements differ, the requirements stand.
+
+Design choices
+==============
+
+The cache follows the usual structure of an SRAM-tagged set-associative cache. Each slice holds 128 lines in 32 sets
+of 4 ways. A line is one 4x4 tile packed D24S8, so depth and stencil share one line, one tag and one fill.
+
+* Lookup is serial, tag first and data second. Only the way that hits is read, a quarter of what a parallel
+  lookup of four ways would read, and a miss reads no data. The cost is one pipeline stage, which the pipeline
+  absorbs (Cache Architecture and Main Blocks, section 2.5).
+* Lines are written back, not written through. Depth and stencil values are rewritten many times per frame, and
+  only the last value needs to reach L2. Each way carries a dirty bit for this (Cache Architecture and Main Blocks,
+  section 2.3.2).
+* Each way's tag entry holds valid, dirty and reserved bits. Reserved marks a way whose fill is outstanding, so that
+  no second miss takes it (Cache Architecture and Main Blocks, sections 2.1 and 2.6.2).
+* The tags live in SRAM with one comparator per way, which keeps the hit logic local to the two tag banks (Cache
+  Architecture and Main Blocks, section 2.6.2).
+* Replacement is pseudo-LRU, with 3 flops per set arranged as a binary tree. It comes close to LRU at a fraction of
+  its state and can be read and updated in the tag cycle (Cache Architecture and Main Blocks, section 2.4).
+
+Partitions and names
+====================
+
+KITE-ZC is built in three levels. The slice is hardened once and placed four times.
+
+==========================  ==========================  ==================================================  ==========
+Level                       Module and instances        Contents                                            Estimate
+==========================  ==========================  ==================================================  ==========
+Top level                   ``kite_zc``                 Input buffers, crossbar, result return, registers,  12,000
+                                                        APB crossing, flush sequencer, reset synchronizers  cells
+ZS slice                    ``kite_zs``, ``u_zs0`` to   Tag stage, latency FIFO, test lanes, data banks,    19,000
+                            ``u_zs3``                   result FIFO. 15 macros                              cells
+Fill/evict unit             ``kite_fe``, ``u_fe``       Request and release queues, fill and eviction       19,000
+                                                        slots, AXI4 master. 8 macros                        cells
+==========================  ==========================  ==================================================  ==========
+
+The package ``kite_pkg`` holds the shared widths, the quad pair structure, the line addressing functions, the
+register map and the credit counts. ``LANES`` is the number of pixels that a slice tests per cycle. It is 8, and
+the requirements allow 4 to 8 after trial synthesis. With 4, a quad pair takes two cycles in the test stages and the
+throughput halves.
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper in ``rtl/common``: ``kite_sram_128x64``,
+``kite_sram_32x46``, ``kite_sram_64x64``, ``kite_clock_gate``, ``kite_sync`` and ``kite_reset_sync``.
+
+Pipeline
+========
+
+Edge numbers count from the raster transfer at the top level, edge E0. Each edge is the rising clock edge that
+loads the named stage's registers, or that the named SRAM samples.
+
+=====  =====  =========  =================================================================================
+Edge   Stage  Level      Work
+=====  =====  =========  =================================================================================
+E0     RP     top        Raster transfer into the pipe's 2-entry input buffer.
+E1     XBAR   top        Arbiter and 4:1 multiplexer into the crossbar output register above the slice.
+E2     IN     slice      Slice input register. The set index is formed and drives the tag bank address.
+E3     TAG    slice      Tag banks and pseudo-LRU are read. In the same cycle: four 20-bit compares, state
+                         qualification, forwarding of tag writes in flight, hit way and data bank address.
+E4     RD     slice      The four data banks of the half-line are read. A quad pair bypasses the latency
+                         FIFO when the FIFO is empty and it may go.
+E5     TA     slice      Half-line and quad pair registered. Depth compare (8 functions) and stencil compare.
+E6     TB     slice      Stencil operations, write data and bit write mask, pass mask.
+E7     WB     slice      The four banks sample the masked write-back. Result register.
+E8     RET    top        Return register of the slice's result queue.
+E9     PM     top        Pass-mask output register. The mask is on ``pm<i>`` from here.
+=====  =====  =========  =================================================================================
+
+The latency limits of the requirements are met with margin:
+
+* Data read (E4) to write-back (E7) takes 3 cycles against a limit of 4.
+* Tag read, compare and hit-way selection onto the data bank address share the cycle that ends at E4.
+* On a hit with an empty FIFO, the pass mask leaves at E9, which is 9 cycles against a limit of 11.
+
+A quad pair whose half-line is between RD and WB of an older one waits. The data bank returns its old contents when
+a read and a write meet on one edge, so the younger one reads at the earliest one edge after the older one's
+write-back, 4 cycles after the older read. A stream of quad pairs on one half-line therefore runs at one every 4
+cycles. Quad pairs on different half-lines, including the two halves of one tile, do not wait for each other,
+because the two halves use different banks.
+
+At one quad pair per slice per cycle and ``LANES`` = 8, the block tests 32 pixels per cycle on hits without
+interlock stalls.
+
+ZS slice
+========
+
+Input queue and tag stage
+-------------------------
+
+A 4-entry input queue sits ahead of TAG, bypassed when empty. It receives the ``in`` link and covers its credit
+round trip, so a stall at the tag stage loses nothing.
+
+The tag stage reads both tag banks (two ways each) and the pseudo-LRU state of the set, and compares the four tags.
+A way hits when its tag matches and it is valid. A hit on a reserved way is still a hit. Its line is not ready yet,
+and the quad pair waits at the FIFO head for the fill.
+
+On a miss, the stage chooses a victim among the ways that are not reserved. An invalid way is taken first, the
+lowest-numbered one, and otherwise the pseudo-LRU way. It writes the new tag with valid = 1, reserved = 1 and dirty
+set to the quad pair's write intent (defined in the KITE-ZC interface, section Pixel processing). It sends a fill
+request on ``fr`` with the victim's key and dirty bit, and puts a release operation into the FIFO ahead of the
+missing quad pair. A quad pair with write intent that hits a clean line sets dirty in the same cycle. Every hit and
+every allocation updates the pseudo-LRU state of the set to point away from the way used.
+
+The tag stage stalls, and reads its set again in the next cycle, in these cases:
+
+* every way of the set is reserved,
+* a miss finds no ``fr`` credit,
+* the latency FIFO has no room for the entries that the lookup adds (two for a miss).
+
+Tag writes come from the tag stage, from fill completion (reserved to 0), and from the invalidate and flush walks.
+Fill completion and the walks take the tag write port first, so a stalled lookup never blocks them. Every tag write
+is forwarded to the lookup in flight, after its compare where the timing allows.
+
+Latency FIFO and line-ready state
+---------------------------------
+
+The latency FIFO holds 64 entries of 320 bits in five ``fakeregfile_64x64`` banks, with a prefetched head register.
+Every quad pair and every release passes through it in order, bypassing the banks when it is empty, so per-tile order
+holds. The head leaves only when all of the following hold:
+
+* its line is ready,
+* no older operation on the same half-line is between RD and WB,
+* a result credit is free (quad pairs only).
+
+That decision drives the FIFO read, the bank read enables and the FIFO's fullness, so it is made one cycle ahead
+from registers. For a quad pair that bypasses the FIFO, the decision only qualifies the RD stage's valid bit at E4,
+and the banks are read at the hit address in any case, which keeps it off the path to the bank address pins.
+
+The line-ready state is 128 flops, one per (set, way). It is cleared when a release of that line leaves the FIFO
+head, and set by the fill write. A queued hit on the old contents of a victim therefore still finds its line ready.
+
+Release and fill write
+----------------------
+
+A release waits at the FIFO head, like a quad pair, until no older write-back to either half of its (set, way) is
+between RD and WB. If the victim was dirty, it then reads the victim's two halves through the RD slot and sends
+them on ``ev``. Otherwise it sends a release without data.
+
+Fill data arrives on ``fd`` in two beats into a fill buffer of 4 beats (two lines). Each beat takes its half's bank
+write port in a cycle that the write-back leaves free. When both halves are written, the fill completion clears
+reserved and sets line-ready.
+
+Result FIFO and test lanes
+--------------------------
+
+The result register at E7 feeds a 10-entry result FIFO, bypassed when empty, which drives ``res``. The FIFO head
+takes one of 10 result credits when it lets a quad pair go. The credit returns when the quad pair's mask leaves the
+result FIFO. Because every quad pair past the head owns a place in the result FIFO, ``pm<i>_ready`` held low never
+stalls a read-modify-write in flight.
+
+The test lanes form two groups of ``LANES``/2 pixels. Group A serves banks 0, 1, 4 and 5, and group B serves banks
+2, 3, 6 and 7. Each group is placed between the two bank columns that it serves.
+
+Fill/evict unit
+===============
+
+For each slice, the fill/evict unit has a request queue (``fr``) and a release queue (``ev``, two beats for a
+release with data) behind credits. A slice's requests take slots in order. There are 32 fill slots and 32 eviction
+slots, shared by the four slices, so one slice may hold all of them. A request waits in its queue while it finds no
+free slot, and the slice stalls only when its credits run out. A round-robin arbiter picks the slice whose request
+takes slots next.
+
+A fill request takes a fill slot, and also an eviction slot when its victim is dirty. An eviction-only request of a
+flush takes an eviction slot. A dirty victim's eviction is recorded (key and slot) when its request takes slots,
+before its data arrives.
+
+The fill buffer is four ``fakeregfile_64x64`` banks, 64 rows of 256 bits, which hold 32 lines. Row ``2 * slot +
+beat`` holds one beat. The eviction buffer is four more banks in the same arrangement. ``ARID`` is the fill slot and
+``AWID`` the eviction slot, and each line is one 2-beat INCR burst of 32 bytes a beat. The L2 address is formed with
+one pipelined multiply-add per request, as the KITE-ZC interface defines in section Line addressing.
+
+Ordering rules
+==============
+
+Three rules keep the L2 data correct when one key is evicted and filled again while the first transfer is still in
+flight.
+
+R1
+  A fill is delivered to a slice only after that line's release has arrived. The release has then read the
+  victim's data, so the fill cannot overwrite it first.
+R2
+  A fill's read is not issued while a recorded eviction of the same key is unacknowledged (its B response not yet
+  received). Every key belongs to one slice, and that slice's requests take slots in order, so the eviction is
+  always recorded before the key's next fill request.
+R3
+  By R2, two evictions of one key are never outstanding together.
+
+An AXI error response sets a sticky status bit. A read's line is still delivered, and a write's slot is freed.
+
+Top level
+=========
+
+Input buffers and crossbar
+--------------------------
+
+Each pipe has a 2-entry input buffer, so ``rp<i>_ready`` comes from a register. Each slice has a round-robin arbiter
+over the four pipes and a 4:1 multiplexer of the quad pair, followed by the crossbar output register. A pipe's quad
+pairs leave in its own order. The arbiter may take either entry of a pipe's buffer when the two go to different
+slices, which are then different tiles, so no order is broken. This removes most head-of-line blocking. Quad pairs
+of one tile from two pipes are taken in the arbiter's order.
+
+The throughput figure is measured on traffic in which the four pipes target four different slices in every cycle.
+On uniformly random traffic the figure is lower, and it is measured and reported beside the first.
+
+Result return
+-------------
+
+Each slice's results enter a 4-entry result queue in the top level, which covers the ``res`` credit round trip.
+Each pipe has a round-robin arbiter over the heads of the four slice queues whose results belong to it, followed by
+the ``pm<i>`` output register.
+
+Registers and APB crossing
+--------------------------
+
+The registers exist once, in the ``clk`` domain. The APB side holds no register state. Each APB access crosses to
+the ``clk`` domain on a four-phase request and acknowledge handshake. The handshake uses levels, not toggles, so a
+reset on either side creates no request. Write data is held while the request is high, and read data returns with
+the acknowledge. The ``clk`` side acts on a request only while neither domain is in reset. Partitions receive their
+copies of the test-state and surface registers on the ``cfg`` write bus.
+
+Flush sequencer
+---------------
+
+The flush sequencer runs in the ``clk`` domain. It closes the raster inputs and waits until the input buffers and
+the crossbar are empty. It then raises ``fl_req`` to every slice. Each slice waits until it is empty, writes back
+every dirty line through eviction-only requests and releases, invalidates all lines and acknowledges. The sequencer
+then waits until the fill/evict unit reports no fill or eviction outstanding (``fl_idle``), sets FLUSH.DONE and opens
+the raster inputs again.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low, asserted asynchronously and
+released through a ``kite_reset_sync`` in their own domain. The top drives each partition's ``rst_n`` from a register
+after its synchronizer, so the partitions see a synchronous reset. Each domain sees the other's reset through a
+``kite_sync``.
+
+A core reset alone clears the core's flops, but not the SRAMs. After every core reset, and so after power-up, each
+slice writes valid = dirty = reserved = 0 to all 32 sets, both tag banks at once in 32 cycles, and clears the
+pseudo-LRU and line-ready flops. Only then does it issue its ``in`` credits and raise ``fl_ready``. Until every slice
+is ready, ``rp<i>_ready`` stays low. The ready and valid outputs at the top-level pins are gated with the
+synchronized reset, so they fall as soon as ``rst_n`` is asserted. Dirty lines are lost. ``rst_n`` is also the AXI
+interface reset (ARESETn), so the interconnect port that serves KITE-ZC must be reset with it.
+
+An APB reset alone clears only the APB side. The registers keep their values and the core goes on. While the APB
+side is in reset its request is low, so the ``clk`` side starts no access. The observable behaviour of both resets is
+given in the KITE-ZC interface, section Resets.
+
+Memories
+========
+
+=========================  ============  ==========  ===========  ===========  =========  ===================
+Macro                      Size (um)     Per slice   In ``u_fe``  Total        Power      Use
+=========================  ============  ==========  ===========  ===========  =========  ===================
+``fakeregfile_128x64``     8.36 x 33.6   8                        32           1.5 mW     Data banks
+``fakeregfile_32x46``      6.08 x 16.8   2                        8            0.6 mW     Tag banks
+``fakeregfile_64x64``      8.36 x 28.0   5           8            28           1.0 mW     Latency FIFO, fill
+                                                                                          and eviction buffers
+=========================  ============  ==========  ===========  ===========  =========  ===================
+
+The block has 68 macros. Each one is a 1R1W register file with a bit write mask. Sizes come from the macros' LEF, and
+every macro has its signal pins on its left edge on M4. Only R0 and MY orientations keep the pins on a vertical
+edge, so only those two are used. The macros have a typical timing view only.
+
+Data banks
+  Banks 0 to 3 hold the upper half-line and banks 4 to 7 the lower. Bank ``b`` holds two pixels of its half, pixels
+  ``2b`` and ``2b+1`` for the upper half, in the layout of the KITE-ZC interface, section Line addressing. The row is
+  the line index ``{set, way}``, 128 rows. The 64-bit write mask selects the depth bits, the stencil bits or both of
+  each pixel, so depth-only and stencil-only updates need no read of the other field.
+Tag banks
+  Bank 0 holds ways 0 and 1, bank 1 ways 2 and 3. A row is one set. Each way takes 23 bits, a 20-bit tag followed by
+  valid, dirty and reserved. The write mask lets one way be written alone.
+Latency FIFO
+  Each of the five banks holds 64 bits of every entry, which gives 64 entries of 320 bits. An entry holds the quad
+  pair, its source pipe, its line index and its kind (quad pair or release).
+Fill and eviction buffers
+  As described under Fill/evict unit.
+
+Line addressing
+===============
+
+The line key, slice hash, set, tag and L2 address are defined in the KITE-ZC interface, section Line addressing. The
+slice hash XORs the two low bits of the tile column and row, so four neighbouring tiles in a row, or in a column, go
+to four different slices. The set takes five further tile bits, and the tag the remaining 20 bits, chosen so that
+slice, set and tag give back the 27-bit key. A slice rebuilds a victim's key from its set and tag, which needs the
+slice number for the two low bits of ``tile_x``. The slice has no port for its number, because one netlist serves all
+four instances. It keeps the number of the last quad pair that it looked up, since every quad pair that reaches it
+belongs to it and every valid line was allocated by one.
+
+Credits and round trips
+=======================
+
+Every partition port apart from clocks, resets and scan is registered on both sides of the boundary, so a ``ready``
+computed from "full" would arrive two registers late and overrun its receiver. The links between levels therefore use
+credits, with the rule and the counts given in the KITE-ZC interface, section Partition links. A transfer launched at
+edge 0 reaches the receiver's boundary register at edge 1. Its entry can leave at edge 2, when the credit register is
+set. The sender's boundary register holds the credit at edge 3 and pays with it at edge 4. The round trip is 4 cycles,
+so a queue of 4 entries carries one transfer a cycle.
+
+=======  ===========================================  ==============  ============
+Link     Receiving queue                              Entries         Round trip
+=======  ===========================================  ==============  ============
+in       slice input queue, ahead of TAG              4               4 cycles
+res      top result queue, one per slice              4               4 cycles
+fr       fill/evict request queue, one per slice      4               4 cycles
+ev       fill/evict release queue, one per slice      4 beats         4 cycles
+fd       slice fill buffer                            4 beats         4 cycles
+result   slice result FIFO, inside the slice          10              8 cycles
+=======  ===========================================  ==============  ============
+
+The result credit loop is longer, because the head decision is registered a cycle ahead. A decision at edge 0 reads
+at 1, tests at 2 and 3 and loads the result register at 4. The mask leaves the result FIFO at 5, the credit count
+takes it back at 6, the decision logic reads it at 7 and the next decision that it pays for is registered at 8.
+Eight credits sustain one quad pair a cycle, and 10 leave two to spare.
+
+Flush
+=====
+
+A flush writes back and invalidates everything, as the KITE-ZC interface describes in section Flush. Inside each
+slice, the flush walk visits the 32 sets. For every valid and dirty way it sends an eviction-only request (``fr_fill``
+= 0) and a release with data, then it writes the set invalid. The walk takes the tag write port first, like the
+invalidate walk after reset. Its rate is set by the ``ev`` credits, since each dirty line sends two beats.
+
+Scan and clock gating
+=====================
+
+The design is full scan. Each partition has 4 chains and the top level 4, 24 in all, on ``scan_in[23:0]`` and
+``scan_out[23:0]``. No chain mixes ``clk`` and ``pclk`` flops. In the ``shift`` mode ``scan_en`` is 1 and both
+clocks run at 5 ns (200 MHz). The SRAMs are not on the chains. A simulation of the scan shift through every chain
+checks the stitching.
+
+Every pipeline stage register group of the slice (IN, TAG, RD, TA, TB, WB and the result register) is clocked through
+a ``kite_clock_gate``, an integrated clock gate that is enabled only in cycles in which the stage loads new data. Its
+test enable is ``scan_en``, so every gate is open during shift.
+
+Floorplan
+=========
+
+The outline follows the data flow. Raster pins enter on the north edge. The strip below them holds the input
+buffers, the crossbar and the result return, and feeds each slice from above. The slices sit in two rows on either
+side of the fill/evict unit, with their fill and eviction pins facing it, and the AXI4 pins leave the fill/evict
+unit's south edge straight to the die's south edge.
+
+::
+
+   north:  rp0 pm0 | rp1 pm1 | rp2 pm2 | rp3 pm3
+   +------------------------------------------------------------+
+   | strip: input buffers, crossbar, result return, registers   |  55 um
+   +--------------------+---------------+-----------------------+
+   |  u_zs0  (R0)       |               |  u_zs1  (MY)          |  79 um
+   +--------------------+     u_fe      +-----------------------+
+   |  u_zs2  (R0)       |               |  u_zs3  (MY)          |  79 um
+   +--------------------+---------------+-----------------------+
+   south: AXI4, under u_fe
+   west: APB, clk, pclk, rst_n, presetn, scan
+
+Channels of 5 um separate the partitions from each other and from the strip, within the limit of 10 um. ``u_zs1``
+and ``u_zs3`` are mirrored (MY), so that their fill and eviction pins face ``u_fe`` too. The buses of ``u_zs0`` and
+``u_zs1`` enter their north edges from the strip. Those of ``u_zs2`` and ``u_zs3`` run on M7 over the upper slices
+and drop into the channel between the rows.
+
+First-cut sizes
+---------------
+
+These sizes are first-cut estimates. Cell area is taken as 0.13 um2 a cell plus 15% for placement repair, and
+macros count in the utilization.
+
+======================  ====================  ==========================================================
+Item                    First cut             Derivation
+======================  ====================  ==========================================================
+Slice cell area         2,840 um2             19,000 cells x 0.13 um2 x 1.15
+Slice macro area        3,622 um2             8 x 8.36 x 33.6 + 2 x 6.08 x 16.8 + 5 x 8.36 x 28.0
+Slice outline           146 x 79 um           (2,840 + 3,622) / 0.56 = 11,540 um2. The height holds a
+                                              column of two data banks (67.2 um) and the input registers.
+F/E cell area           2,840 um2             19,000 cells x 0.13 um2 x 1.15
+F/E macro area          1,873 um2             8 x 8.36 x 28.0
+F/E outline             52 x 163 um           (2,840 + 1,873) / 0.56 = 8,416 um2. The height spans both
+                                              slice rows and the channel between them.
+Top cell area           1,790 um2             12,000 cells x 0.13 um2 x 1.15, in the strip
+Strip                   55 um                 Track use of the crossbar buses (next table)
+Die                     354 x 223 um          146 + 5 + 52 + 5 + 146 wide, 55 + 5 + 79 + 5 + 79 high.
+                                              Aspect ratio 1.59:1.
+======================  ====================  ==========================================================
+
+Bus widths and tracks
+---------------------
+
+The strip height and the pin edges follow from the bus bit counts. Horizontal buses run on M4 (48 nm pitch) and M6
+(64 nm pitch), vertical ones on M5 (48 nm) and, in the top level, M7 (64 nm). The use is before power straps.
+
+=================================  =========================================  ======  ========  =====
+Crossing                           Signals                                    Bits    Tracks    Use
+=================================  =========================================  ======  ========  =====
+Middle of the strip, 55 um         4 quad pair buses of 248, 4 result heads   1,130   2,005     56%
+                                   of 19 and grants, register bus of 43,
+                                   flush of the east slices
+Middle of the strip, if 40 um      same                                       1,130   1,458     78%
+M7 over an upper slice, 146 um     buses of the lower slice: ``in`` 251,      327     2,281     14%
+                                   ``res`` 20, ``cfg`` 43, ``fl`` 4, scan 9
+Slice east edge, 79 um             ``fr`` 65, ``ev`` 260, ``fd`` 266          591     2,880     21%
+F/E west or east edge, 163 um      two slices                                 1,182   5,943     20%
+F/E south edge on M5, 52 um        AXI4                                       686     1,083     63%
+Die north edge on M5, 354 um       4 pipes of ``rp`` 249 and ``pm`` 18        1,068   7,375     14%
+=================================  =========================================  ======  ========  =====
+
+At 40 um the strip would leave too few free tracks for the crossbar's own cells, so it is 55 um. Global route of
+``kite_zc`` confirms the height. The F/E south edge is the densest pin edge. The die's AXI4 pins can spread over the
+F/E and both channels beside it (62 um), and if the F/E's pins do not fit, the F/E widens at the expense of the
+slices.
+
+Inside the slice
+----------------
+
+From west to east, a slice holds data banks 0/4 (MY), lane group A, data banks 1/5 (R0), the FIFO and tag column,
+data banks 2/6 (MY), lane group B, data banks 3/7 (R0) and a 15 um strip for the fill buffer and release data along
+the east edge. Each bank column is two banks high (67.2 um). Every bank's pin edge faces its lanes. The FIFO banks
+stand in two facing stacks of two with the fifth beside them, and the two tag banks sit on top of the stacks at the
+north edge, close to the input pins. A channel of 6 um is left in front of every facing pin edge for the hold
+buffers, and 2 um between macros placed back to back.
+
+The north edge carries the register bus and flush pins over lane group A, the quad pair pins over the FIFO and tag
+column and the result pins over lane group B. The east edge carries ``fr``, ``ev`` and ``fd``.
+
+Inside the fill/evict unit
+--------------------------
+
+The fill buffer and the eviction buffer each stand as a column of four banks (112 um) in the middle of the unit,
+with their pin edges facing outwards. The per-slice queues sit along the west and east edges beside their slices.
+The AXI4 logic sits at the south end below the columns, and the register copy at the north end.
+
+Measured figures
+----------------
+
+The right-hand column is filled from the first synthesis and placement of each level, and the outline is then
+derived again from the measured cell area at 56%.
+
+==============================  ====================  ========================
+Figure                          First cut             Measured
+==============================  ====================  ========================
+Slice cell area                 2,840 um2             not yet measured
+Slice outline                   146 x 79 um           not yet measured
+F/E cell area                   2,840 um2             not yet measured
+F/E outline                     52 x 163 um           not yet measured
+Top cell area                   1,790 um2             not yet measured
+Die                             354 x 223 um          not yet measured
+Strip track use at the middle   56%                   not yet measured
+Hold buffer area, slice         at most 6.4%          not yet measured
+==============================  ====================  ========================
+
+Clocking and timing
+===================
+
+Clocks and modes
+----------------
+
+=========  ==========  ==========  ========================================================================
+Clock      ``func``    ``shift``   Notes
+=========  ==========  ==========  ========================================================================
+``clk``    0.943 ns    5 ns        Core clock. Drives every partition.
+``pclk``   10 ns       5 ns        APB clock, asynchronous to ``clk``. Used only in the top level.
+=========  ==========  ==========  ========================================================================
+
+In ``func`` the SDC sets ``scan_en`` to 0 by case analysis, and in ``shift`` to 1. Setup is checked at SS (0.63 V,
+100 C) and hold at SS and FF, and clock slew is judged at TT. The derates are 5% early and late on cells and nets,
+and 10% on the register file macros, which have a typical view only. Every figure that rests on those views is an
+estimate.
+
+Paths between ``clk`` and ``pclk`` pass the four-phase handshake, whose data is held while the request and
+acknowledge cross two-stage synchronizers. Each crossing path is bounded by one core period (0.943 ns) without
+clock latency and has no hold check. The reset inputs get the same bound. No clock groups are used, so every
+crossing keeps its bound.
+
+Port budgets
+------------
+
+Input and output delays are counted from the mean clock arrival at the registers (``at_mean_arrival``), so that
+they stay right after the clock tree is built. The external budgets are in Sign-off targets. Inside the block the AXI4
+path is the tightest. With 500 ps outside, 30 ps uncertainty and the fill/evict unit's 30% (283 ps) inside, 130 ps
+remain for the top-level wire from the die pin to the partition pin, which is a few um long.
+
+Every partition path runs from a flop to a pin or from a pin to a flop. Each side of a boundary keeps at most 30%
+of the period (283 ps), so a partition's SDC places 660 ps outside each port. Between two partitions the top-level
+wire gets 943 - 283 - 283 - 30 = 347 ps. Flat timing of the assembled layout confirms these budgets.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge. The top level's tree drives each partition's ``clk`` pin and the strip's flops, and
+is balanced against each partition's own insertion delay, taken from its timing view. SRAM clock pins join the
+register tree. Clock wiring runs on M5 and above with a non-default rule of double width and spacing.
+
+Tag cycle budget
+----------------
+
+The tag cycle is the slice's critical path. It runs from the tag banks' clock through the compare and hit-way
+selection to the data bank address pins. The figures below are estimates at SS with derates, from the macros'
+typical view and the standard cells' tables, and the placed timing report replaces them.
+
+======================================================================  =========
+Step                                                                    ps
+======================================================================  =========
+Tag bank clock to data (218 ps, plus 10% derate)                        240
+Wire to the comparators                                                 20
+Four 20-bit compares                                                    120
+Forwarding select of tag writes in flight, valid and reserved           60
+Hit and hit way                                                         50
+Bank address select (FIFO head or bypass, way)                          60
+Buffer tree to eight banks, 7 address bits and read enable each         90
+Wire to the bank pins                                                   30
+5% derate on the cells and wires above                                  22
+Bank address setup (50 ps, plus 10% derate)                             55
+Setup uncertainty                                                       30
+Clock skew between tag and data banks                                   20
+Total                                                                   797
+Period                                                                  943
+======================================================================  =========
+
+The margin of about 146 ps (15%) leaves room for the placed wires. Placing the tag banks near the data banks'
+address pins keeps the two wire terms small.
+
+Hold at macro pins
+------------------
+
+At FF a flop's clock-to-output is about 42 to 46 ps, while a macro input needs 50 ps of hold, 55 ps with the 10%
+derate. With 5 ps hold uncertainty an input driven straight from a flop misses hold by about 18 ps, and by about 23
+ps after the ECO revision's 10 ps. One hold buffer covers either case (``HB2xp67``, about 20 to 24 ps at FF, or
+``HB3xp67``, about 28 to 32 ps).
+
+A slice has 2,070 macro inputs (8 x 144 + 2 x 104 + 5 x 142). If every one needed an ``HB3xp67`` (0.087 um2), the
+buffers would take 181 um2, 6.4% of the first-cut cell area. Inputs that are driven through logic, such as the bank
+addresses, need none, so the real figure is lower. The rest of the 10% budget is left for short pipeline paths.
+Driving flops are placed close to the macro pins, and hold is fixed with margin by single buffers, not chains.
+
+Power grid and IR drop
+======================
+
+The static IR drop limit is 3% of the supply per rail, 18.9 mV at 0.63 V. The drops of the levels add, so the limit
+is shared: 1.0% (6.3 mV) inside each partition and 2.0% (12.6 mV) in the top level's grid. Each level's analysis
+feeds the level at its own supply pins.
+
+Each partition has M1 and M2 rails under the cell rows, M5 and M6 straps, and its supply pins on the M6 straps. The
+macros' supply pins are M4 stripes, which the M5 straps join.
+
+The top level's grid ends at M7. Its M7 straps run over the partitions, where they land on the partitions' M6 straps,
+and over the strip and channels. The block's supply pins are on the M7 straps. M8 and M9 belong to the chip. The
+chip's M8 grid is assumed to be horizontal straps with a pitch of 40 um for each net. VDD straps lie at 20, 60, 100,
+140, 180 and 220 um from the block's south edge, and VSS straps halfway between, at 40, 80, 120, 160 and 200 um. The
+feed points of the top level's IR analysis are the M7 supply pins at the crossings with those straps, not the whole
+length of the pins.
+
+The macro powers for the analysis are 1.5 mW per ``fakeregfile_128x64``, 1.0 mW per ``fakeregfile_64x64`` and 0.6
+mW per ``fakeregfile_32x46``. That is 18.2 mW per slice, 8.0 mW in the fill/evict unit and 80.8 mW for the block. The
+cells' power comes from the power analysis on the workload's activity.
+
+Sign-off targets
+================
+
+The targets below come from the requirements (sections 3, 4 and 6). The base revision is signed off with the base
+column and the next stepping with the ECO column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Base revision
+     - ECO revision
+   * - Corners
+     - SS, 0.63 V, 100 C, and FF for hold
+     - same
+   * - Core clock
+     - 1.06 GHz (0.943 ns)
+     - same
+   * - APB clock
+     - 100 MHz, asynchronous
+     - same
+   * - Setup uncertainty
+     - 30 ps
+     - 30 ps
+   * - Hold uncertainty
+     - 5 ps
+     - 10 ps at both corners
+   * - Raster inputs and pass masks
+     - 380 ps outside
+     - same
+   * - AXI4
+     - 500 ps outside
+     - same
+   * - APB
+     - 4 ns outside
+     - same
+   * - Modes
+     - ``func``, and ``shift`` at 200 MHz with 2 ns of 5 ns outside
+     - same
+   * - Utilization
+     - 56% in both partitions
+     - same
+   * - Channels between partitions
+     - at most 10 um
+     - same
+   * - Outline
+     - rectangular, about 1.6:1
+     - same
+   * - Routing layers
+     - partitions to M6, top level to M7
+     - same
+   * - Static IR drop
+     - 3% per rail, with the macro powers above
+     - same
+   * - SLVT cells
+     - at most 28%
+     - same
+   * - Max transition
+     - 150 ps
+     - 110 ps on every signal net
+   * - Hold buffers
+     - under 10% of cell area
+     - same
+   * - Latencies
+     - as in Pipeline
+     - same
+   * - Throughput
+     - 32 pixels per cycle on hits
+     - same
+   * - ECO changes per level
+     -
+     - at most 3% of instances added or resized and 1% moved, setup still met, proved equivalent to the frozen RTL
+
+Protocol models
+===============
+
+The model-checking results of the two protocol models, the slice, fill/evict and L2 messages and the slice
+pipeline, and the decisions that they forced are listed in this section.
