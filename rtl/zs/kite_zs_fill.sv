@@ -1,0 +1,168 @@
+// ZS fill staging and fill write
+
+module kite_zs_fill
+  import kite_pkg::*;
+  import kite_zs_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // fill data link
+  input  logic              fd_valid,
+  input  logic [LINE_W-1:0] fd_line,
+  input  logic              fd_last,
+  input  logic [HALF_W-1:0] fd_data,
+  output logic              fd_credit,
+
+  // credits start once the tags are invalidated
+  input  logic              start,
+
+  // a fill request was sent
+  input  logic              fill_sent,
+
+  // write-back of each half at the next edge
+  input  logic [1:0]        write_back_busy,
+
+  // bank write of one half
+  output logic [1:0]        fill_write,
+  output logic [LINE_W-1:0] fill_line,
+  output logic [HALF_W-1:0] fill_data,
+
+  // line written, then its reserved state cleared
+  output logic              fill_done,
+  output logic              fill_complete,
+  output logic [LINE_W-1:0] fill_complete_line,
+
+  output logic              busy
+);
+
+  localparam int PTR_W = $clog2(STAGING_DEPTH);
+  localparam int OUTSTANDING_W = LINE_W + 1;
+
+  typedef struct packed {
+    logic [LINE_W-1:0] line;
+    logic              last;
+    logic [HALF_W-1:0] data;
+  } beat_t;
+
+  // boundary registers
+  logic  beat_valid_q;
+  beat_t beat_q;
+  logic  beat_clk;
+
+  kite_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (fd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= fd_valid;
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    beat_q.line <= fd_line;
+    beat_q.last <= fd_last;
+    beat_q.data <= fd_data;
+  end
+
+  // staging buffer
+  beat_t            staging [STAGING_DEPTH];
+  logic [PTR_W-1:0] head_q;
+  logic [PTR_W-1:0] tail_q;
+  logic [PTR_W:0]   count_q;
+  logic             staging_empty;
+  logic             pop;
+  beat_t            head_beat;
+
+  assign staging_empty = (count_q == '0);
+  assign head_beat = staging[head_q];
+
+  for (genvar k = 0; k < STAGING_DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    kite_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (beat_valid_q && (tail_q == PTR_W'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    beat_t entry_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= beat_q;
+    end
+
+    assign staging[k] = entry_q;
+  end
+
+  // the upper beat goes to banks 0 to 3 and the lower beat to banks 4 to 7, when write-back leaves the half free
+  assign fill_write[0] = !staging_empty && !head_beat.last && !write_back_busy[0];
+  assign fill_write[1] = !staging_empty && head_beat.last && !write_back_busy[1];
+  assign fill_line = head_beat.line;
+  assign fill_data = head_beat.data;
+  assign pop = |fill_write;
+  assign fill_done = fill_write[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      tail_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (pop) begin
+        head_q <= head_q + 1'b1;
+      end
+      if (beat_valid_q) begin
+        tail_q <= tail_q + 1'b1;
+      end
+      count_q <= count_q + (PTR_W+1)'(beat_valid_q) - (PTR_W+1)'(pop);
+    end
+  end
+
+  // reserved cleared at the next edge, through the tag write port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_complete <= 1'b0;
+    end else begin
+      fill_complete <= fill_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_done) begin
+      fill_complete_line <= head_beat.line;
+    end
+  end
+
+  // fills requested and not yet written
+  logic [OUTSTANDING_W-1:0] outstanding_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding_q <= '0;
+    end else begin
+      outstanding_q <= outstanding_q + OUTSTANDING_W'(fill_sent) - OUTSTANDING_W'(fill_done);
+    end
+  end
+
+  kite_zs_credit_return #(
+    .CREDITS (FD_CREDITS)
+  ) u_credit (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (start),
+    .entry_freed (pop),
+    .credit      (fd_credit)
+  );
+
+  assign busy = beat_valid_q || !staging_empty || fill_complete || (outstanding_q != '0);
+
+endmodule

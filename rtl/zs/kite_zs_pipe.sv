@@ -1,0 +1,206 @@
+// ZS read, test and write-back control
+
+module kite_zs_pipe
+  import kite_pkg::*;
+  import kite_zs_pkg::*;
+#(
+  parameter int SLICE_LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // head issue
+  input  logic                  issue_go,
+  input  stage_t                issue_stage,
+  input  pixels_t               issue_pixels,
+  input  logic [DATA_BANKS-1:0] issue_read,
+  input  logic [LINE_W-1:0]     issue_line,
+
+  // bypass from the tag stage
+  input  logic                  bypass_read,
+  input  logic                  bypass_take,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  entry_t                bypass_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LINE_W-1:0]     bypass_line,
+
+  // data bank read port
+  output logic [DATA_BANKS-1:0] bank_read,
+  output logic [LINE_W-1:0]     bank_read_line,
+
+  // stages
+  output logic                  rd_valid,
+  output stage_t                rd_stage,
+  output pixels_t               rd_pixels,
+  output logic                  ta_valid,
+  output stage_t                ta_stage,
+  output logic                  tb_valid,
+  output stage_t                tb_stage,
+
+  // windows for the head and the bypass
+  output logic [1:0]            head_window_valid,
+  output logic [LINE_W-1:0]     head_window_line [2],
+  output logic [1:0]            head_window_half,
+  output logic [1:0]            head_window_release,
+  output logic [2:0]            bypass_window_valid,
+  output key_t                  bypass_window_key [3],
+  output logic [2:0]            bypass_window_half,
+  output logic [2:0]            bypass_window_release,
+
+  // write-back of each half at the next edge
+  output logic [1:0]            write_back_busy,
+
+  // pass mask
+  input  logic [PIXELS/2-1:0]   group_pass [2],
+  output logic                  result_valid,
+  output logic [PIXELS-1:0]     result_mask,
+  output logic [QID_W-1:0]      result_qid,
+  output logic [PIPE_W-1:0]     result_pipe,
+
+  output logic                  busy
+);
+
+  localparam bit FULL_RATE = (SLICE_LANES == 8);
+
+  // bypass operation
+  stage_t     bypass_stage;
+  logic [3:0] bypass_banks;
+
+  always_comb begin
+    bypass_stage.kind = KIND_QP;
+    bypass_stage.half = bypass_entry.qp.half;
+    bypass_stage.pass = 1'b0;
+    bypass_stage.last = FULL_RATE;
+    bypass_stage.set = bypass_entry.set;
+    bypass_stage.way = bypass_line[WAY_W-1:0];
+    bypass_stage.key = key_of(bypass_entry.qp.surf, bypass_entry.qp.tile_x, bypass_entry.qp.tile_y);
+    bypass_stage.qid = bypass_entry.qp.qid;
+    bypass_stage.pipe = bypass_entry.pipe;
+    bypass_stage.sref = bypass_entry.qp.sref;
+    bypass_stage.test = bypass_entry.test;
+  end
+
+  assign bypass_banks = FULL_RATE ? 4'b1111 : 4'b0101;
+
+  // bank read port: the head, else a bypass read that the lookup may use
+  always_comb begin
+    bank_read = '0;
+    if (issue_go) begin
+      bank_read = issue_read;
+    end else if (bypass_read) begin
+      bank_read = bypass_entry.qp.half ? {bypass_banks, 4'b0000} : {4'b0000, bypass_banks};
+    end
+  end
+
+  assign bank_read_line = issue_go ? issue_line : bypass_line;
+
+  // RD stage (E4)
+  logic rd_clk;
+
+  kite_clock_gate u_rd_gate (
+    .clk         (clk),
+    .enable      (issue_go || bypass_read),
+    .test_enable (scan_en),
+    .gated_clk   (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    if (issue_go) begin
+      rd_stage <= issue_stage;
+      rd_pixels <= issue_pixels;
+    end else begin
+      rd_stage <= bypass_stage;
+      rd_pixels.coverage <= bypass_entry.qp.coverage;
+      rd_pixels.depth <= bypass_entry.qp.depth;
+    end
+  end
+
+  // TA stage (E5)
+  logic ta_load;
+  logic ta_clk;
+
+  assign ta_load = rd_valid && (rd_stage.kind == KIND_QP);
+
+  kite_clock_gate u_ta_gate (
+    .clk         (clk),
+    .enable      (ta_load),
+    .test_enable (scan_en),
+    .gated_clk   (ta_clk)
+  );
+
+  always_ff @(posedge ta_clk) begin
+    ta_stage <= rd_stage;
+  end
+
+  // TB stage (E6)
+  logic tb_clk;
+
+  kite_clock_gate u_tb_gate (
+    .clk         (clk),
+    .enable      (ta_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tb_clk)
+  );
+
+  always_ff @(posedge tb_clk) begin
+    tb_stage <= ta_stage;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      ta_valid <= 1'b0;
+      tb_valid <= 1'b0;
+    end else begin
+      rd_valid <= issue_go || bypass_take;
+      ta_valid <= ta_load;
+      tb_valid <= ta_valid;
+    end
+  end
+
+  // windows
+  assign head_window_valid = {ta_valid, rd_valid};
+  assign head_window_line[0] = {rd_stage.set, rd_stage.way};
+  assign head_window_line[1] = {ta_stage.set, ta_stage.way};
+  assign head_window_half = {ta_stage.half, rd_stage.half};
+  assign head_window_release = {1'b0, rd_stage.kind != KIND_QP};
+
+  assign bypass_window_valid = {tb_valid, ta_valid, rd_valid};
+  assign bypass_window_key[0] = rd_stage.key;
+  assign bypass_window_key[1] = ta_stage.key;
+  assign bypass_window_key[2] = tb_stage.key;
+  assign bypass_window_half = {tb_stage.half, ta_stage.half, rd_stage.half};
+  assign bypass_window_release = {2'b00, rd_stage.kind != KIND_QP};
+
+  assign write_back_busy[0] = tb_valid && !tb_stage.half;
+  assign write_back_busy[1] = tb_valid && tb_stage.half;
+
+  // pass mask, in two passes at half rate
+  assign result_valid = tb_valid && tb_stage.last;
+  assign result_qid = tb_stage.qid;
+  assign result_pipe = tb_stage.pipe;
+
+  if (FULL_RATE) begin : g_full_rate
+    assign result_mask = {group_pass[1], group_pass[0]};
+  end else begin : g_half_rate
+    logic       first_clk;
+    logic [3:0] first_pass_q;
+
+    kite_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (tb_valid && !tb_stage.pass),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_pass_q <= {group_pass[1][1:0], group_pass[0][1:0]};
+    end
+
+    assign result_mask = {group_pass[1][1:0], first_pass_q[3:2], group_pass[0][1:0], first_pass_q[1:0]};
+  end
+
+  assign busy = rd_valid || ta_valid || tb_valid;
+
+endmodule
