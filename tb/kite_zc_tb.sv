@@ -616,8 +616,13 @@ module kite_zc_tb;
   endtask
 
   task automatic apb_reset(input logic [11:0] address, input logic [31:0] data, input logic [31:0] old);
+    logic access_done;
+    access_done = 1'b0;
     fork
-      u_apb.access(1'b1, address, data, 1'b0, apb_data, apb_error, apb_waits, apb_aborted);
+      begin
+        u_apb.access(1'b1, address, data, 1'b0, apb_data, apb_error, apb_waits, apb_aborted);
+        access_done = 1'b1;
+      end
     join_none
     @(posedge pclk);
     @(posedge pclk);
@@ -627,7 +632,8 @@ module kite_zc_tb;
     if (pready !== 1'b0) begin
       fail($sformatf("pready is %b as the APB reset is asserted", pready));
     end
-    wait fork;
+    // wait on a flag: Verilator 5.046 emits C++ that does not compile for 'wait fork' in split functions
+    wait (access_done);
     $display("[%0d] APB reset during a write to %03x (write completed before the reset: %0d)", cycle, address,
              !apb_aborted);
     repeat (5) @(posedge pclk);
