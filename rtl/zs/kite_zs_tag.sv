@@ -354,8 +354,13 @@ module kite_zs_tag
     end else if (evaluate && miss) begin
       write_valid = 1'b1;
       lookup_write = 1'b1;
-      write_mask[victim*WAY_BITS +: WAY_BITS] = '1;
-      write_data[victim*WAY_BITS +: WAY_BITS] = new_way;
+      // a loop over constant bases: Yosys's SystemVerilog reader drops a part-select write whose base is a variable
+      for (int way = 0; way < WAYS; way++) begin
+        if (victim == WAY_W'(way)) begin
+          write_mask[way*WAY_BITS +: WAY_BITS] = '1;
+          write_data[way*WAY_BITS +: WAY_BITS] = new_way;
+        end
+      end
     end else if (evaluate && set_dirty) begin
       write_valid = 1'b1;
       lookup_write = 1'b1;
