@@ -1,0 +1,75 @@
+# KITE-ZC top level, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+# functional mode: scan enable held low, so every scan flop captures its functional input
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+# views are written without drivers, since the timing model would add one to every arc
+if {![info exists ::env(KITE_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+set_load 10 [get_ports m_axi_* -filter "direction == output"]
+set_max_transition 150 [current_design]
+
+# raster pipes and pass masks
+set core [at_mean_arrival clk]
+set raster_inputs [get_ports {rp*_valid rp*_qp* pm*_ready}]
+set raster_outputs [get_ports {rp*_ready pm*_valid pm*_mask* pm*_qid*}]
+set_input_delay {*}$core -max 380 $raster_inputs
+set_input_delay {*}$core -min 0 $raster_inputs
+set_output_delay {*}$core -max 380 $raster_outputs
+set_output_delay {*}$core -min 0 $raster_outputs
+
+# AXI4 master to L2
+set axi_inputs [get_ports m_axi_* -filter "direction == input"]
+set axi_outputs [get_ports m_axi_* -filter "direction == output"]
+set_input_delay {*}$core -max 500 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 500 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# APB slave
+set apb [at_mean_arrival pclk]
+set apb_inputs [get_ports apb_* -filter "direction == input"]
+set apb_outputs [get_ports apb_* -filter "direction == output"]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# scan
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max 380 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 380 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# scan_en holds every scan input unused in functional mode, so scan_in reaches no register that captures
+# it, and scan_out carries nothing that a register downstream takes: neither has a functional path
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# asynchronous resets
+# rst_n and presetn only reach reset synchronizers: bound their wire, and leave hold to the synchronizers
+set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# APB crossing
+# requests and acknowledges pass two-stage synchronizers and the data is held while they do, so a
+# crossing path needs only a bound of one core period on its wire and no hold check
+set_max_delay -ignore_clock_latency 943 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

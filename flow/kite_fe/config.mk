@@ -1,0 +1,29 @@
+# Fill/evict partition
+
+export DESIGN_NAME = kite_fe
+export DESIGN_NICKNAME = kite_fe
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+# sources and constraints
+export VERILOG_FILES = $(shell python3 $(KITE_FLOW)/design_files.py $(KITE_ROOT)/designs/kite_fe.json $(KITE_ROOT))
+export SDC_FILE = $(KITE_ROOT)/constraints/kite_fe_func.sdc
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Yosys's FSM extraction ran for over 30 minutes on this partition without an end; its state machines
+# are written out by hand, so synthesis keeps them as they are
+export SYNTH_ARGS = -noabc -nofsm
+
+# outline from the synthesized cell area; the slice outline places the slice link pins
+-include $(dir $(DESIGN_CONFIG))../kite_zs/outline.mk
+-include $(dir $(DESIGN_CONFIG))outline.mk
+
+# power grid and routing
+export PDN_TCL = $(KITE_FLOW)/lib/partition_pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# scan chains on scan_in[3:0] and scan_out[3:0]
+export KITE_SCAN_CHAINS = {0 clk} {1 clk} {2 clk} {3 clk}
+
+# placement
+export PLACE_DENSITY = 0.60

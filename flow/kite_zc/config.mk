@@ -1,0 +1,32 @@
+# KITE-ZC top level
+
+export DESIGN_NAME = kite_zc
+export DESIGN_NICKNAME = kite_zc
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+# sources and constraints
+# the partitions enter as their ports alone; their cells come from their timing views
+export VERILOG_FILES = $(shell python3 $(KITE_FLOW)/design_files.py $(KITE_ROOT)/design.json $(KITE_ROOT) \
+  --stub kite_zs rtl/zs $(KITE_ROOT)/build/flow/kite_zc/stubs --stub kite_fe rtl/fe $(KITE_ROOT)/build/flow/kite_zc/stubs)
+export SDC_FILE = $(KITE_ROOT)/constraints/kite_zc_func.sdc
+
+# partitions as placed blocks: their layout view, and one timing view a corner
+export ADDITIONAL_LEFS = $(KITE_ROOT)/build/flow/kite_zs/views/kite_zs.lef $(KITE_ROOT)/build/flow/kite_fe/views/kite_fe.lef
+export ADDITIONAL_LIBS = $(KITE_ROOT)/build/flow/kite_zs/views/kite_zs_slow.lib $(KITE_ROOT)/build/flow/kite_fe/views/kite_fe_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+  $(KITE_ROOT)/build/flow/kite_zs/views/kite_zs_fast.lib $(KITE_ROOT)/build/flow/kite_fe/views/kite_fe_fast.lib
+
+# outline from the partitions' outlines
+-include $(dir $(DESIGN_CONFIG))../kite_zs/outline.mk
+-include $(dir $(DESIGN_CONFIG))../kite_fe/outline.mk
+-include $(dir $(DESIGN_CONFIG))outline.mk
+
+# power grid and routing
+export PDN_TCL = $(KITE_FLOW)/kite_zc/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# the top's own chains on scan_in[23:20] and scan_out[23:20], one for the APB clock's flops
+export KITE_SCAN_CHAINS = {20 clk} {21 clk} {22 clk} {23 pclk}
+
+# placement
+export PLACE_DENSITY = 0.60

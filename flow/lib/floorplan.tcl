@@ -1,0 +1,151 @@
+# Floorplan procedures
+
+proc kite_block {} {
+  return [ord::get_db_block]
+}
+
+proc kite_dbu {um} {
+  return [expr {round($um * [[kite_block] getDbUnitsPerMicron])}]
+}
+
+proc kite_um {dbu} {
+  return [expr {double($dbu) / [[kite_block] getDbUnitsPerMicron]}]
+}
+
+# core and die outlines in um: {lx ly ux uy}
+proc kite_core {} {
+  set box [[kite_block] getCoreArea]
+  return [list [kite_um [$box xMin]] [kite_um [$box yMin]] [kite_um [$box xMax]] [kite_um [$box yMax]]]
+}
+
+proc kite_die {} {
+  set box [[kite_block] getDieArea]
+  return [list [kite_um [$box xMin]] [kite_um [$box yMin]] [kite_um [$box xMax]] [kite_um [$box yMax]]]
+}
+
+# instances of one master, sorted by instance name
+proc kite_macros {master_name} {
+  set found {}
+  foreach inst [[kite_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc kite_master_size {inst} {
+  set master [$inst getMaster]
+  return [list [kite_um [$master getWidth]] [kite_um [$master getHeight]]]
+}
+
+# snap a coordinate to the placement sites (x) or rows (y) of the core
+proc kite_snap_x {x} {
+  set lx [lindex [kite_core] 0]
+  return [expr {$lx + round(($x - $lx) / 0.054) * 0.054}]
+}
+
+proc kite_snap_y {y} {
+  set ly [lindex [kite_core] 1]
+  return [expr {$ly + round(($y - $ly) / 0.27) * 0.27}]
+}
+
+# place a macro by the lower left corner of its outline and fix it
+proc kite_place_macro {inst x y orient} {
+  if {$orient ni {R0 MY}} {
+    error "macro [$inst getName]: orientation $orient, only R0 and MY keep the pins on a vertical edge"
+  }
+  $inst setOrient $orient
+  $inst setLocation [kite_dbu [kite_snap_x $x]] [kite_dbu [kite_snap_y $y]]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro %-40s %-20s %2s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient \
+    [kite_um [$box xMin]] [kite_um [$box yMin]]]
+}
+
+# ports whose names match any of the patterns, bus bits in index order
+proc kite_ports {patterns} {
+  set found {}
+  foreach bterm [[kite_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# ports in groups: each group is a list of patterns, groups keep their order
+proc kite_port_groups {groups} {
+  set names {}
+  foreach group $groups {
+    foreach name [kite_ports $group] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# spread ports along one die edge between two positions (um along the edge), in the given order
+proc kite_pins_on_edge {names edge from to layer} {
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  lassign [kite_die] lx ly ux uy
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  if {$edge in {north south}} {
+    set pitch [kite_um [$tech_layer getPitchX]]
+  } else {
+    set pitch [kite_um [$tech_layer getPitchY]]
+  }
+  set step [expr {($to - $from) / $count}]
+  if {$step < $pitch} {
+    error "[llength $names] pins do not fit on $layer between $from and $to um of the $edge edge"
+  }
+  set step [expr {floor($step / $pitch) * $pitch}]
+  set start [expr {$from + (($to - $from) - $step * ($count - 1)) / 2.0}]
+  set index 0
+  foreach name $names {
+    set along [expr {$start + $index * $step}]
+    switch $edge {
+      north { set location [list $along $uy] }
+      south { set location [list $along $ly] }
+      west { set location [list $lx $along] }
+      east { set location [list $ux $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  puts [format "pins %4d on the %-5s edge, %s, %8.3f to %8.3f um, step %.3f um" $count $edge $layer $from $to $step]
+}
+
+# ports left unplaced by the pin plan are an error
+proc kite_check_pins_placed {} {
+  set missing {}
+  foreach bterm [[kite_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "ports without a planned place: [lrange $missing 0 20]"
+  }
+}
+
+# slice link ports from south to north, for the slice's edge facing the fill/evict partition and for
+# that partition's edge facing the slice, so that both sides line up
+proc kite_slice_link_ports {prefix} {
+  return [lreverse [kite_port_groups [list [list ${prefix}fr_*] [list ${prefix}ev_*] [list ${prefix}fd_*]]]]
+}

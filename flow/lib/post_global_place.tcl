@@ -1,0 +1,11 @@
+# Scan chains by location
+
+source $::env(KITE_FLOW)/lib/scan.tcl
+kite_scan_stitch
+estimate_parasitics -placement
+
+# Buffer the scan enable. The functional constraints hold it at 0, and repair leaves a constant net
+# alone, so its thousands of loads would stay on one wire for the shift mode.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]

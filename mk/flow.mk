@@ -1,0 +1,115 @@
+# Physical flow of KITE-ZC on OpenROAD-flow-scripts, asap7
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
+endif
+
+FLOW_LEVELS := kite_zs kite_fe kite_zc
+FLOW_BUILD := build/flow
+FLOW_THREADS ?= 4
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin; the platform overwrites a setting in the design config
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ORFS for one level: $(call orfs,LEVEL,TARGETS)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+flow_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+
+.PHONY: $(addprefix synth-,$(FLOW_LEVELS)) outlines \
+  $(addprefix floorplan-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \
+  $(addprefix report-place-,$(FLOW_LEVELS)) $(addprefix check-place-,$(FLOW_LEVELS)) \
+  $(addprefix abstract-,kite_zs kite_fe) $(addprefix early-,$(FLOW_LEVELS)) place-all ci-flow
+
+$(addprefix synth-,$(FLOW_LEVELS)): synth-%:
+	$(call orfs,$*,synth)
+
+# Outlines of all levels from the partitions' synthesized areas; the settings are kept in flow/. The repair
+# figures are the cell area that scan-flop placement and repair added in the first placements (12.5% in
+# the slice, 10.1% in the fill/evict partition, runs/flow_kite_zs_place.rst and flow_kite_fe_place.rst).
+FLOW_REPAIR := --zs-repair 0.125 --fe-repair 0.101
+outlines: synth-kite_zs synth-kite_fe
+	python3 flow/size_outline.py $(FLOW_REPAIR) --zs-stat $(call flow_reports,kite_zs)/synth_stat.txt \
+	  --fe-stat $(call flow_reports,kite_fe)/synth_stat.txt \
+	  $(if $(wildcard $(call flow_reports,kite_zc)/synth_stat.txt),--zc-stat $(call flow_reports,kite_zc)/synth_stat.txt)
+
+# Hook scripts and outlines are no prerequisites of ORFS's stages: drop a stage's database when one of
+# them is newer, so that the run restarts from that stage.
+flow_stage_inputs = "2_1_floorplan:flow/lib/post_floorplan.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl \
+  flow/$(1)/plan.tcl flow/$(1)/outline.mk" "3_3_place_gp:flow/lib/post_global_place.tcl flow/lib/scan.tcl" \
+  "3_5_place_dp:flow/lib/post_detail_place.tcl"
+define flow_fresh
+	@for pair in $(call flow_stage_inputs,$(1)); do \
+	  stage=$${pair%%:*}; database=$(call flow_results,$(1))/$$stage.odb; \
+	  for input in $${pair#*:}; do \
+	    if [ -f $$database ] && [ $$input -nt $$database ]; then \
+	      echo "flow: $$input is newer than $$stage, which runs again"; rm -f $$database; fi; \
+	  done; \
+	done
+endef
+
+$(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%:
+	$(call flow_fresh,$*)
+	$(call orfs,$*,floorplan)
+
+$(addprefix place-,$(FLOW_LEVELS)): place-%:
+	$(call flow_fresh,$*)
+	$(call orfs,$*,place)
+
+# a placed database, built when missing; place-LEVEL brings it up to date with the sources
+$(foreach level,$(FLOW_LEVELS),$(call flow_results,$(level))/3_place.odb):
+	$(call orfs,$(word 3,$(subst /, ,$@)),place)
+
+# placement report: cells, utilization, setup at the slow corner, congestion, picture
+define flow_report
+report-place-$(1): $(call flow_results,$(1))/3_place.odb
+	$(call orfs,$(1),run RUN_SCRIPT=flow/lib/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  KITE_REPORT_DIR=$(FLOW_BUILD)/$(1)/place_report)
+	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_BUILD)/$(1)/place_report/boxes.txt \
+	  -rd png=$(FLOW_BUILD)/$(1)/place_report/placement.png
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_report,$(level))))
+
+place-all: place-kite_zs place-kite_fe place-kite_zc
+
+# views of a placed partition for the top, one corner a session, so that no view takes another's delays
+FLOW_VIEW_CORNERS := WC:slow BC:fast TC:typ
+flow_views = $(FLOW_BUILD)/$(1)/views/$(1).lef $(foreach view,$(FLOW_VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(lastword $(subst :, ,$(view))).lib)
+flow_view = $(call orfs,$(1),run CORNERS= CORNER=$(firstword $(subst :, ,$(2))) \
+  KITE_VIEW_CORNER=$(lastword $(subst :, ,$(2))) KITE_VIEW_DIR=$(abspath $(FLOW_BUILD)/$(1)/views) \
+  KITE_ABSTRACT_SOURCE=3_place RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(lastword $(subst :, ,$(2))))
+
+define flow_abstract
+$(call flow_views,$(1)) &: $(call flow_results,$(1))/3_place.odb
+	$(foreach view,$(FLOW_VIEW_CORNERS),$(call flow_view,$(1),$(view)) && ) true
+
+abstract-$(1): $(call flow_views,$(1))
+endef
+$(foreach level,kite_zs kite_fe,$(eval $(call flow_abstract,$(level))))
+
+# the top takes the partitions as placed blocks
+synth-kite_zc floorplan-kite_zc place-kite_zc: abstract-kite_zs abstract-kite_fe
+
+# checks of a placed level: constraints, floorplan, scan and settings
+$(addprefix check-place-,$(FLOW_LEVELS)): check-place-%:
+	$(call orfs,$*,run RUN_SCRIPT=flow/lib/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints)
+	@if grep -E "(WARNING|ERROR) STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(call flow_logs,$*)/check_constraints.log; then \
+	  echo "check-place-$*: a constraint matches nothing"; exit 1; fi
+	$(call orfs,$*,run RUN_SCRIPT=flow/check_place.py RUN_LOG_NAME_STEM=check_place)
+	@grep -q '^check: 0 failed' $(call flow_logs,$*)/check_place.log
+
+# early sign-off on the placed database (the top on its synthesized netlist), keeping the out folder
+$(addprefix early-,kite_zs kite_fe): early-%:
+	signoff run signoff/$*.toml --early $(call flow_results,$*)/3_place.odb; status=$$?; \
+	  rm -rf $(FLOW_BUILD)/$*/early; cp -r build/signoff/$*.early $(FLOW_BUILD)/$*/early; exit $$status
+early-kite_zc:
+	signoff run signoff/kite_zc.toml --early $(call flow_results,kite_zc)/1_2_yosys.v; status=$$?; \
+	  rm -rf $(FLOW_BUILD)/kite_zc/early; cp -r build/signoff/kite_zc.early $(FLOW_BUILD)/kite_zc/early; exit $$status
+
+# CI: the main partition through global placement and repair, then its checks
+ci-flow: place-kite_zs
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-place-kite_zs

@@ -1,0 +1,19 @@
+# Checks that CI runs on every landing, and the full sign-off run
+
+SIGNOFF_LEVELS := kite_zs kite_fe kite_zc
+
+.PHONY: test test-function test-flow test-early signoff
+
+test: test-function test-flow test-early
+
+# lock, design, bench and mutants of the top; the partitions are tested where they stand
+test-function:
+	signoff run signoff/kite_zc.toml --only lock,design,bench,mutants
+	signoff run signoff/kite_zs.toml --only lock,design
+	signoff run signoff/kite_fe.toml --only lock,design
+
+# the main partition through global placement and repair, with its floorplan, scan and constraint checks
+test-flow: ci-flow
+
+# constraints and taps of every level before routing
+test-early: early-kite_zs early-kite_fe early-kite_zc

@@ -1,0 +1,45 @@
+# Fill/evict partition: implementation settings beside the locked limits
+include = "signoff/kite_fe.limits.toml"
+design = "designs/kite_fe.json"
+
+[files]
+synth = "build/flow/kite_fe/results/asap7/kite_fe/base/1_2_yosys.v"
+odb = "build/flow/kite_fe/results/asap7/kite_fe/base/6_final.odb"
+gds = "build/flow/kite_fe/results/asap7/kite_fe/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kite_fe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kite_fe_shift.sdc"]
+
+# Partition ports: every path is flop to pin or pin to flop, and each side of the boundary keeps at most
+# 30% of the 943 ps period, so 660 ps lies outside the partition.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.660]
+output_ns = [0.0, 0.660]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift: 2 ns of the 5 ns shift period outside, as at the top's pins.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan, and the chains are stitched after global placement"

@@ -1,0 +1,75 @@
+# KITE-ZC top level: implementation settings beside the locked limits
+include = "signoff/kite_zc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/kite_zc/results/asap7/kite_zc/base/1_2_yosys.v"
+odb = "build/flow/kite_zc/results/asap7/kite_zc/base/6_final.odb"
+gds = "build/flow/kite_zc/results/asap7/kite_zc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kite_zc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kite_zc_shift.sdc"]
+
+# Hardened partitions: placed views for now, one timing view a corner, each written in its own session.
+[[macro]]
+name = "kite_zs"
+lef = "build/flow/kite_zs/views/kite_zs.lef"
+gds = "build/flow/kite_zs/results/asap7/kite_zs/base/6_final.gds"
+lib = { slow = "build/flow/kite_zs/views/kite_zs_slow.lib", typical = "build/flow/kite_zs/views/kite_zs_typ.lib", fast = "build/flow/kite_zs/views/kite_zs_fast.lib" }
+
+[[macro]]
+name = "kite_fe"
+lef = "build/flow/kite_fe/views/kite_fe.lef"
+gds = "build/flow/kite_fe/results/asap7/kite_fe/base/6_final.gds"
+lib = { slow = "build/flow/kite_fe/views/kite_fe_slow.lib", typical = "build/flow/kite_fe/views/kite_fe_typ.lib", fast = "build/flow/kite_fe/views/kite_fe_fast.lib" }
+
+# Register files inside the partitions.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+# Resets: both are asynchronous inputs, each released through its reset synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous core and APB resets, asserted at once and released through two-stage reset synchronizers"
+
+# APB crossing: a four-phase request and acknowledge handshake with the data held on each side.
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_request", "apb_reset_n"]
+reason = "request of the four-phase handshake and the APB domain's reset state, into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_acknowledge", "core_in_reset"]
+reason = "acknowledge of the four-phase handshake and the core's reset state, into the APB clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_address", "apb_write", "apb_wdata"]
+reason = "held by the APB side from the request until the acknowledge falls; the core takes them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_read_data", "apb_error"]
+reason = "held by the core from the acknowledge until the request falls; the APB side takes them after the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan, and the top's own chains are stitched after global placement"
