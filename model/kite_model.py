@@ -248,6 +248,17 @@ class KiteModel:
         registers = self.registers
         return line_address(registers.surface_base(qp.surf), registers.pitch[qp.surf], qp.tile_x, qp.tile_y)
 
+    def write_intent(self, qp):
+        """True when the quad pair may write its line, which makes the line dirty at lookup."""
+        registers = self.registers
+        control = registers.depth_ctrl[qp.sset]
+        depth_write = (control >> 3) & 1
+        stencil_enable = (control >> 4) & 1
+        face = StencilFace(registers.back[qp.sset] if qp.face else registers.front[qp.sset])
+        stencil_write = (stencil_enable and face.write_mask != 0
+                         and (face.fail_op, face.zfail_op, face.zpass_op) != (KEEP, KEEP, KEEP))
+        return (qp.coverage & 0xFF) != 0 and bool(depth_write or stencil_write)
+
     def process(self, qp):
         """Test one quad pair against its line; return (pass mask, line address, changed)."""
         registers = self.registers

@@ -139,6 +139,7 @@ module kite_tb_l2
     aw_waiting = 1'b0;
     w_waiting = 1'b0;
     readies_up = 1'b0;
+    clear_fresh();
   endfunction
 
   function automatic bit write_open_to(input logic [39:0] address);
@@ -188,6 +189,7 @@ module kite_tb_l2
     end
     read_requests++;
     read_requests_seen++;
+    fresh_read(longint'(araddr[39:6]));
     if (response_cycle.exists(longint'(araddr[39:6])) && cycle - response_cycle[longint'(araddr[39:6])] <= 16) begin
       refills_after_write++;
     end

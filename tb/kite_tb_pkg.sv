@@ -42,6 +42,8 @@ package kite_tb_pkg;
   // case contents
   logic [127:0] program_ops [MAX_OPS];
   logic [QP_W-1:0] quads [PIPES*MAX_QUADS];
+  // expects: [63:48] earlier quad pair of the tile plus 1, [47:14] line address bits 39:6, [13:12] slice,
+  // [11] fresh miss, [9:8] measured kind, [7:0] pass mask
   logic [63:0] expects [PIPES*MAX_QUADS];
   logic [575:0] line_entries [MAX_LINES];
   bit touched [longint];
@@ -111,6 +113,58 @@ package kite_tb_pkg;
 
   function automatic void note_progress();
     progress_cycle = cycle;
+  endfunction
+
+  // Fresh misses have an uncached line and a clean victim, so their fill requests need a fill slot alone.
+  // Slices take free slots in round-robin order, so a slice with a fresh miss waiting is passed by about
+  // 10 reads of other slices at most (the way to the fill/evict unit and the read issue order add to the
+  // 3 of one turn). A slice left out for a whole burst of other slices' misses is passed by over 100.
+  localparam int PASS_LIMIT = 24;
+  int fresh_slice [longint];
+  int fresh_waiting [SLICES];
+  int passed_over [SLICES];
+  int passed_over_max = 0;
+  int fresh_reads = 0;
+
+  function automatic void fresh_miss(input longint line, input int slice_index);
+    if (fresh_slice.exists(line)) begin
+      fail($sformatf("line %010x has two fresh misses waiting, at cycle %0d", line << 6, cycle));
+      return;
+    end
+    fresh_slice[line] = slice_index;
+    fresh_waiting[slice_index]++;
+  endfunction
+
+  function automatic void fresh_read(input longint line);
+    int slice_index;
+    if (!fresh_slice.exists(line)) begin
+      return;
+    end
+    slice_index = fresh_slice[line];
+    fresh_slice.delete(line);
+    fresh_waiting[slice_index]--;
+    fresh_reads++;
+    passed_over[slice_index] = 0;
+    for (int other = 0; other < SLICES; other++) begin
+      if (other != slice_index && fresh_waiting[other] > 0) begin
+        passed_over[other]++;
+        if (passed_over[other] > passed_over_max) begin
+          passed_over_max = passed_over[other];
+        end
+        if (passed_over[other] == PASS_LIMIT + 1) begin
+          fail($sformatf("slice %0d waits for a fill slot while %0d reads of other slices pass it, at cycle %0d",
+                         other, passed_over[other], cycle));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void clear_fresh();
+    fresh_slice.delete();
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      fresh_waiting[slice_index] = 0;
+      passed_over[slice_index] = 0;
+    end
   endfunction
 
   // initial L2 contents, a function of the address that the model repeats

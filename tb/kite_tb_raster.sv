@@ -68,6 +68,10 @@ module kite_tb_raster
           kind_reads_start[kind] = read_requests_seen;
         end
         accept_cycle[pipe*MAX_QUADS + next_index[pipe]] = cycle;
+        if (expects[pipe*MAX_QUADS + next_index[pipe]][11]) begin
+          fresh_miss(longint'(expects[pipe*MAX_QUADS + next_index[pipe]][47:14]),
+                     int'(expects[pipe*MAX_QUADS + next_index[pipe]][13:12]));
+        end
         next_index[pipe]++;
         transfers++;
         note_progress();

@@ -354,6 +354,11 @@ module kite_zc_tb;
       $display("pipe %0d: %0d released, %0d pass masks checked, %0d dropped by resets", pipe,
                release_count[pipe], returned[pipe], dropped[pipe]);
     end
+    $display("fresh misses: %0d read, %0d reads of other slices at most passed a waiting slice", fresh_reads,
+             passed_over_max);
+    if (fresh_slice.size() != 0) begin
+      fail($sformatf("%0d fresh misses never read their line", fresh_slice.size()));
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -83,6 +83,9 @@ class Case:
         self.epoch_keys = {}
         self.cached_surfaces = set()
         self.changed_since_flush = set()
+        self.touched_since_flush = set()
+        self.writes_since_flush = False
+        self.fresh_owner = {}
 
     # program
 
@@ -147,7 +150,8 @@ class Case:
 
     # traffic
 
-    def quad(self, pipe, surf, tile_x, tile_y, half, sset, face=0, coverage=0xFF, kind=KIND_NONE):
+    def quad(self, pipe, surf, tile_x, tile_y, half, sset, face=0, coverage=0xFF, kind=KIND_NONE, fresh=False):
+        """One quad pair; fresh marks a certain miss whose fill request needs no eviction slot."""
         rng = self.rng
         index = len(self.quads[pipe])
         if index >= MAX_QUADS:
@@ -185,11 +189,28 @@ class Case:
                     raise CaseError(f"{self.name}: pipes {owner} and {pipe} cover one pixel of 0x{address:010x}")
 
         qp = km.QuadPair(depth, coverage, sref, face, sset, surf, tile_x, tile_y, half, index & 0xFF)
+        intent = self.model.write_intent(qp)
+
+        # check a fresh miss: its line is not cached and no line of the epoch is dirty, so its victim is clean
+        owner = self.fresh_owner.get(address)
+        if owner is not None and owner != pipe:
+            raise CaseError(f"{self.name}: fresh line 0x{address:010x} touched by pipes {owner} and {pipe}")
+        if fresh:
+            if address in self.touched_since_flush:
+                raise CaseError(f"{self.name}: fresh line 0x{address:010x} was touched since the last flush")
+            if intent or self.writes_since_flush:
+                raise CaseError(f"{self.name}: fresh line 0x{address:010x} in an epoch with write intent")
+            self.fresh_owner[address] = pipe
+        self.touched_since_flush.add(address)
+        self.writes_since_flush |= intent
+
         mask, address, changed = self.model.process(qp)
         previous = self.last_of_tile[pipe].get(key)
         self.last_of_tile[pipe][key] = index
         self.quads[pipe].append(qp.pack())
-        self.expects[pipe].append(((0 if previous is None else previous + 1) << 48) | (kind << 8) | mask)
+        self.expects[pipe].append(((0 if previous is None else previous + 1) << 48) | ((address >> 6) << 14)
+                                  | (km.slice_of(tile_x, tile_y) << 12) | (int(fresh) << 11) | (kind << 8)
+                                  | mask)
         self.touched.setdefault(address, None)
         self.sets_in_flight.add(sset)
         self.cached_surfaces.add(surf)
@@ -215,6 +236,13 @@ class Case:
             self.epoch_keys.clear()
             self.cached_surfaces.clear()
             self.changed_since_flush.clear()
+            self.new_epoch()
+
+    def new_epoch(self):
+        """Every line is invalid again, after a flush of a drained block or a core reset."""
+        self.touched_since_flush.clear()
+        self.writes_since_flush = False
+        self.fresh_owner.clear()
 
     def check_l2(self):
         first = len(self.line_entries)
@@ -252,6 +280,7 @@ class Case:
         self.cached_surfaces.clear()
         self.sets_in_flight.clear()
         self.pixel_owner.clear()
+        self.new_epoch()
         for pipe in range(PIPES):
             self.last_of_tile[pipe].clear()
         for pipe, fields in first_quads:
@@ -547,6 +576,15 @@ def case_slots(seed):
     case.op(OP_CHECK_SLOTS, 0, 0, 32)
     case.l2_hold()
     case.end_of_frame()
+
+    # four slices miss at once on new lines, read only, so every request needs a fill slot alone and
+    # the slices must take the free slots in turn
+    case.l2_mode((20, 60), (10, 40), True, 100, 100)
+    for number in range(64):
+        for pipe in range(4):
+            surf, tile_x, tile_y = pools[0].line(pipe, number % 32)
+            case.quad(pipe, surf, tile_x, tile_y, rng.randrange(2), 1, rng.randrange(2), fresh=True)
+    case.end_of_frame()
     case.end()
     return case
 
@@ -623,6 +661,36 @@ def case_hazards(seed):
                 touch(pipe, line, sset=1)
     case.drain()
     case.l2_mode((8, 40), (8, 40), True, 100, 100)
+    case.end_of_frame()
+
+    # eviction slots reused: rounds of n dirty evictions, n from 32 down to 1, each held at the L2 until all n
+    # are open, so the slot that the next eviction would take differs from round to round. After each round
+    # the lines evicted by the round before miss again with clean victims only, so no eviction follows them
+    # and their fills may wait only for a write that is still open.
+    case.test_state(2, km.depth_register(km.LEQUAL, 0, 0), 0, 0)
+    pool_sets = ((24, 25), (26, 27))
+    previous = []
+    for count in range(32, 0, -1):
+        sets = []
+        for number in range((count + 3) // 4):
+            sets.append((number % 4, pool_sets[count % 2][number // 4], min(4, count - 4 * number)))
+        evicted = []
+        for slice_index, set_index, dirty in sets:
+            for way in range(4):
+                line = pool.line(slice_index, set_index)
+                evicted.append((slice_index, line))
+                touch(slice_index, line, sset=0 if way < dirty else 2)
+        case.drain()
+        case.l2_hold(writes=count, timeout=400)
+        for slice_index, set_index, _ in sets:
+            for _ in range(4):
+                touch(slice_index, pool.line(slice_index, set_index), sset=2)
+        case.drain()
+        case.l2_hold()
+        for slice_index, line in previous:
+            touch(slice_index, line, sset=2)
+        case.drain()
+        previous = evicted
     case.end_of_frame()
     case.end()
     return case
@@ -735,6 +803,24 @@ def case_flush(seed):
     # reuse flushed lines
     case.pm_mode(PM_RANDOM, 60)
     traffic(100)
+    case.end_of_frame()
+
+    # flush while every eviction slot waits for a slow write response: each slice's walk finds dirty lines
+    # with no eviction slot free, so its requests wait in the fill/evict unit until its fr credits run out
+    case.pm_mode(PM_ALWAYS)
+    case.l2_mode((8, 40), (500, 600), True, 100, 100)
+    walk_pool = pools[0]
+    for slice_index in range(4):
+        for set_index in range(8):
+            for _ in range(4):
+                surf, tile_x, tile_y = walk_pool.line(slice_index, set_index)
+                case.quad(slice_index, surf, tile_x, tile_y, rng.randrange(2), 0, rng.randrange(2))
+    case.drain()
+    for slice_index in range(4):
+        for set_index in range(2):
+            for _ in range(4):
+                surf, tile_x, tile_y = walk_pool.line(slice_index, set_index)
+                case.quad(slice_index, surf, tile_x, tile_y, rng.randrange(2), 0, rng.randrange(2))
     case.end_of_frame()
     case.end()
     return case

@@ -123,6 +123,25 @@ def test_back_face_and_depth_pass():
     assert model.line(0x1000)[2] == 0x21000500
 
 
+def test_write_intent():
+    # depth write alone
+    model = configured_model(km.depth_register(km.NEVER, 1, 0))
+    assert model.write_intent(quad([0] * 8))
+    assert not model.write_intent(quad([0] * 8, coverage=0x00))
+    # stencil needs a nonzero write mask and one operation other than KEEP, on the quad pair's face
+    keep = km.stencil_register(km.ALWAYS, km.KEEP, km.KEEP, km.KEEP, 0xFF, 0xFF)
+    unmasked = km.stencil_register(km.ALWAYS, km.ZERO, km.KEEP, km.KEEP, 0xFF, 0x00)
+    zpass = km.stencil_register(km.ALWAYS, km.KEEP, km.KEEP, km.INCR_WRAP, 0xFF, 0x01)
+    model = configured_model(km.depth_register(km.ALWAYS, 0, 1), keep, zpass)
+    assert not model.write_intent(quad([0] * 8, face=0))
+    assert model.write_intent(quad([0] * 8, face=1))
+    model = configured_model(km.depth_register(km.ALWAYS, 0, 1), unmasked, keep)
+    assert not model.write_intent(quad([0] * 8, face=0))
+    # stencil operations count only while stencil is enabled
+    model = configured_model(km.depth_register(km.ALWAYS, 0, 0), zpass, zpass)
+    assert not model.write_intent(quad([0] * 8))
+
+
 def test_registers():
     registers = km.Registers()
     assert registers.write(km.REG_SURF_BASE, 0xFFFFFFFF) == 0
