@@ -595,7 +595,8 @@ Messages
 17. A flush sends eviction-only requests for valid dirty lines only. Clean lines are invalidated without a message.
 18. An unexpected transfer (a release without a request, a release with the wrong number of beats, an R or B for a
     slot with nothing outstanding, a fill for a line that is not reserved or whose release has not left) never
-    occurs in a correct design. The testbench checks for each of them at the partition ports.
+    occurs in a correct design. The top-level testbench cannot see the partition ports, so it catches them only
+    by their effects at the top's ports: a wrong pass mask, a wrong L2 line, or a missing response.
 
 What the models leave out
 =========================

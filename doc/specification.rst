@@ -110,8 +110,9 @@ and the quad pair waits at the FIFO head for the fill.
 On a miss, the stage chooses a victim among the ways that are not reserved. An invalid way is taken first, the
 lowest-numbered one, and otherwise the pseudo-LRU way. It writes the new tag with valid = 1, reserved = 1 and dirty
 set to the quad pair's write intent (defined in the KITE-ZC interface, section Pixel processing). It sends a fill
-request on ``fr`` with the victim's key and dirty bit, and puts a release operation into the FIFO ahead of the
-missing quad pair. A quad pair with write intent that hits a clean line sets dirty in the same cycle. Every hit and
+request on ``fr`` with the victim's key and dirty bit, and writes one FIFO entry that holds the release and the
+missing quad pair, because the FIFO banks take one write a cycle. At the head the release part goes first, under
+the release's conditions, and the entry then waits as a quad pair for the fill. A quad pair with write intent that hits a clean line sets dirty in the same cycle. Every hit and
 every allocation updates the pseudo-LRU state of the set to point away from the way used.
 
 The tag stage stalls, and reads its set again in the next cycle, in these cases:
@@ -642,5 +643,31 @@ column and the next stepping with the ECO column.
 Protocol models
 ===============
 
-The model-checking results of the two protocol models, the slice, fill/evict and L2 messages and the slice
-pipeline, and the decisions that they forced are listed in this section.
+The slice, fill/evict and L2 messages and the slice pipeline were model-checked with Murphi before their RTL,
+at the smallest size at which requests collide (KITE-ZC protocol models). ``make model`` runs both models and
+16 seeded faults, each of which must give a counterexample, in about 14 minutes on two threads. Both models pass:
+the message model explores 2.9 million states and the pipeline model 6.2 million. The properties cover ownership,
+data, order and deadlock, with DR-01 to DR-07 of the review as named properties.
+
+The models fixed these points, which this specification adopts:
+
+* A miss writes one FIFO entry that holds the release and the quad pair (section Tag stage).
+* The victim is an invalid way that is not reserved, else the pseudo-LRU way steered around reserved ways.
+* One tag write is in flight at a time and is forwarded to the next lookup. Writes are bit-masked: an allocation
+  writes the way, a write-intent hit on a clean line the dirty bit, and fill completion the reserved bit.
+* A lookup that must write a tag in a cycle in which fill completion or a walk holds the write port stalls and
+  reads its set again.
+* A release leaves the FIFO head only with every ``ev`` credit that it needs, two for a dirty victim and one
+  otherwise, and a dirty victim is read in two consecutive RD slots. The slice makes a release wait for every older
+  operation on either half of its line, which is more cautious than the models require (older write-intent
+  operations only).
+* Line-ready is set only when both halves of a fill are written.
+* A request takes all of its slots at once, in order for each slice, or waits holding none. A release that arrives
+  before its request has slots waits in its slice's release queue.
+* ``fd`` and ``ev`` beats of one line go back to back. A flush sends eviction-only requests for dirty lines only.
+
+Each counterexample of a seeded fault is written out in the KITE-ZC protocol models as a step sequence. The bench
+runs ``+test=slots``, ``+test=hazards``, ``+test=flush`` and ``+test=core_reset`` drive the same collisions at
+full size, but a bench case written from each counterexample trace, step by step, does not exist yet.
+What the models leave out (the data values and tests, more than one set and two ways, the ``in`` and ``res``
+links, the walks in the pipeline model, AXI handshakes and errors) is listed there too.
