@@ -32,7 +32,7 @@ cycle by cycle).
        slots in order. One slice may hold all 32 fill and 32 eviction slots.
      - Message model: credits conserved on ``fr``, ``ev`` and ``fd``, and no deadlock. ``+test=slots``: all slots
        taken by one slice, then by four.
-     - open
+     - passed: message model (``make model``, commit 3840471); ``+test=slots`` in signoff bench (commit dfdf366)
    * - DR-02
      - Dirty line X is chosen as a victim while 40 entries wait in the latency FIFO, and X misses again one cycle
        later. X's release reaches the fill/evict unit about 40 cycles later, so the new fill's read of X reaches
@@ -41,7 +41,7 @@ cycle by cycle).
      - A fill request carries the victim's key and dirty bit. The fill/evict unit records the eviction when the
        request takes its slots, and holds any fill of that key until the eviction's write response (rule R2).
      - Message model: the data properties. ``+test=hazards``: evict and miss again on one tile with the FIFO full.
-     - open
+     - passed: message model; ``+test=hazards`` (commit dfdf366)
    * - DR-03
      - Quad pair A hits line X with a depth write, and the next quad pair B misses and takes X's way. A reads at
        t+1, X's release reads at t+2 and A writes back at t+4. The eviction carries X without A's update.
@@ -49,7 +49,7 @@ cycle by cycle).
      - A release waits at the FIFO head until no older write-back to either half of its (set, way) is between RD
        and WB.
      - Pipeline model: the data property. ``+test=hazards``: a hit and an eviction of the same line back to back.
-     - open
+     - passed: pipeline model; ``+test=hazards`` (commit dfdf366)
    * - DR-04
      - A hit on X waits behind 20 FIFO entries when B takes X's way. If line-ready were cleared at allocation, A
        would wait for B's fill, the fill would wait for X's release (rule R1), and the release waits behind A. No
@@ -58,7 +58,7 @@ cycle by cycle).
      - Line-ready is kept per (set, way), cleared when the release leaves the FIFO head and set by the fill write.
      - Pipeline model: no deadlock. ``+test=hazards``: a hit and an eviction of one line with a deep FIFO
        ahead.
-     - open
+     - passed: pipeline model; ``+test=hazards`` (commit dfdf366)
    * - DR-05
      - Five tiles of one set miss within one L2 round trip. Four ways are reserved and the fifth lookup stalls at
        the tag stage. If fill completion had to pass the tag stage to clear reserved, nothing would move again.
@@ -66,7 +66,7 @@ cycle by cycle).
      - Fill completion and the invalidate and flush walks take the tag write port first. A stalled lookup reads
        its set again, and every tag write is forwarded to the lookup in flight.
      - Pipeline model: no deadlock. ``+test=hazards``: five misses to one set in every slice.
-     - open
+     - passed: pipeline model; ``+test=hazards`` (commit dfdf366)
    * - DR-06
      - Valid, dirty and reserved live in SRAM, which no reset clears. After ``rst_n`` in mid-traffic a set can stay
        fully reserved for ever. After power-up random lines hit, and a flush writes random addresses.
@@ -76,7 +76,7 @@ cycle by cycle).
      - Message model: core reset with the invalidate walk. ``+test=core_reset``: a core reset alone in
        mid-traffic, then an access in the first cycle after it. The four-state reset simulation of the netlist,
        with the SRAMs starting from random and from all-ones contents.
-     - open
+     - partly: message model and ``+test=core_reset`` passed (commit dfdf366); the four-state netlist simulation is open
    * - DR-07
      - ``rst_n`` alone while read ID 3 is outstanding and a write burst has sent one W beat. After the reset the
        next burst's beats are shifted by one at the L2, and the old R and B beats land in new slots.
@@ -85,7 +85,7 @@ cycle by cycle).
        as the AXI protocol requires. The integration notes state it, and the bench's L2 model resets with it.
      - Message model: core reset with the port reset. ``+test=core_reset``: a core reset alone with fills and a
        write burst open, then traffic that checks every returned line.
-     - open
+     - passed: message model reset run; ``+test=core_reset`` (commit dfdf366)
    * - DR-08
      - With a register copy in each domain, ``rst_n`` alone zeroes the fill/evict unit's surface base while APB
        still reads back the old value. With a toggle handshake, ``presetn`` alone creates a false request that
@@ -96,7 +96,7 @@ cycle by cycle).
        with ``pslverr``.
      - ``+test=apb_reset``: an APB reset alone in mid-traffic. ``+test=core_reset``: a core reset alone with APB
        traffic. Both with an APB access in the first cycle after the reset.
-     - open
+     - passed: ``+test=apb_reset`` and ``+test=core_reset`` (commit dfdf366)
    * - DR-09
      - A 128x64 bank is 8.36 x 33.6 um with all pins on its 33.6 um edge. Four banks facing one lane group stack to
        134.4 um, more than the slice's height.
@@ -104,7 +104,7 @@ cycle by cycle).
      - Four bank columns of two banks (67.2 um) and two lane groups of ``LANES``/2 pixels, each between the two
        columns that it serves, with every pin edge facing it.
      - Placement of ``kite_zs``: layout picture and the path report from RD to TA.
-     - open
+     - passed: ``kite_zs`` placed at 55.6% with +3.3 ps worst setup slack at SS (run record Slice kite_zs through global placement)
    * - DR-10
      - The result credit loop takes 8 cycles from the head decision to the returned credit, and the plan had only
        2 or 3 registers of storage on it. A slice then delivers 8 to 12 pixels a cycle instead of 32.
@@ -113,7 +113,7 @@ cycle by cycle).
      - ``+test=workload``: ``FIGURE hit_pixels_per_cycle`` and ``FIGURE hit_latency_cycles``.
        ``+test=functions``, ``+test=random_a`` and ``+test=random_b``: ``pm<i>_ready`` toggling, random and in
        bursts.
-     - open
+     - passed: ``+test=workload`` gives 32.00 pixels a cycle and 9 cycles (commit 7dfe1a1 on)
    * - DR-11
      - The plan put the supply mesh on M8 and M9 above the top level's M7. With point feeds at about 1.6 W/mm2 the
        top level's grid drops about 2.7%, more than its 2.0% share.
@@ -122,7 +122,7 @@ cycle by cycle).
        crossings of an assumed chip M8 pitch of 40 um, stated in the specification. The top level's supply layer
        is locked at M7.
      - Sign-off power and IR drop at every level.
-     - open
+     - open: needs routed levels
    * - DR-12
      - The middle of the strip carries about 1,130 bits. At 40 um that is 78% of the M4 and M6 tracks, and the
        1.6:1 outline held only if the strip did not grow.
@@ -130,7 +130,7 @@ cycle by cycle).
      - The strip is 55 um (56% of the tracks), and the outline is derived again with it: slice 146 x 79 um,
        fill/evict unit 52 x 163 um, die 354 x 223 um (1.59:1).
      - Global route of ``kite_zc``: overflow and congestion map.
-     - open
+     - open: global route of ``kite_zc`` not yet judged
    * - DR-13
      - With one in-order queue per pipe, uniformly random hits give about 2.6 quad pairs a cycle over four slices,
        about 21 pixels a cycle.
@@ -139,7 +139,7 @@ cycle by cycle).
        throughput is specified on traffic with four different target slices in every cycle, and the figure on
        random traffic is reported beside it.
      - ``+test=workload``, ``+test=random_a`` and ``+test=random_b``, each printing its figure.
-     - open
+     - passed: 32.00 pixels a cycle on four distinct slices, 20.92 and 20.41 on random traffic (commit dfdf366)
 
 The review also recomputed the tag cycle, the hit latency, the data read to write-back latency, the AXI4 path, the
 partition outlines and the hold buffers at the macro pins, and found that they close. The KITE-ZC specification
