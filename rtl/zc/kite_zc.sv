@@ -733,8 +733,18 @@ module kite_zc
     .scan_out        (scan_out[19:16])
   );
 
-  // AXI handshakes fall with the core reset at once and stay low until every slice is ready
-  assign axi_enable = core_reset_n & slices_ready;
+  // AXI handshakes fall with the core reset at once and stay low until every slice is ready.
+  // The enable is a register cleared asynchronously by the synchronized reset, so that it can stand next to the
+  // AXI pins on the south edge: the reset synchronizer sits on the west edge, too far for the 413 ps left to
+  // these outputs. Its clear is timed as a recovery check.
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      axi_enable <= 1'b0;
+    end else begin
+      axi_enable <= slices_ready;
+    end
+  end
+
   assign m_axi_awvalid = axi_awvalid & axi_enable;
   assign m_axi_wvalid = axi_wvalid & axi_enable;
   assign m_axi_bready = axi_bready & axi_enable;
