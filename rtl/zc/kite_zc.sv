@@ -215,6 +215,8 @@ module kite_zc
   logic                                axi_arvalid;
   logic                                axi_rready;
   logic                                axi_enable;
+  logic [AXI_ADDR_W-1:0]               fe_awaddr;
+  logic [AXI_ADDR_W-1:0]               fe_araddr;
 
   // synchronize the resets
   kite_reset_sync u_core_reset_sync (
@@ -702,14 +704,14 @@ module kite_zc
     .m_axi_awvalid   (axi_awvalid),
     .m_axi_awready   (m_axi_awready),
     .m_axi_awid      (m_axi_awid),
-    .m_axi_awaddr    (m_axi_awaddr),
-    .m_axi_awlen     (m_axi_awlen),
-    .m_axi_awsize    (m_axi_awsize),
-    .m_axi_awburst   (m_axi_awburst),
+    .m_axi_awaddr    (fe_awaddr),
+    .m_axi_awlen     (),
+    .m_axi_awsize    (),
+    .m_axi_awburst   (),
     .m_axi_wvalid    (axi_wvalid),
     .m_axi_wready    (m_axi_wready),
     .m_axi_wdata     (m_axi_wdata),
-    .m_axi_wstrb     (m_axi_wstrb),
+    .m_axi_wstrb     (),
     .m_axi_wlast     (m_axi_wlast),
     .m_axi_bvalid    (m_axi_bvalid),
     .m_axi_bready    (axi_bready),
@@ -718,10 +720,10 @@ module kite_zc
     .m_axi_arvalid   (axi_arvalid),
     .m_axi_arready   (m_axi_arready),
     .m_axi_arid      (m_axi_arid),
-    .m_axi_araddr    (m_axi_araddr),
-    .m_axi_arlen     (m_axi_arlen),
-    .m_axi_arsize    (m_axi_arsize),
-    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_araddr    (fe_araddr),
+    .m_axi_arlen     (),
+    .m_axi_arsize    (),
+    .m_axi_arburst   (),
     .m_axi_rvalid    (m_axi_rvalid),
     .m_axi_rready    (axi_rready),
     .m_axi_rid       (m_axi_rid),
@@ -732,6 +734,17 @@ module kite_zc
     .scan_in         (scan_in[19:16]),
     .scan_out        (scan_out[19:16])
   );
+
+  // AXI burst fields of every line, driven here so that no top pin hangs on a constant inside a partition
+  assign m_axi_awaddr = {fe_awaddr[AXI_ADDR_W-1:6], 6'b0};
+  assign m_axi_awlen = 8'd1;
+  assign m_axi_awsize = 3'd5;
+  assign m_axi_awburst = 2'b01;
+  assign m_axi_wstrb = '1;
+  assign m_axi_araddr = {fe_araddr[AXI_ADDR_W-1:6], 6'b0};
+  assign m_axi_arlen = 8'd1;
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'b01;
 
   // AXI handshakes fall with the core reset at once and stay low until every slice is ready.
   // The enable is a register cleared asynchronously by the synchronized reset, so that it can stand next to the
