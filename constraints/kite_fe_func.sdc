@@ -34,8 +34,3 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 660 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# scan ports
-# scan_en holds every scan input unused in functional mode, so scan_in reaches no register that captures
-# it, and scan_out carries nothing that a register downstream takes: neither has a functional path
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

@@ -56,10 +56,6 @@ set_input_delay {*}$core -max 380 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 380 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-# scan_en holds every scan input unused in functional mode, so scan_in reaches no register that captures
-# it, and scan_out carries nothing that a register downstream takes: neither has a functional path
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 # asynchronous resets
 # rst_n and presetn only reach reset synchronizers: bound their wire, and leave hold to the synchronizers

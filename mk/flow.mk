@@ -37,10 +37,10 @@ outlines: synth-kite_zs synth-kite_fe
 	  --fe-stat $(call flow_reports,kite_fe)/synth_stat.txt \
 	  $(if $(wildcard $(call flow_reports,kite_zc)/synth_stat.txt),--zc-stat $(call flow_reports,kite_zc)/synth_stat.txt)
 
-# Hook scripts and outlines are no prerequisites of ORFS's stages: drop a stage's database when one of
-# them is newer, so that the run restarts from that stage.
-flow_stage_inputs = "2_1_floorplan:flow/lib/post_floorplan.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl \
-  flow/$(1)/plan.tcl flow/$(1)/outline.mk" "3_3_place_gp:flow/lib/post_global_place.tcl flow/lib/scan.tcl" \
+# Settings, hook scripts and outlines are no prerequisites of ORFS's stages: drop a stage's database when
+# one of them is newer, so that the run restarts from that stage.
+flow_stage_inputs = "2_1_floorplan:flow/common.mk flow/$(1)/config.mk flow/lib/post_floorplan.tcl \
+  flow/lib/scan.tcl flow/lib/floorplan.tcl flow/$(1)/plan.tcl flow/$(1)/outline.mk" "3_3_place_gp:flow/lib/post_global_place.tcl flow/lib/scan.tcl" \
   "3_5_place_dp:flow/lib/post_detail_place.tcl"
 define flow_fresh
 	@for pair in $(call flow_stage_inputs,$(1)); do \
@@ -96,8 +96,8 @@ synth-kite_zc floorplan-kite_zc place-kite_zc: abstract-kite_zs abstract-kite_fe
 
 # checks of a placed level: constraints, floorplan, scan and settings
 $(addprefix check-place-,$(FLOW_LEVELS)): check-place-%:
-	$(call orfs,$*,run RUN_SCRIPT=flow/lib/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints)
-	@if grep -E "(WARNING|ERROR) STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(call flow_logs,$*)/check_constraints.log; then \
+	$(call orfs,$*,run RUN_SCRIPT=flow/lib/check_design.tcl RUN_LOG_NAME_STEM=check_design)
+	@if grep -E "(WARNING|ERROR) STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(call flow_logs,$*)/check_design.log; then \
 	  echo "check-place-$*: a constraint matches nothing"; exit 1; fi
 	$(call orfs,$*,run RUN_SCRIPT=flow/check_place.py RUN_LOG_NAME_STEM=check_place)
 	@grep -q '^check: 0 failed' $(call flow_logs,$*)/check_place.log

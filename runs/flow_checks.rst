@@ -3,7 +3,8 @@ Placement checks on bad inputs
 
 ``make -f mk/flow.mk check-place-LEVEL`` (and so ``ci-flow`` for the slice) fails on an unconstrained
 endpoint (``check_setup`` on the committed constraints), on a constraint that matches nothing (the STA
-warnings of that read), and on any miss of ``flow/check_place.py``: utilization, keep-outs around the
+warnings of that read), on a supply shape off the grid (``check_power_grid``), and on any miss of
+``flow/check_place.py``: utilization, keep-outs around the
 macros, macros (R0 or MY, inside the core, no overlap), pin edges and pipe order, tap distance, supply
 pins, scan chains, and routing layers of the settings and pins. Each was shown to fail once, on the slice's
 first placement with its RTL (before the scan enable was buffered, see ``flow_kite_zs_place``).
@@ -36,14 +37,15 @@ fixed pins in the floorplan.
 Constraints
 -----------
 
-A copy of the functional constraints that leaves ``res_valid`` without an output delay and names a port
+These runs took the constraint check before it was renamed ``flow/lib/check_design.tcl`` and given the
+supply grid check. A copy of the functional constraints that leaves ``res_valid`` without an output delay and names a port
 that does not exist::
 
     make -f mk/flow.mk check-place-kite_zs SDC_FILE=build/flow/scratch/kite_zs_bad.sdc
 
     [WARNING STA-0366] port 'result_valid' not found.
     Warning: There is 1 unconstrained endpoint.
-    Error: check_constraints.tcl, 21 constraints: check_setup found problems
+    Error: check_constraints.tcl, 21 constraints: check_setup found problems, see .../check_setup.rpt
     make: *** [mk/flow.mk:73: check-place-kite_zs] Error 2
 
 With only the name that matches nothing (``kite_zs_unmatched.sdc``)::

@@ -1,91 +1,86 @@
 Slice ``kite_zs`` through global placement and repair
 =====================================================
 
-The slice's RTL (commit ``7dfe1a1``, ``LANES`` = 8) was synthesized alone, floorplanned, scanned and placed
-with timing-driven global placement, placement repair and setup repair at the slow corner, with the
-functional constraints (943 ps, 30 ps setup uncertainty, 5% derates, 10% on the register files).
+The slice was synthesized alone, floorplanned, scanned and placed with timing-driven global placement,
+placement repair and setup repair at the slow corner, with the functional constraints (943 ps, 30 ps setup
+uncertainty, 5% derates, 10% on the register files). The last run took the RTL of commit ``a04d789``
+(``LANES`` = 8).
 
 Commands::
 
-    make -f mk/flow.mk outlines               # slice and fill/evict outlines from both synthesis reports
-    make -f mk/flow.mk report-place-kite_zs   # synthesis, floorplan, placement, then the report
+    make -f mk/flow.mk outlines               # outlines of all levels from both partitions' synthesis
+    make -f mk/flow.mk place-kite_zs
+    make -f mk/flow.mk report-place-kite_zs   # build/flow/kite_zs/place_report/
     make -f mk/flow.mk check-place-kite_zs
-    signoff run signoff/kite_zs.toml --early build/flow/kite_zs/results/asap7/kite_zs/base/3_place.odb
-
-(The first runs gave ``VERILOG_FILES`` by hand, before ``designs/kite_zs.json`` existed; the file list was
-the same.)
+    make -f mk/flow.mk early-kite_zs
 
 Floorplan
 ---------
 
 .. image:: kite_zs_place.png
 
-Core 151.4 x 94.0 um (die 153.5 x 96.1 um). From west to east: data banks 0/4 (MY), lane group A, banks
-1/5 (R0), FIFO banks 0/1 (MY) facing FIFO banks 2/3 (R0) with tag bank 0 and 1 on top of them at the north
+Core 150.5 x 93.4 um (die 152.7 x 95.6 um). From west to east: data banks 0/4 (MY), lane group A, banks
+1/5 (R0), FIFO banks 0/1 (MY) facing FIFO banks 2/3 (R0) with tag banks 0 and 1 on top of them at the north
 edge, FIFO bank 4 (MY), banks 2/6 (MY), lane group B, banks 3/7 (R0), and a 15 um strip along the east edge
 for the fill and eviction staging. Blue: register files; orange: scan flops; red: clock gates; green: other
-cells. The slice height (94 um of rows) is the one that makes the top 1.6:1 (``flow/size_outline.py``).
+cells. The slice's height is the one that makes the top 1.6:1 (``flow/size_outline.py``).
 
-Figures
--------
+Last run
+--------
 
-=====================================  ==============================
-cells at synthesis                     23,806 (6,280 flops, 35 clock gates)
-cells after placement and repair       26,954 (3,453 taps aside)
-cell area after placement              4,178.6 um2, macros 3,621.9 um2
-utilization (cells, taps, macros)      55.6%
-Vt mix                                 LVT 29.6%, RVT 70.4%, SLVT 0
-worst setup slack, SS, placement RC    +3.3 ps, TNS 0
-worst setup slack, SS, global route RC -183.6 ps, TNS -6.15 ns
-global route overflow                  43 (M6 14, M4 12, M5 9)
-scan                                   4 chains of 1,570 flops
-=====================================  ==============================
+=======================================  ===================================
+cells at synthesis                       23,775 (6,280 flops, 35 clock gates)
+cells after placement and repair         27,155 (3,443 taps aside)
+cell area after placement                4,192.1 um2, macros 3,621.9 um2
+utilization (cells, taps, macros)        56.3%
+Vt mix                                   LVT 27.9%, RVT 72.1%, SLVT none
+worst setup slack, SS, placement RC      -0.7 ps, TNS -0.8 ps
+worst setup slack, SS, global route RC   -159.5 ps, TNS -12.4 ns
+global route overflow                    111 (M4 38, M2 28, M6 25)
+slew, capacitance, fanout violations     none
+scan                                     4 chains of 1,570 flops
+=======================================  ===================================
 
-The paths that limit it at placement (``build/flow/kite_zs/place_report/setup_slow.rpt``)::
+Paths that limit it at placement (``setup_slow.rpt``)::
 
-    u_fifo.g_fifo_bank[0].u_fifo_bank.u_macro -> u_fifo.result_count_q[3]   +3.25 ps
-    u_evict.ev_valid -> ev_valid (port)                                       +15.5 ps
-    u_tag.bypass_entry[261] -> u_tag.fr_vkey[7]                              +33.8 ps
-    u_tag.pending_match_q -> g_data_bank[5].u_data_bank.u_macro (raddr)      +37.8 ps
+    u_tag.fr_key[17] -> scan_out[3]                                          -0.67 ps
+    u_fifo.g_fifo_bank[0].u_fifo_bank.u_macro -> u_fifo.result_count_q[3]    -0.15 ps
+    u_tag.write_valid_q -> g_data_bank[5].u_data_bank.u_macro                +3.13 ps
 
-The first path is a FIFO bank read (240 ps clock to output) through the result credit count, 17 cells
-deep, with no margin left. With global-route parasitics the same region reads worse; the repair after the
-clock tree will see it, and the RTL can take the result count off the bank's output.
+and with global-route parasitics (``setup_global_route.rpt``)::
 
-Scan enable
------------
+    u_tag.write_valid_q -> g_data_bank[5].u_data_bank.u_macro                -159.5 ps
+    u_tag.write_valid_q -> g_data_bank[4].u_data_bank.u_macro                -156.3 ps
+    u_pipe.tb_stage[18] -> g_data_bank[4].u_data_bank.u_macro                -152.8 ps
+    u_tag.write_valid_q -> u_tag.write_mask_q[45]                            -119.6 ps
 
-The first placement left ``scan_en`` on one net with 6,280 loads: the functional constraints hold it at 0,
-and repair leaves a constant net alone. The electrical report showed 41 ns of slew at every scan enable
-pin. ``flow/lib/post_global_place.tcl`` now lifts the case analysis while it repairs after stitching;
-the next placement (which also took the newest slice RTL) had no slew, capacitance or fanout violation, and its slack was +3.3 ps against +2.0 ps.
+``u_tag.write_valid_q`` drives the write enables of all eight data banks, which stand in four columns
+across the slice; its fan-out crosses the whole width. The read of FIFO bank 0 into the result credit
+count (240 ps clock to output, then 17 cells) is the other limit. Both are for the RTL to shorten.
+
+Earlier runs
+------------
+
+=====  ======================  =============  ===========  ==========  ==================================
+run    RTL                     core um        utilization  worst, SS   what changed after it
+=====  ======================  =============  ===========  ==========  ==================================
+1      ``c351f6c``             179.7 x 79.1   not reported not run     stopped: slice rows set from the
+                                                                       top's 1.6:1 instead of 79 um
+2      ``7dfe1a1``             151.4 x 94.0   54.7%        +2.0 ps     ``scan_en`` left on one net
+3      ``7dfe1a1``             151.4 x 94.0   55.6%        +3.3 ps     outline from the measured 12.5%
+                                                                       repair; chains stitched as loops
+4      ``a04d789``             150.5 x 93.4   56.3%        -0.7 ps     (last run)
+=====  ======================  =============  ===========  ==========  ==================================
+
+Run 2 left ``scan_en`` on one net with 6,280 loads: the functional constraints hold it at 0, and repair
+leaves a constant net alone, so every scan enable pin saw 41 ns of slew. ``flow/lib/post_global_place.tcl``
+now lifts the case analysis while it repairs after stitching; run 3 had no slew, capacitance or fanout
+violation. In run 3, global-route parasitics gave -183.6 ps and an overflow of 43.
 
 Checks
 ------
 
-``make -f mk/flow.mk check-place-kite_zs``::
+``make -f mk/flow.mk check-place-kite_zs`` on run 4 and ``make -f mk/flow.mk early-kite_zs`` are recorded in
+``flow_early.rst``.
 
-    constraints: check_setup clean
-    check utilization      PASS  55.6%, target 56 +- 2
-    check macros           PASS  15 macros, R0/MY, inside the core, apart
-    check keep-outs        PASS  no cell within 1.0 um of a macro
-    check pin sides        PASS  920 pins on their planned edges, none above M6
-    check taps             PASS  every cell within 30 um of a tap in its row
-    check supplies         PASS  every supply pin on its net
-    check scan chains      PASS  chains of [1570, 1570, 1570, 1570] flops, all 6280 scan flops
-    check routing layers   PASS  signals and supply pins up to M6
-
-Early sign-off on the placed database::
-
-    PASS  lock         2 of 2 items passed
-    PASS  placement    2 of 2 items passed  (taps, 26954 of 26954 cells)
-    PASS  exceptions   3 of 3 items passed
-    PASS  constrained  19 of 19 items passed
-    PASS  sdc          22 of 22 items passed
-    figures: timed_endpoints=29336 exceptions=2 excepted_endpoints=0
-    SIGNOFF PARTIAL kite_zs (not signed off): 5 passed
-
-It noted that the design description's ``flow.sdc`` lists the shift constraints, which the main mode
-does not read; that is as intended, since the shift mode has its own ``[[mode]]``.
-
-Not checked here: hold (no clock tree yet), the shift mode's timing, and anything after placement.
+Not checked here: hold (no clock tree yet), timing in the shift mode, and everything after placement.

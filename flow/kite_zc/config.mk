@@ -28,5 +28,6 @@ export MAX_ROUTING_LAYER = M7
 # the top's own chains on scan_in[23:20] and scan_out[23:20], one for the APB clock's flops
 export KITE_SCAN_CHAINS = {20 clk} {21 clk} {22 clk} {23 pclk}
 
-# placement
-export PLACE_DENSITY = 0.60
+# Placement: the top's cells fill about a fifth of the strip. At a density of 0.60 the crossbar packed into a
+# third of the strip and global routing overflowed on M2 and M3, so its cells spread wider.
+export PLACE_DENSITY = 0.35

@@ -1,4 +1,4 @@
-# Constraints of the placed design: every endpoint timed, every constraint matching something
+# Constraints and supply grid of the placed design
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,3 +20,9 @@ if {$findings ne ""} {
   error "constraints: check_setup found problems, see $report"
 }
 puts "constraints: check_setup clean"
+
+# check that every supply shape and pin reaches the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+puts "grid: VDD and VSS connected"

@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow that decided something; the records beside this file say what. Slack is
+setup at SS (0.63 V, 100 C) with the functional constraints, from placement parasitics and, in the next
+column, from global-route parasitics. No run has reached the clock tree yet, so hold, routing and DRC are
+not measured.
+
+==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
+record                      level     stage      WNS ps      TNS ps       WNS at    overflow   hold    DRC     cells, cell area  util.
+                                                                          GR, ps                                um2
+==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
+``flow_kite_zs_place`` 2    kite_zs   placed     +2.0        0            -149.1    42         --      --      26,333 / 4,059.7  54.7%
+``flow_kite_zs_place`` 3    kite_zs   placed     +3.3        0            -183.6    43         --      --      26,954 / 4,178.6  55.6%
+``flow_kite_zs_place`` 4    kite_zs   placed     -0.7        -0.8         -159.5    111        --      --      27,155 / 4,192.1  56.3%
+``flow_kite_fe_place`` 1    kite_fe   placed     -664.9      -242,907     --        --         --      --      --                --
+``flow_kite_fe_place`` 2    kite_fe   placed     -653.0      -3,254       --        --         --      --      --                --
+``flow_kite_fe_place`` 3    kite_fe   placed     -3.6        -3.8         -35.2     0          --      --      50,722 / 8,126.8  53.9%
+``flow_kite_fe_place`` 4    kite_fe   placed     -0.3        -0.5         -67.8     0          --      --      50,995 / 8,148.5  56.0%
+``flow_kite_fe_place`` 5    kite_fe   placed     +2.7        0            -24.3     0          --      --      50,973 / 8,148.1  56.0%
+``flow_kite_zc_place`` 1    kite_zc   placed     -182.6      -857.0       -1,504.9  408,974    --      --      31,022 / 4,251.5  --
+==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
+
+The top's utilization is not a target: its core holds the partitions, and its own cells sit in the strip
+and the channels.
