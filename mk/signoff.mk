@@ -15,5 +15,7 @@ test-function:
 # the main partition through global placement and repair, with its floorplan, scan and constraint checks
 test-flow: ci-flow
 
-# constraints and taps of every level before routing
-test-early: early-kite_zs early-kite_fe early-kite_zc
+# constraints and taps of every level before routing: the partitions placed, the top synthesized on their views
+test-early: test-flow
+	$(MAKE) --no-print-directory place-kite_fe synth-kite_zc
+	$(MAKE) --no-print-directory early-kite_zs early-kite_fe early-kite_zc
