@@ -61,7 +61,19 @@ fill/evict RTL drives them with constants, and the top passes them from ``u_fe``
 partition's timing view has no arc to an output that a constant drives, so at the top these pins have no
 path at all. Inside the partition the same outputs come from tie cells and ``check_setup`` is clean. The
 fix is in the RTL: the top should drive these fields itself (or the partition should not export them), so
-that no top pin hangs on a constant inside a block. Until then this check fails at the top.
+that no top pin hangs on a constant inside a block.
+
+The top now drives them (commit ``9979f84``). The same command on the top's next synthesis (the netlist of
+the placement run with -4.1 ps)::
+
+    PASS  lock         2 of 2 items passed
+    N/A   placement    a netlist has no taps to judge
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    PASS  sdc          23 of 23 items passed
+    figures: timed_endpoints=17712 exceptions=14 excepted_endpoints=344 max_delays_ns=0.943
+    SIGNOFF PARTIAL kite_zc (not signed off): 4 passed; not applicable: placement
 
 Placement checks
 ----------------
