@@ -8,7 +8,7 @@ test: test-function test-flow test-early
 
 # lock, design, bench and mutants of the top; the partitions are tested where they stand
 test-function:
-	signoff run signoff/kite_zc.toml --only lock,design,bench,mutants
+	signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/kite_zs.toml --only lock,design
 	signoff run signoff/kite_fe.toml --only lock,design
 

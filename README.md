@@ -38,6 +38,7 @@ register files) and 30 ps setup uncertainty, before clock tree synthesis and rou
 | 68 macros: per slice 8 + 2 + 5, fill/evict 8 | 68, placed R0/MY | placement checks |
 | protocol models pass | 19 runs, 16 seeded faults each caught | `make model` |
 | mutants 26 of 30 (all), 14 of 20 (control) | 24 of 30, 18 of 20 (open) | signoff mutants of `kite_zc` |
+| coverage 90% of lines and branches | 98.9% of lines, 98.9% of branches | signoff coverage of `kite_zc` |
 | setup and hold at SS and FF after routing, IR drop, DRC, LVS, max transition, hold-buffer share | not run yet | |
 
 
@@ -62,7 +63,6 @@ Open:
   simulation and the four-state reset simulation of the netlist are not done. A first clock-tree trial on
   the slice with the stock settings stopped in hold repair at the input ports (RSZ-0060 after 6,360
   buffers), because the port budgets were not re-read after the tree was built.
-- Coverage is not measured yet (it is due at RTL freeze).
 - The fill/evict partition still exports the constant AXI fields, which the top no longer uses.
 
 Nothing is signed off: no level has a SIGNOFF PASS.
@@ -79,7 +79,7 @@ level off), OpenROAD-flow-scripts at `$FLOW_HOME` with the asap7 platform, OpenR
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): signoff lock, design, bench and mutants of the top, lock and design of the partitions, the slice through global placement with its floorplan, scan and constraint checks, and early sign-off of every level |
+| `make test` | what CI runs (`.ci/run`): signoff lock, design, bench, coverage and mutants of the top, lock and design of the partitions, the slice through global placement with its floorplan, scan and constraint checks, and early sign-off of every level |
 | `make sim` | the ten testbench runs under Verilator, outside signoff |
 | `make cases` | the model's self-test, then the bench cases in `tests/cases` from `tests/gen_cases.py` |
 | `make model` | the two Murphi protocol models and their seeded faults (outside CI) |
