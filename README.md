@@ -64,6 +64,8 @@ Open:
   the slice with the stock settings stopped in hold repair at the input ports (RSZ-0060 after 6,360
   buffers), because the port budgets were not re-read after the tree was built.
 - The fill/evict partition still exports the constant AXI fields, which the top no longer uses.
+- The protocol models' counterexamples are written out as step sequences, and the bench drives the same
+  collisions at full size, but no bench case follows a counterexample trace step by step yet.
 
 Nothing is signed off: no level has a SIGNOFF PASS.
 
