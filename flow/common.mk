@@ -4,7 +4,8 @@ export KITE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export KITE_FLOW := $(KITE_ROOT)/flow
 export PLATFORM = asap7
 
-# synthesis
+# Synthesis: LVT first, so flops and clock buffers are LVT. SLVT is left out (the specification allows
+# 28% of cells): both partitions met the clock after placement without it.
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT

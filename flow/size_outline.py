@@ -95,19 +95,24 @@ def floorplan(zs, fe, zs_core_h):
     # the fill/evict column spans both slice rows and the channel between them
     fe_core_h = snap(2 * zs_die[1] + CHANNEL - 2 * MARGIN, ROW_H)
     fe_die = (fe.core_width(fe_core_h) + 2 * MARGIN, fe_core_h + 2 * MARGIN)
+    # a channel under the partitions holds the buffers of the AXI4 pins on the south edge
     top_die = (snap(2 * MARGIN + 2 * zs_die[0] + fe_die[0] + 2 * CHANNEL, SITE_W),
-               snap(2 * MARGIN + fe_die[1] + CHANNEL + STRIP, ROW_H))
+               snap(2 * MARGIN + CHANNEL + fe_die[1] + CHANNEL + STRIP, ROW_H))
     return zs_die, fe_die, top_die
 
 
-def write_outline(path, tag, header, die, core):
+def write_outline(path, tag, header, die, core, extra=()):
     lines = ["# Outline from the synthesized cell areas; written by flow/size_outline.py"] + header + [
         f"export {tag}_DIE = 0 0 {die[0]:.3f} {die[1]:.3f}",
         f"export {tag}_CORE = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}",
         f"export DIE_AREA = $({tag}_DIE)",
         f"export CORE_AREA = $({tag}_CORE)",
-    ]
-    Path(path).write_text("\n".join(lines) + "\n")
+    ] + list(extra)
+    text = "\n".join(lines) + "\n"
+    if Path(path).exists() and Path(path).read_text() == text:
+        print(f"outline: {path} unchanged")
+        return
+    Path(path).write_text(text)
     print(f"outline: wrote {path}")
 
 
@@ -166,9 +171,9 @@ def main():
         header.append(f"# {zc.describe()}; placed cells about {zc.placed:.1f} um2, "
                       f"{100 * zc.placed / strip_area:.1f}% of the strip")
     core = (MARGIN, MARGIN, top_die[0] - MARGIN, top_die[1] - MARGIN)
-    write_outline(out / "kite_zc" / "outline.mk", "KITE_ZC", header, top_die, core)
-    with open(out / "kite_zc" / "outline.mk", "a") as settings:
-        settings.write(f"export KITE_CHANNEL = {CHANNEL:.3f}\nexport KITE_STRIP = {STRIP:.3f}\n")
+    write_outline(out / "kite_zc" / "outline.mk", "KITE_ZC", header, top_die, core,
+                  [f"export KITE_CHANNEL = {CHANNEL:.3f}", f"export KITE_STRIP = {STRIP:.3f}"])
+
     return 0
 
 

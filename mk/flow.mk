@@ -31,9 +31,11 @@ $(addprefix synth-,$(FLOW_LEVELS)): synth-%:
 # Outlines of all levels from the partitions' synthesized areas; the settings are kept in flow/. The repair
 # figures are the cell area that scan-flop placement and repair added in the first placements (12.5% in
 # the slice, 10.1% in the fill/evict partition, runs/flow_kite_zs_place.rst and flow_kite_fe_place.rst).
-FLOW_REPAIR := --zs-repair 0.125 --fe-repair 0.101
+# The slice keeps the rows of its placement; the south channel that the top gained after it leaves the top
+# at 1.57:1.
+FLOW_OUTLINE := --zs-repair 0.125 --fe-repair 0.101 --slice-height 93.42
 outlines: synth-kite_zs synth-kite_fe
-	python3 flow/size_outline.py $(FLOW_REPAIR) --zs-stat $(call flow_reports,kite_zs)/synth_stat.txt \
+	python3 flow/size_outline.py $(FLOW_OUTLINE) --zs-stat $(call flow_reports,kite_zs)/synth_stat.txt \
 	  --fe-stat $(call flow_reports,kite_fe)/synth_stat.txt \
 	  $(if $(wildcard $(call flow_reports,kite_zc)/synth_stat.txt),--zc-stat $(call flow_reports,kite_zc)/synth_stat.txt)
 

@@ -19,6 +19,8 @@ record                      level     stage      WNS ps      TNS ps       WNS at
 ``flow_kite_fe_place`` 4    kite_fe   placed     -0.3        -0.5         -67.8     0          --      --      50,995 / 8,148.5  56.0%
 ``flow_kite_fe_place`` 5    kite_fe   placed     +2.7        0            -24.3     0          --      --      50,973 / 8,148.1  56.0%
 ``flow_kite_zc_place`` 1    kite_zc   placed     -182.6      -857.0       -1,504.9  408,974    --      --      31,022 / 4,251.5  --
+``flow_kite_zc_place`` 2    kite_zc   placed     -4.1        -9.2         -1,501.6  354,332    --      --      30,947 / 4,323.2  --
+``flow_kite_zc_place`` 3    kite_zc   placed     -2.4        -2.4         -1,461.1  35,412     --      --      31,094 / 4,312.0  --
 ==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
 
 The top's utilization is not a target: its core holds the partitions, and its own cells sit in the strip

@@ -23,6 +23,7 @@ level        RTL                             estimate   cells   flops   clock ga
 ``kite_zs``  commit ``7dfe1a1``              19,000     23,806  6,280   35           5,063                3,254.9
 ``kite_fe``  working tree, not committed     19,000     44,125  12,585  166          8,796                6,461.5
 ``kite_zc``  commit ``568eb4c``              12,000     23,808  4,491   24           5,084                about 3,051
+``kite_zc``  commit ``9979f84``              12,000     23,416  4,492   24           --                   about 3,037
 ===========  ==============================  =========  ======  ======  ===========  ===================  ==========
 
 Every level is over its estimate: the slice by 25% at ``LANES`` = 8, the fill/evict partition by 132% and

@@ -54,3 +54,11 @@ With only the name that matches nothing (``kite_zs_unmatched.sdc``)::
     [WARNING STA-0366] port 'result_valid' not found.
     check-place-kite_zs: a constraint matches nothing
     make: *** [mk/flow.mk:74: check-place-kite_zs] Error 1
+
+CI target
+---------
+
+``make ci-flow`` places the slice and runs its checks. After a change of ``flow/common.mk`` it restarted
+from the floorplan, reproduced the slice of ``flow_kite_zs_place`` run 4 (-0.67 ps, 56.3%, the same
+chains) and passed every check, in 12 min 43 s of wall time on 4 threads; synthesis adds about a minute
+from a clean checkout.

@@ -41,39 +41,34 @@ does not read. That is intended: the shift mode has its own ``[[mode]]``.
 Top
 ---
 
-``make -f mk/flow.mk early-kite_zc``, on ``build/flow/kite_zc/results/asap7/kite_zc/base/1_2_yosys.v``::
+``make -f mk/flow.mk early-kite_zc``, on ``build/flow/kite_zc/results/asap7/kite_zc/base/1_2_yosys.v``.
+The first run, on the top RTL of commit ``568eb4c``, failed::
 
-    N/A   placement    a netlist has no taps to judge
-    PASS  lock         2 of 2 items passed
-    PASS  exceptions   3 of 3 items passed
     FAIL  constrained  17 of 19 items passed
             fail endpoints/func: 70 endpoints are unconstrained: m_axi_araddr[0], m_axi_araddr[1],
                  m_axi_araddr[2], m_axi_araddr[3], m_axi_araddr[4] and 65 more
             fail endpoints/shift: (the same 70)
-            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
-    PASS  sdc          23 of 23 items passed
-    figures: timed_endpoints=17708 exceptions=14 excepted_endpoints=344 max_delays_ns=0.943
     SIGNOFF FAIL kite_zc (not signed off): 3 passed; failed: constrained
 
-The 70 ports are the AXI fields that never change: ``m_axi_araddr[5:0]`` and ``m_axi_awaddr[5:0]`` (lines are
-64-byte aligned), ``arlen``, ``arsize``, ``arburst``, ``awlen``, ``awsize``, ``awburst`` and ``wstrb``. The
-fill/evict RTL drives them with constants, and the top passes them from ``u_fe`` to its pins. The
-partition's timing view has no arc to an output that a constant drives, so at the top these pins have no
-path at all. Inside the partition the same outputs come from tie cells and ``check_setup`` is clean. The
-fix is in the RTL: the top should drive these fields itself (or the partition should not export them), so
-that no top pin hangs on a constant inside a block.
+The 70 ports were the AXI fields that never change: ``m_axi_araddr[5:0]`` and ``m_axi_awaddr[5:0]`` (lines
+are 64-byte aligned), ``arlen``, ``arsize``, ``arburst``, ``awlen``, ``awsize``, ``awburst`` and ``wstrb``.
+The fill/evict RTL drove them with constants and the top passed them from ``u_fe`` to its pins; the
+partition's timing view has no arc to an output that a constant drives, so at the top these pins had no
+path at all. Since commit ``9979f84`` the top drives them itself, and the same command on that RTL gives::
 
-The top now drives them (commit ``9979f84``). The same command on the top's next synthesis (the netlist of
-the placement run with -4.1 ps)::
-
-    PASS  lock         2 of 2 items passed
     N/A   placement    a netlist has no taps to judge
+    PASS  lock         2 of 2 items passed
     PASS  exceptions   3 of 3 items passed
     PASS  constrained  19 of 19 items passed
             note: timed by set_max_delay alone, with no port budget: presetn, rst_n
     PASS  sdc          23 of 23 items passed
     figures: timed_endpoints=17712 exceptions=14 excepted_endpoints=344 max_delays_ns=0.943
-    SIGNOFF PARTIAL kite_zc (not signed off): 4 passed; not applicable: placement
+    SIGNOFF PARTIAL kite_zc (not signed off): 4 passed
+
+The note is expected: the two reset inputs have no input delay, since they are asynchronous, and a
+maximum delay of one core period bounds them. The ``[[crossing]]`` entries for the resets and the APB
+handshake are in ``signoff/kite_zc.toml``; the crossing check needs a whole run, so they are not verified
+yet.
 
 Placement checks
 ----------------

@@ -15,21 +15,21 @@ Commands::
 Runs
 ----
 
-=====  ===============================  =======  ============  ===========  ==========  =====================
-run    RTL                              cells    core um       utilization  worst, SS   what it showed
-=====  ===============================  =======  ============  ===========  ==========  =====================
-1      working tree of the first draft  41,721   109.0 x 165.5 not reported -664.9 ps   ``rst_n`` gated the AXI
-                                        at synth                                        valids and 12,000 resets
-2      working tree, registered reset   44,133   95.9 x 195.2  not reported -653.0 ps   AXI valids still gated
-                                        at synth                                        by the reset pin
-3      working tree (``kite_fe.sv``     44,145   95.9 x 195.2  53.9%        -3.6 ps    chain ends 270 um from
-       gates no AXI handshake)          at synth                                        their ports; 1% too low
-4      ``a04d789``, outline for 10.1%   44,137   93.0 x 194.1  56.0%        -0.3 ps    false paths on the scan
-       repair, loop-shaped chains       at synth                                        ports left scan inputs
-                                                                                        unconstrained
-5      ``a04d789``, no false paths      44,137   93.0 x 194.1  56.0%        +2.7 ps    (last run)
-                                        at synth
-=====  ===============================  =======  ============  ===========  ==========  =====================
+=====  ================================  =========  =============  ===========  ==========  ===========================
+run    RTL                               cells at   core um        utilization  worst, SS   what it showed
+                                         synthesis
+=====  ================================  =========  =============  ===========  ==========  ===========================
+1      working tree of the first draft   41,721     109.0 x 165.5  --           -664.9 ps   ``rst_n`` gated the AXI
+                                                                                            valids and 12,000 resets
+2      working tree, registered reset    44,133     95.9 x 195.2   --           -653.0 ps   AXI valids still gated by
+                                                                                            the reset pin
+3      working tree (``kite_fe.sv``      44,145     95.9 x 195.2   53.9%        -3.6 ps     chain ends 270 um from
+       gates no AXI handshake)                                                              their ports; 0.1 point low
+4      ``a04d789``, outline for 10.1%    44,137     93.0 x 194.1   56.0%        -0.3 ps     false paths on the scan
+       repair, loop-shaped chains                                                           ports left scan inputs
+                                                                                            unconstrained
+5      ``a04d789``, no false paths       44,137     93.0 x 194.1   56.0%        +2.7 ps     (last run)
+=====  ================================  =========  =============  ===========  ==========  ===========================
 
 Runs 1 and 2: the partition's reset input fanned out to every register's synchronous reset and, through
 AND gates, to ``m_axi_awvalid``, ``wvalid``, ``arvalid``, ``rready`` and ``bready``. That is a path from

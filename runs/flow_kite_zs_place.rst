@@ -64,7 +64,7 @@ Earlier runs
 =====  ======================  =============  ===========  ==========  ==================================
 run    RTL                     core um        utilization  worst, SS   what changed after it
 =====  ======================  =============  ===========  ==========  ==================================
-1      ``c351f6c``             179.7 x 79.1   not reported not run     stopped: slice rows set from the
+1      ``c351f6c``             179.7 x 79.1   --           not run     stopped: slice rows set from the
                                                                        top's 1.6:1 instead of 79 um
 2      ``7dfe1a1``             151.4 x 94.0   54.7%        +2.0 ps     ``scan_en`` left on one net
 3      ``7dfe1a1``             151.4 x 94.0   55.6%        +3.3 ps     outline from the measured 12.5%

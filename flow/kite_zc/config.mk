@@ -16,9 +16,7 @@ export ADDITIONAL_LIBS = $(KITE_ROOT)/build/flow/kite_zs/views/kite_zs_slow.lib 
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
   $(KITE_ROOT)/build/flow/kite_zs/views/kite_zs_fast.lib $(KITE_ROOT)/build/flow/kite_fe/views/kite_fe_fast.lib
 
-# outline from the partitions' outlines
--include $(dir $(DESIGN_CONFIG))../kite_zs/outline.mk
--include $(dir $(DESIGN_CONFIG))../kite_fe/outline.mk
+# outline around the partitions, from flow/size_outline.py
 -include $(dir $(DESIGN_CONFIG))outline.mk
 
 # power grid and routing

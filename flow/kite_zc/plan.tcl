@@ -3,7 +3,8 @@
 source $::env(KITE_FLOW)/lib/floorplan.tcl
 
 # Slices 0 and 2 in the west column, the fill/evict partition in the middle, slices 1 and 3 mirrored in the
-# east column, slices 2 and 3 on the south edge, and the strip for the top's own logic along the north edge.
+# east column, the strip for the top's own logic along the north edge, and a channel along the south edge
+# for the buffers of the AXI4 pins under the fill/evict partition.
 proc kite_zc_plan {} {
   lassign [kite_core] lx ly ux uy
   set zs [[ord::get_db] findMaster kite_zs]
@@ -16,9 +17,9 @@ proc kite_zc_plan {} {
   dict set plan west_x $lx
   dict set plan fe_x [expr {$lx + $zs_w + $channel}]
   dict set plan east_x [expr {$lx + $zs_w + $channel + $fe_w + $channel}]
-  dict set plan south_y $ly
-  dict set plan north_y [expr {$ly + $zs_h + $channel}]
-  dict set plan strip_y [expr {$ly + 2 * $zs_h + $channel}]
+  dict set plan south_y [expr {$ly + $channel}]
+  dict set plan north_y [expr {$ly + $channel + $zs_h + $channel}]
+  dict set plan strip_y [expr {$ly + $channel + 2 * $zs_h + $channel}]
   dict set plan fe_w $fe_w
   return $plan
 }

@@ -19,7 +19,7 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 
 ## Targets and measured results
 
-Figures come from commit 76ace80 and the runs named; each run's record is in `runs/`. Placement figures
+Figures come from commit FIGC and the runs named; each run's record is in `runs/`. Placement figures
 are at the SS corner (0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% derates (10% on the
 register files) and 30 ps setup uncertainty, before clock tree synthesis and routing.
 
@@ -28,13 +28,13 @@ register files) and 30 ps setup uncertainty, before clock tree synthesis and rou
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns), placed slack within 5% (-47 ps) | `kite_zs` -0.7 ps, `kite_fe` +2.7 ps, `kite_zc` -4.1 ps | runs/README.rst (the last run of each level) |
+| core clock 1.06 GHz (0.943 ns), placed slack within 5% (-47 ps) | `kite_zs` -0.7 ps, `kite_fe` +2.7 ps, `kite_zc` -2.4 ps | runs/README.rst (the last run of each level) |
 | about 19,000 cells per slice | 23,806 at synthesis, 27,155 placed (`LANES` = 8) | runs/cell_counts.rst |
 | about 19,000 cells in the fill/evict partition | 44,137 at synthesis, 50,973 placed | runs/cell_counts.rst |
-| about 12,000 cells in the top | 23,808 at synthesis, 30,947 placed | runs/cell_counts.rst |
+| about 12,000 cells in the top | 23,416 at synthesis, 31,094 placed | runs/cell_counts.rst |
 | utilization 56% in both partitions | 56.3% (`kite_zs`), 56.0% (`kite_fe`) | placement runs |
 | SLVT at most 28% of cells | 0% (LVT and RVT only) | placement runs |
-| die outline about 1.6:1 | 417.7 x 259.7 um planned (1.61:1) | runs/cell_counts.rst |
+| die outline about 1.6:1 | 412.7 x 263.5 um (1.57:1) | runs/flow_kite_zc_place.rst |
 | 68 macros: per slice 8 + 2 + 5, fill/evict 8 | 68, placed R0/MY | placement checks |
 | protocol models pass | 19 runs, 16 seeded faults each caught | `make model` |
 | mutants 26 of 30 (all), 14 of 20 (control) | 24 of 30, 18 of 20 (open) | signoff mutants of `kite_zc` |
@@ -52,8 +52,9 @@ Closed:
 
 Open:
 - Global route of the top overflows: the crossbar and result buses cannot cross the partitions, which leave
-  only M7 above them (GRT overflow 408,974 and -1,505 ps with global-route parasitics). The strip and
-  channel plan of DR-12 has to be reworked before the top can be routed.
+  only M7 above them (GRT overflow 35,412, mostly M3 over the fill/evict column, and -1,461 ps with global-route
+  parasitics, on the buses to `u_zs2` and `u_zs3`). The crossbar output registers for the south slices
+  belong in the row channel (DR-12) before the top can be routed. The die is 1.57:1, short of 1.6:1.
 - The fill/evict partition and the top are far above their cell estimates (2.3 and 2 times). The extra cells
   are storage that the links and slots need (half of the fill/evict cells are flops holding 256-bit beats), not
   padding; `LANES` = 4 would save only 3% of a slice (23,138 against 23,821 cells at synthesis) and halve the
