@@ -19,7 +19,7 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 
 ## Targets and measured results
 
-Figures come from commit FIGC and the runs named; each run's record is in `runs/`. Placement figures
+Figures come from commit 4bbe170 and the runs named; each run's record is in `runs/`. Placement figures
 are at the SS corner (0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% derates (10% on the
 register files) and 30 ps setup uncertainty, before clock tree synthesis and routing.
 
