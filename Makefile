@@ -11,6 +11,7 @@ all: test
 -include mk/flow.mk
 -include mk/signoff.mk
 -include mk/scan.mk
+-include mk/eco.mk
 
 help:
 	@echo "make test       checks that CI runs: lock, design, bench, mutants, early sign-off, flow to global placement"

@@ -27,6 +27,11 @@ export MAX_ROUTING_LAYER = M7
 # the top's own chains on scan_in[23:20] and scan_out[23:20], one for the APB clock's flops
 export KITE_SCAN_CHAINS = {20 clk} {21 clk} {22 clk} {23 pclk}
 
+# Port buffers of the south slices in the strip's south rows, each at its pin's x, before global placement
+export PRE_GLOBAL_PLACE_TCL = $(KITE_FLOW)/kite_zc/port_buffers.tcl
+export KITE_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export KITE_PORT_BUFFER_ROWS = 6
+
 # Placement: the top's cells fill about a fifth of the strip. At a density of 0.60 the crossbar packed into a
 # third of the strip and global routing overflowed on M2 and M3, so its cells spread wider.
 export PLACE_DENSITY = 0.35
@@ -35,6 +40,11 @@ export PLACE_DENSITY = 0.35
 # north slices, where only M7 is free, and overflowed there (M7 carried 0.6% of its capacity); CUGR keeps
 # them on M7 over every partition.
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+
+# CUGR lays no wire on M2, so the strip's east-west traffic has M4 and M6 alone; about 1,600 wires cross
+# each north-south cut of the strip's 60 um. Derated by 25%, M4 and M6 overflowed 13,511 times; by 10%,
+# 4,494. The strip's cells fill about a fifth of it, so its M4 and M6 carry few pin and cell shapes.
+export KITE_ROUTE_DERATE = 0.10
 
 # Detailed route: at most 20 rounds. The channels between the slice rows still overflow in global route, and
 # the run must end with a routed database whose violations the sign-off run then counts.
