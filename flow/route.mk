@@ -11,10 +11,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# Global route: more rounds against congestion, and a residual overflow left to the detailed router instead of
-# stopping the run (the slice ended with one gcell at 22 of 21 tracks after 30 rounds); the stage's log keeps
-# the final overflow, and the run records report it.
+# Global route: a residual overflow is left to the detailed router instead of stopping the run; the stage's
+# log keeps the final overflow, and the run records report it. The slice kept 7 to 21 overflowing gcells after
+# 30 and after 60 rounds, and at about 10 s a round 60 rounds took 15 minutes a call, so 20 rounds.
 export PRE_GLOBAL_ROUTE_TCL = $(KITE_FLOW)/lib/pre_global_route.tcl
 export KITE_ROUTE_DERATE ?= 0.20
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 10 -allow_congestion -verbose
 export KITE_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L

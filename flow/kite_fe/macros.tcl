@@ -23,10 +23,10 @@ if {[llength $fill_banks] != 4 || [llength $evict_banks] != 4} {
 
 # fill buffer banks, pins facing west
 foreach inst $fill_banks row {0 1 2 3} {
-  kite_place_macro $inst [dict get $plan fill_x] [expr {$column_y + $row * ($bank_h + $stack_gap)}] R0
+  kite_place_register_file $inst [dict get $plan fill_x] [expr {$column_y + $row * ($bank_h + $stack_gap)}] R0
 }
 
 # eviction buffer banks, pins facing east
 foreach inst $evict_banks row {0 1 2 3} {
-  kite_place_macro $inst [dict get $plan evict_x] [expr {$column_y + $row * ($bank_h + $stack_gap)}] MY
+  kite_place_register_file $inst [dict get $plan evict_x] [expr {$column_y + $row * ($bank_h + $stack_gap)}] MY
 }

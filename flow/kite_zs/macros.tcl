@@ -16,8 +16,8 @@ if {[llength $data_banks] != 8} {
 }
 set columns [list [dict get $plan col04] MY [dict get $plan col15] R0 [dict get $plan col26] MY [dict get $plan col37] R0]
 foreach {x orient} $columns column {0 1 2 3} {
-  kite_place_macro [lindex $data_banks [expr {$column + 4}]] $x $ly $orient
-  kite_place_macro [lindex $data_banks $column] $x [expr {$ly + $bank_h + $stack_gap}] $orient
+  kite_place_register_file [lindex $data_banks [expr {$column + 4}]] $x $ly $orient
+  kite_place_register_file [lindex $data_banks $column] $x [expr {$ly + $bank_h + $stack_gap}] $orient
 }
 
 # FIFO banks: two facing stacks and one more facing the east, from the south edge up
@@ -32,7 +32,7 @@ set fifo_places [list \
   [dict get $plan fifo_b] [expr {$ly + $fifo_h + $stack_gap}] R0 \
   [dict get $plan fifo_c] $ly MY]
 foreach {x y orient} $fifo_places bank $fifo_banks {
-  kite_place_macro $bank $x $y $orient
+  kite_place_register_file $bank $x $y $orient
 }
 
 # tag banks: at the north edge, on top of the facing FIFO stacks
@@ -43,5 +43,5 @@ if {[llength $tag_banks] != 2} {
 lassign [kite_master_size [lindex $tag_banks 0]] tag_w tag_h
 lassign [kite_master_size [lindex $fifo_banks 0]] fifo_w fifo_h
 set tag_y [expr {$uy - $tag_h - 0.27}]
-kite_place_macro [lindex $tag_banks 0] [expr {[dict get $plan fifo_a] + $fifo_w - $tag_w}] $tag_y MY
-kite_place_macro [lindex $tag_banks 1] [dict get $plan fifo_b] $tag_y R0
+kite_place_register_file [lindex $tag_banks 0] [expr {[dict get $plan fifo_a] + $fifo_w - $tag_w}] $tag_y MY
+kite_place_register_file [lindex $tag_banks 1] [dict get $plan fifo_b] $tag_y R0

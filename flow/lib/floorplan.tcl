@@ -63,6 +63,33 @@ proc kite_place_macro {inst x y orient} {
     [kite_um [$box xMin]] [kite_um [$box yMin]]]
 }
 
+# Place a register file and move it by less than half an M5 pitch, so that its pin column (M4, 24 nm wide,
+# on the west edge in R0 and the east edge in MY) lies halfway between two M5 tracks. With an M5 track
+# inside the pins, the only access was a via on that track, the detailed router found no legal path from
+# it (DRT-0255 at every eviction bank of the fill/evict partition), and the banks whose pins lay between
+# tracks routed.
+proc kite_place_register_file {inst x y orient} {
+  kite_place_macro $inst $x $y $orient
+  set grid [[kite_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] track_origin track_count track_pitch
+  set pin_width [kite_dbu 0.024]
+  set box [$inst getBBox]
+  set pin_x [expr {$orient eq "MY" ? [$box xMax] - $pin_width : [$box xMin]}]
+  set wanted [expr {($track_pitch - $pin_width) / 2}]
+  set phase [expr {($pin_x - $track_origin) % $track_pitch}]
+  set shift [expr {$wanted - $phase}]
+  if {$shift > $track_pitch / 2} {
+    set shift [expr {$shift - $track_pitch}]
+  } elseif {$shift < -$track_pitch / 2} {
+    set shift [expr {$shift + $track_pitch}]
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$origin_x + $shift}] $origin_y
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-40s moved %+d nm: pins %d nm past an M5 track" [$inst getName] $shift $wanted]
+}
+
 # ports whose names match any of the patterns, bus bits in index order
 proc kite_ports {patterns} {
   set found {}
