@@ -417,7 +417,9 @@ widths at which the top level's M7 supply straps fall on every partition at the 
 drop). All are within the limit of 10 um. ``u_zs1``
 and ``u_zs3`` are mirrored (MY), so that their fill and eviction pins face ``u_fe`` too. The buses of ``u_zs0`` and
 ``u_zs1`` enter their north edges from the strip. Those of ``u_zs2`` and ``u_zs3`` run on M7 over the upper slices
-and drop into the channel between the rows.
+and drop into the channel between the rows. Each north-edge pin of a lower slice (656 in all, the clock aside) has
+a BUFx4 in the strip's six lowest rows at the pin's own x. The wire from that buffer to its pin is kept from repair,
+so it is a single vertical M7 run, and the channel between the rows carries no sideways wiring.
 
 First-cut sizes
 ---------------
@@ -464,7 +466,9 @@ Die north edge on M5, 354 um       4 pipes of ``rp`` 249 and ``pm`` 18        1,
 =================================  =========================================  ======  ========  =====
 
 At 40 um the strip would leave too few free tracks for the crossbar's own cells, so it is 55 um. Global route of
-``kite_zc`` confirms the height. The F/E south edge is the densest pin edge. The die's AXI4 pins can spread over the
+``kite_zc`` finds about 1,600 wires at each cut of the strip's middle, the crossing and the strip's own nets
+together, on M4 and M6 alone, because the top's global router (CUGR) lays no wire on M2. The top derates M2 to M6
+by 10% in global route, in place of the platform's 25%. The F/E south edge is the densest pin edge. The die's AXI4 pins can spread over the
 F/E and both channels beside it (62 um), and if the F/E's pins do not fit, the F/E widens at the expense of the
 slices.
 

@@ -86,6 +86,39 @@ demand in the channels between the slice rows, where the repair buffers that pla
 regions that would keep those buses straight left their repair buffers over the north slices, so they were taken
 out again; the crossbar output registers for the south slices in the row channel (DR-12) remain the fix to make.
 
+Port buffers of the south slices
+--------------------------------
+
+Runs 10 to 14 (flow commit ``aae0c67``, views of the placed partitions as in run 9) judge each idea by CUGR's
+global route of the placed top (``global_route -use_cugr -allow_congestion``, about 30 s).
+
+=====  ===============================================  ==============  =================================================
+run    floorplan and router                             overflow        what it showed
+=====  ===============================================  ==============  =================================================
+10     a buffer for each north-edge pin of ``u_zs2``    13,511          cells in the channel between the rows 988 -> 1;
+       and ``u_zs3`` in the strip's six lowest rows,                    the overflow now lies on M4 and M6 in the strip,
+       at the pin's x (656 buffers), CUGR                               and CUGR lays no wire on M2
+11     as 10, M2, M4 and M6 obstructed along the        14,873          the runs along the north edge moved down into
+       north edge (1.2 um)                                              the strip, no gain
+12     as 10, density 0.22 in place of 0.35             13,375          the crossbar spread from x = 100-310 um to
+                                                                        80-340 um, the same overflow
+13     as 12, FastRoute, M2 to M6 derated 20%, M7 0%    9,694           7,475 on M3 over the partitions and in the side
+                                                                        channels: FastRoute still leaves M7 (2.7% used)
+14     as 12, CUGR, M2 to M6 derated 10%                4,494           CUGR takes the derating
+=====  ===============================================  ==============  =================================================
+
+The channel between the slice rows had carried the sideways part of every net to ``u_zs2`` and ``u_zs3``: the
+repair buffers of those nets (530) and some result-queue flops sat there, away from the pins they drive. The
+port buffers (``flow/kite_zc/port_buffers.tcl``, before global placement) stand in the strip's lowest rows at the
+x of their pins, FIRM, and the wire from each to its pin is dont_touch, so the sideways run stays in the strip and
+the wire to the pin is one vertical M7 track. Placement then put one cell in that channel.
+
+What remains is the strip's east-west traffic. At every north-south cut of the strip's middle about 1,600 guides
+run on M4 and M6 (10 a gcell on M4 against 11.9 tracks), and CUGR uses no M2. This is the crossing that the
+specification sized at 1,130 bits on 2,005 tracks (56%) with M4 and M6; the strip's own cells add the rest. The
+platform derates every layer by 25%; the top derates M2 to M6 by 10%, since the strip's cells fill about a fifth
+of it and leave M4 and M6 nearly free of cell shapes. The detailed router has to settle the rest.
+
 Last run
 --------
 

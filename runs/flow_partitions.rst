@@ -76,4 +76,44 @@ again yet. The utilization check
 reads the clock-tree database against the placement target, so the figure shows what the tree and repair add
 (7.9 and 4.4 points); the target belongs to placement, which passes (57.4% and 55%).
 
-Not run yet: detailed routing, fill, GDS, the sign-off runs and the final checks of either routed partition.
+Detailed route: register-file pins on an M5 track
+-------------------------------------------------
+
+The fill/evict partition then ran from its placement through the tree with the register files behind their own
+buffers and on to detailed routing (flow of commit ``a5b179e``, 7 threads)::
+
+    make -f mk/flow.mk final-kite_fe FLOW_THREADS=7
+
+===========================================  ==================
+figure, ``kite_fe``                          value
+===========================================  ==================
+setup WNS, SS, after the tree and repair     -50.8 ps
+hold WNS, FF, after repair                   +8.34 ps
+hold buffers inserted after the tree         6,937
+global route overflow                        0 (458 s)
+setup WNS / TNS after global-route repair    -90.6 ps / -2,451 ps, worst at ``scan_out[1]``
+===========================================  ==================
+
+Detailed routing stopped in its first pass, as an earlier trial of the same partition had::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_evict_buffer.g_bank\[0\].u_sram.rdata\[0\] in worker
+    of routeBox ( 55860 39900 ) ( 59850 43890 ).
+
+All 16 failing worker boxes lie on the east edge of the four eviction banks (MY), none at the fill banks (R0).
+A register file's pins are 24 nm squares on M4 along one edge, between M4 tracks, so the router reaches them
+only by a via from M5. M5 tracks lie at 12 + 48k nm. The eviction banks' pins started 44 nm past a track, so a
+track ran 4 nm inside each pin and the via had to sit on it, and the router found no legal path from that via
+to M6 or to M4 around its neighbours. The fill banks' pins started 12 nm past a track, halfway between two, and
+routed. Commit ``69422dc`` places every register file (``kite_place_register_file``) and then moves it by less
+than half an M5 pitch so that its pins start 12 nm past a track: the eviction banks move by +16 nm. In the slice
+the data banks 0/4 (44 nm), 3/7 (24 nm), the FIFO banks 0/1 (38 nm) and tag bank 0 (32 nm) had a track inside
+their pins too.
+
+The slice's global route was stopped twice. At the platform's 25% derating FastRoute ended its 60 rounds with 7
+overflowing gcells and then repeated them with one clock net's rule dropped each time (three repeats at about
+10 s a round). At 20% (commit ``aae0c67``) it ended one call of 60 rounds with 21 overflowing gcells in 931 s,
+between the data banks near x = 52 to 65 um, y = 77 to 89 um, and repeated the rounds again after repair. Global
+route now stops after 20 rounds and leaves the rest to the detailed router.
+
+Not run yet at this point: detailed routing, fill, GDS, the sign-off runs and the final checks of either routed
+partition.

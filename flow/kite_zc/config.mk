@@ -31,6 +31,7 @@ export KITE_SCAN_CHAINS = {20 clk} {21 clk} {22 clk} {23 pclk}
 export PRE_GLOBAL_PLACE_TCL = $(KITE_FLOW)/kite_zc/port_buffers.tcl
 export KITE_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export KITE_PORT_BUFFER_ROWS = 6
+export PRE_RESIZE_TCL = $(KITE_FLOW)/kite_zc/release_port_buffers.tcl
 
 # Placement: the top's cells fill about a fifth of the strip. At a density of 0.60 the crossbar packed into a
 # third of the strip and global routing overflowed on M2 and M3, so its cells spread wider.

@@ -5,9 +5,9 @@
 # these nets sat along the channel and their wires ran there sideways, which overflowed it (17,297 at global
 # route). Here every signal pin on such an edge gets one buffer in the strip's south rows, at the pin's own
 # x: the sideways part of the net stays in the strip, and the wire from the buffer to the pin runs only on
-# the vertical M7 track above it. That wire is dont_touch and the buffer is FIRM, so that no later repair
-# moves the sideways run back into the channel; repair may still size the buffer and buffer the net that
-# feeds it. The clock pin is left to the clock tree.
+# the vertical M7 track above it. That wire is dont_touch, so that no later repair moves the sideways run
+# back into the channel; repair may still size the buffer and buffer the net that feeds it. The buffer is
+# FIRM through global placement only (release_port_buffers.tcl). The clock pin is left to the clock tree.
 
 source $::env(KITE_FLOW)/kite_zc/plan.tcl
 
