@@ -114,7 +114,8 @@ $(addprefix power-sources-,$(FLOW_LEVELS)): power-sources-%: floorplan-%
 	@grep -q '^power_sources: wrote' $(call flow_logs,$*)/power_sources.log
 
 # Views of a partition for the top, one corner a session, so that no view takes another's delays. They
-# come from the routed database; FLOW_VIEW_SOURCE=3_place lets the top start on the placed partitions.
+# come from the routed database; FLOW_VIEW_SOURCE=4_cts or 3_place lets the top start on the clock-tree or
+# placed partitions.
 FLOW_VIEW_SOURCE ?= 6_final
 FLOW_VIEW_CORNERS := WC:slow BC:fast TC:typ
 flow_views = $(FLOW_BUILD)/$(1)/views/$(1).lef $(foreach view,$(FLOW_VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(lastword $(subst :, ,$(view))).lib)
