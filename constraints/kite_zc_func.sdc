@@ -57,6 +57,14 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 380 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# A chain captures only with scan_en high, which this mode holds low, so a path into a scan input has no setup
+# check here; the shift mode times it at 5 ns. Its hold check stays, because the flow repairs in this mode
+# alone and the chains need hold repair for the shift mode. The partitions' scan inputs are named for the
+# flow, where a partition is one cell.
+set_false_path -setup -to [get_pins -hierarchical */SI]
+set_false_path -setup -to [get_pins -quiet {u_zs*/scan_in* u_fe/scan_in*}]
+set_false_path -setup -to [get_ports scan_out*]
+
 # asynchronous resets
 # rst_n and presetn only reach reset synchronizers: bound their wire, and leave hold to the synchronizers
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n presetn}]
