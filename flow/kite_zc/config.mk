@@ -20,7 +20,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 -include $(dir $(DESIGN_CONFIG))outline.mk
 
 # power grid and routing
-export MAKE_TRACKS = $(KITE_FLOW)/kite_zc/make_tracks.tcl
 export PDN_TCL = $(KITE_FLOW)/kite_zc/pdn.tcl
 export POST_PDN_TCL = $(KITE_FLOW)/kite_zc/post_pdn.tcl
 export MAX_ROUTING_LAYER = M7

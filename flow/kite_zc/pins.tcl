@@ -2,6 +2,9 @@
 
 source $::env(KITE_FLOW)/kite_zc/plan.tcl
 
+# tracks first, since the pins snap to them
+source $::env(KITE_FLOW)/kite_zc/make_tracks.tcl
+
 set plan [kite_zc_plan]
 lassign [kite_die] die_lx die_ly die_ux die_uy
 
