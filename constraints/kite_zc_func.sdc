@@ -59,10 +59,15 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # A chain captures only with scan_en high, which this mode holds low, so a path into a scan input has no setup
 # check here; the shift mode times it at 5 ns. Its hold check stays, because the flow repairs in this mode
-# alone and the chains need hold repair for the shift mode. The partitions' scan inputs are named for the
-# flow, where a partition is one cell.
-set_false_path -setup -to [get_pins -hierarchical */SI]
-set_false_path -setup -to [get_pins -quiet {u_zs*/scan_in* u_fe/scan_in*}]
+# alone and the chains need hold repair for the shift mode. The synthesized netlist has no scan flops yet, and
+# the partitions' scan inputs are leaf pins only where each partition is one cell of its timing view.
+set scan_captures [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_captures] > 0} {
+  set_false_path -setup -to $scan_captures
+}
+if {[llength [get_lib_cells -quiet {*/kite_zs */kite_fe}]] > 0} {
+  set_false_path -setup -to [get_pins {u_zs*/scan_in* u_fe/scan_in*}]
+}
 set_false_path -setup -to [get_ports scan_out*]
 
 # asynchronous resets

@@ -1,0 +1,55 @@
+Top ``kite_zc`` through the clock tree and global route
+========================================================
+
+The partitions' routed views did not exist yet, so the top ran on the views of their clock-tree databases
+(``FLOW_VIEW_SOURCE=4_cts``, commit ``554debd``): each view holds the partition's built tree with placement
+wires, written one corner a session. The partitions came from commit ``69422dc``::
+
+    make -f mk/flow.mk abstract-kite_zs abstract-kite_fe FLOW_VIEW_SOURCE=4_cts
+    make -f mk/flow.mk final-kite_zc FLOW_VIEW_SOURCE=4_cts FLOW_THREADS=6
+
+The views give the slice a clock insertion of 191.6 to 369.7 ps at SS (115.1 to 211.2 ps at FF).
+
+Run 1 (flow commit ``554debd``)
+-------------------------------
+
+================================================  ====================================================
+figure                                            value
+================================================  ====================================================
+port buffers of ``u_zs2`` and ``u_zs3``           656
+worst setup after placement, SS                   -78.6 ps (the top's clock still ideal)
+hold buffers after the tree                       2,499 (repair 570 s)
+worst setup after the tree, flow's report         -349.0 ps
+worst hold after the tree, FF                     +9.92 ps
+global route                                      stopped at pin access
+================================================  ====================================================
+
+The tree builder gave the top's registers 22 delay buffers (about 525 ps at SS) ahead of their own tree, to
+meet the partitions' insertion. The failing setup endpoints after the tree, timed again with placement wires,
+were scan inputs in the functional mode::
+
+    u_zs3/scan_in[1] (kite_zs)           1519.67 1714.29 -194.62 (VIOLATED)
+    u_fe/scan_in[0] (kite_fe)            1410.19 1498.84  -88.64 (VIOLATED)
+    scan_out[14] (output)                1433.52 1501.66  -68.14 (VIOLATED)
+
+A chain captures only with ``scan_en`` high, which the functional mode holds low, so these paths have no
+setup check there; the shift mode times them at 5 ns. The top's functional constraints now drop the setup
+check into every scan input and ``scan_out`` port and keep the hold check, since the flow repairs in that
+mode alone.
+
+Global route stopped in the router's pin access::
+
+    [ERROR DRT-0073] No access point for u_fe/cfg_addr[0] (kite_fe).
+    [ERROR DRT-0073] No access point for u_zs0/cfg_addr[0] (kite_zs).
+
+The router names the first pin of each partition only. A partition's pins lie on its own tracks (12 nm plus
+steps of 48 nm) and under its view's obstruction, which covers M1 to M6 over the whole outline, so only a
+track through the pin gives access. Every partition stands 24 nm off the top's M5 grid in x, so each M5 pin lay
+centred between two top tracks. A trial that moved ``u_zs0`` and ``u_fe`` by 24 nm cleared their M5 pins and
+stopped at their M4 pins instead (``u_zs0/ev_credit``, ``u_fe/s0_ev_credit``), whose phase differs by 24 nm
+between the upper and lower slice rows. Commit ``949c425`` starts the top's M5 tracks at 36 nm and its M4 tracks
+at 30 nm, moves the upper slice row 24 nm down (the channel between the rows is then 4.836 um), and stops the
+floorplan when a partition's pin lies off either grid. That check stopped the first floorplan with the change
+(``u_zs0: M5 pins 24 nm off the top's tracks``): the platform settings overwrite ``MAKE_TRACKS``, so commit
+``327e9cf`` remakes the two layers' tracks at the start of the pin plan. The floorplan then moved ``u_zs0`` and
+``u_zs1`` by -24 nm and passed the check.
