@@ -560,24 +560,24 @@ The tag cycle is the slice's critical path. It runs from the tag banks' clock th
 selection to the data bank address pins. The figures below are estimates at SS with derates, from the macros'
 typical view and the standard cells' tables, and the placed timing report replaces them.
 
-======================================================================  =========
-Step                                                                    ps
-======================================================================  =========
-Tag bank clock to data (218 ps, plus 10% derate)                        240
-Wire to the comparators                                                 20
-Four 20-bit compares                                                    120
-Per-way pick of the row or a write in flight, valid and reserved        60
-Hit and hit way                                                         50
-Bank address select (FIFO head or bypass, way), one mux a column       60
-Buffer tree to eight banks, 7 address bits and read enable each         90
-Wire to the bank pins                                                   30
-5% derate on the cells and wires above                                  22
-Bank address setup (50 ps, plus 10% derate)                             55
-Setup uncertainty                                                       30
-Clock skew between tag and data banks                                   20
-Total                                                                   797
-Period                                                                  943
-======================================================================  =========
+========================================================================  =========
+Step                                                                      ps
+========================================================================  =========
+Tag bank clock to data (218 ps, plus 10% derate)                          240
+Wire to the comparators                                                   20
+Four 20-bit compares                                                      120
+Per-way pick of the row or a write in flight, valid and reserved          60
+Hit and hit way                                                           50
+Bank address select (FIFO head or bypass, way), one mux a column          60
+Buffer tree to eight banks, 7 address bits and read enable each           90
+Wire to the bank pins                                                     30
+5% derate on the cells and wires above                                    22
+Bank address setup (50 ps, plus 10% derate)                               55
+Setup uncertainty                                                         30
+Clock skew between tag and data banks                                     20
+Total                                                                     797
+Period                                                                    943
+========================================================================  =========
 
 The margin of about 146 ps (15%) leaves room for the placed wires. Placing the tag banks near the data banks'
 address pins keeps the two wire terms small.
