@@ -47,6 +47,10 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 # 4,494. The strip's cells fill about a fifth of it, so its M4 and M6 carry few pin and cell shapes.
 export KITE_ROUTE_DERATE = 0.10
 
+# No repair at global route: the resizer could not build a net's tree from CUGR's routes (RSZ-0074, a net of
+# the result queue routed to 4 of its 5 pins), so the top is repaired after the tree and by the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Detailed route: at most 20 rounds. The channels between the slice rows still overflow in global route, and
 # the run must end with a routed database whose violations the sign-off run then counts.
 export DETAILED_ROUTE_END_ITERATION = 20
