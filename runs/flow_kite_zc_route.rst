@@ -53,3 +53,30 @@ floorplan when a partition's pin lies off either grid. That check stopped the fi
 (``u_zs0: M5 pins 24 nm off the top's tracks``): the platform settings overwrite ``MAKE_TRACKS``, so commit
 ``327e9cf`` remakes the two layers' tracks at the start of the pin plan. The floorplan then moved ``u_zs0`` and
 ``u_zs1`` by -24 nm and passed the check.
+
+Run 2 (flow commit ``327e9cf``)
+-------------------------------
+
+================================================  ====================================================
+figure                                            value
+================================================  ====================================================
+upper slice row moved onto the M4 tracks          -24 nm
+worst setup after placement, SS                   -1.3 ps
+hold buffers after the tree                       2,501
+worst setup after the tree, flow's report         -74.2 ps
+worst hold after the tree, FF                     +9.89 ps
+pin access                                        passed (145 s)
+global route overflow (CUGR, 10% derating)        6,930, bottleneck M4 along the north edge near x = 206 um
+================================================  ====================================================
+
+With the scan inputs' setup check gone from the functional mode, the tree stage's worst setup fell from -349.0
+to -74.2 ps. Pin access passed. The stage then stopped in the repair after global route::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'gen_result\[3\].u_queue.store\[1\]\[16\]$_DFFE_PP_/QN' and net '_00246_' at grid (239685, 210615):
+    found route to 4 pins, expected 5
+
+The resizer rebuilds each net's tree from the global routes, and CUGR's route of this net reached 4 of its 5
+pins. The top now skips that repair (``SKIP_INCREMENTAL_REPAIR``, commit ``600b1a5``): it is repaired after the
+tree, and the ECO stage takes what detailed routing leaves. The run went on from its clock-tree database with
+that setting given on the command line.

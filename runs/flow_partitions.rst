@@ -115,5 +115,36 @@ overflowing gcells and then repeated them with one clock net's rule dropped each
 between the data banks near x = 52 to 65 um, y = 77 to 89 um, and repeated the rounds again after repair. Global
 route now stops after 20 rounds and leaves the rest to the detailed router.
 
+Both partitions then ran again from synthesis results with commit ``69422dc`` (8 and 7 threads)::
+
+    make -f mk/flow.mk final-kite_zs FLOW_THREADS=8
+    make -f mk/flow.mk final-kite_fe FLOW_THREADS=7
+
+===========================================  ==================  ==================
+figure                                       ``kite_zs``         ``kite_fe``
+===========================================  ==================  ==================
+register files moved onto the M5 phase       15 (-20 to +22 nm)  4 (+16 nm each)
+setup WNS after the tree and repair, SS      -14.1 ps            -39.0 ps
+hold WNS after repair, FF                    +8.82 ps            +10.00 ps
+hold buffers inserted after the tree         5,124               7,808
+global route overflow                        166 (20 rounds,     0
+                                             1,088 s)
+setup WNS before the global-route repair     --                  -449.4 ps
+setup / hold WNS after that repair           --                  -415.3 / -297.6 ps
+===========================================  ==================  ==================
+
+The fill/evict partition's global-route stage went wrong after its design repair (611 buffers on 231 nets):
+setup read -449.4 ps at ``scan_out[2]`` with 1,624 failing endpoints, and hold -297.6 ps at 5,904 endpoints,
+against -90.6 and -9.6 ps in the run before. A global route of the same clock-tree database outside the flow
+(5 rounds, the same derating, no repair) reads -65.2 ps setup, again at ``scan_out[2]``, and -16.8 ps hold. So
+the swing comes with the flow's repair at global route, not with the route; its cause is not found yet. The
+``scan_out[2]`` path is the chain's last flop in the AR queue, 152 ps of wire from the pin, against the 660 ps
+port budget that the functional mode gives every port.
+
+The slice's global route took 1,088 s for 20 rounds, since FastRoute repeated them with four clock nets' rules
+dropped one after another, and the repair after it ran for more than an hour. Neither partition had reached
+detailed routing when this record was written, so the register files' new position is not yet proven in the
+detailed router.
+
 Not run yet at this point: detailed routing, fill, GDS, the sign-off runs and the final checks of either routed
 partition.

@@ -20,7 +20,7 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 ## Targets and measured results
 
 Figures come from the runs named, each at the commits its record in `runs/` gives: the slice's RTL at e865f49, the
-fill/evict partition's at 1079bf8, the flow at c883c9c to 957dfec and the bench at bced84d. Timing is at
+fill/evict partition's at 1079bf8, the flow at c883c9c to 327e9cf and the bench at bced84d. Timing is at
 the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the register files) and 30 ps setup
 uncertainty. Figures after the clock tree come from the flow's own repair reports, not from sign-off.
 
@@ -29,8 +29,8 @@ uncertainty. Figures after the clock tree come from the flow's own repair report
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | after the clock tree and repair: `kite_zs` +0.8 ps, `kite_fe` -52.8 ps; the top not yet timed on routed views | runs/flow_partitions.rst |
-| hold at FF, 5 ps uncertainty | after the clock tree: `kite_zs` +9.3 ps, `kite_fe` +8.3 ps (10 ps repair margin) | runs/flow_partitions.rst |
+| core clock 1.06 GHz (0.943 ns) | after the clock tree and repair (flow 69422dc): `kite_zs` -14.1 ps, `kite_fe` -39.0 ps; at global route `kite_fe` -415.3 ps (see Open); the top -1.3 ps placed on the partitions' clock-tree views | runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
+| hold at FF, 5 ps uncertainty | after the clock tree (flow 69422dc): `kite_zs` +8.8 ps, `kite_fe` +10.0 ps (10 ps repair margin) | runs/flow_partitions.rst |
 | about 19,000 cells per slice | 25,370 at synthesis (`LANES` = 8) | runs/cell_counts.rst |
 | about 19,000 cells in the fill/evict partition | 40,769 at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
@@ -42,8 +42,8 @@ uncertainty. Figures after the clock tree come from the flow's own repair report
 | protocol models pass | 19 runs, 16 seeded faults each caught | `make model` |
 | mutants 26 of 30 (all), 14 of 20 (control) | 25 of 30, 18 of 20 (open, survivors argued in signoff/pending) | signoff mutants of `kite_zc` |
 | coverage 90% of lines and branches | passed, 3 of 3 items (at commit 1079bf8) | signoff coverage of `kite_zc` |
-| global route without overflow | `kite_fe` 0, `kite_zs` 7 (after 60 rounds), top 17,297 (CUGR, placed views) | runs/README.rst |
-| hold buffers under 10% of cell area | after the clock tree: `kite_zs` 6.80%, `kite_fe` 5.34% | runs/flow_partitions.rst |
+| global route without overflow | `kite_fe` 0, `kite_zs` 166 (20 rounds, 20% derating), top 4,494 (CUGR of the placed top with port buffers, 10% derating) | runs/README.rst |
+| hold buffers under 10% of cell area | after the clock tree: `kite_zs` 6.80% (957dfec; 5,124 buffers at 69422dc), `kite_fe` 5.34% (c883c9c; 7,808 buffers at 69422dc) | runs/flow_partitions.rst |
 | setup and hold after routing, IR drop, DRC, LVS, max transition | not measured yet: no level has finished detailed routing | |
 
 
@@ -55,26 +55,42 @@ Closed:
   bench check), constraints for `func` and `shift`, and the flow through global placement at every level.
 - The second review's cases DR-14 to DR-17 (a test-state change under traffic, flush status, `qid` reuse, resets
   during an APB access), each with its test; the APB read data now survives a core reset.
+- The top's channel between the slice rows: each north-edge pin of `u_zs2` and `u_zs3` has a buffer in the
+  strip above its own x, so the channel carries no sideways wiring (cells there 988 -> 1).
+- The register files' pin access: every register file's pin column now lies halfway between two M5 tracks; with a
+  track inside the pins the fill/evict partition's detailed route had stopped at every eviction bank (DRT-0255).
+- The partitions' pin access at the top: the top's M4 and M5 tracks now run through the partitions' pins; they
+  lay between two tracks and global route stopped at pin access (DRT-0073).
 
 Open:
-- No level is routed to the end yet. Both partitions pass the clock tree and global route from the committed
-  RTL; their detailed routing, GDS and sign-off runs in both modes, the top's run on the routed partitions' views,
-  flat timing and the final checks (`flow/check_final.py`) have not run.
-- Setup after the clock tree: the fill/evict partition misses by 52.8 ps (AXI ready into the output registers).
-  The slice meets it (+0.8 ps) once each register file's clock pins sit behind a buffer of their own; hung straight
-  on leaf nets they had spread its registers over 296 ps and cost 8,948 hold buffers (12.42% of cell area, now
-  4,606 and 6.80%). The slice's global route and detailed route have not run again with that change.
-- The top's global route overflows in the channels between the slice rows (17,297 with CUGR): the repair buffers
-  on the buses to `u_zs2` and `u_zs3` run along those channels. The crossbar output registers for the south
-  slices belong in the row channel (DR-12).
-- Mutants: 25 of 30 caught (26 needed); the five survivors are argued unobservable or equivalent (signoff/pending).
+- No level is routed to the end yet: no GDS, no sign-off run of a routed level in either mode, no flat timing and
+  no final checks (`flow/check_final.py`) on a routed database. Runs in progress at this commit are listed
+  below with the stage they had reached.
+- The fill/evict partition at global route (flow 69422dc): setup -415.3 ps (worst at `scan_out[2]`) and hold -297.6
+  ps at 5,904 endpoints, against -90.6 and -9.6 ps in the run before it (flow a5b179e) from the same RTL. The
+  swing is in paths to and from ports; the suspected cause, port budgets fixed at the clock tree against a
+  clock latency that moves at global route, is not confirmed.
+- The slice's global route: 166 overflowing gcells after 20 rounds (21 after 60), around the tag banks and the
+  FIFO column where the quad-pair pins enter; FastRoute repeats its rounds with one clock rule dropped each time,
+  so a global route call takes 15 to 18 minutes.
+- The top's strip: CUGR lays no wire on M2, so the strip's east-west traffic (about 1,600 wires a cut) has M4 and
+  M6 alone; 4,494 overflowing gcells remain at a 10% derating. The top ran on the partitions' clock-tree views,
+  not on routed views.
+- Scan in the partitions' functional mode: the partitions' `scan_out` ports carry the 660 ps port budget and miss
+  it (`kite_fe` worst endpoint); the top's functional constraints drop the setup check into scan inputs, the
+  partitions' do not yet. That exception rests on `scan_en` reaching every scan flop's SE pin as a constant 0
+  under the functional case analysis; no script of the project checks that yet.
+- Mutants: 25 of 30 caught (26 needed); two rounds of probes found no port-level difference for the five
+  survivors (signoff/pending gives the measured reasons).
 - Every level is above its cell estimate: the slice by 34%, the fill/evict partition by 115% and the top by 95%.
   The extra cells are storage and timing copies, not padding (runs/cell_counts.rst).
 - DR-11, DR-12 and DR-18 wait for routed levels; DR-06 (four-state simulation of the netlist) for the final netlist.
 - The protocol models' counterexamples are written out as step sequences, and the bench drives the same
   collisions at full size, but no bench case follows a counterexample trace step by step yet.
+- The scripted ECO stage (`flow/lib/eco.tcl`, `make eco-LEVEL`) is not in this commit yet.
 
-Nothing is signed off: no level has a SIGNOFF PASS. The RTL is not frozen.
+Nothing is signed off: no level has a SIGNOFF PASS. The RTL is not frozen: the fill/evict partition's timing at
+global route is not understood yet, and the mutant bar is not met.
 
 
 ## Tools
