@@ -17,4 +17,9 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(KITE_FLOW)/lib/pre_global_route.tcl
 export KITE_ROUTE_DERATE ?= 0.20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 10 -allow_congestion -verbose
+# No repair at global route. After its design repair the slice's incremental route stopped with GRT-0232
+# (congestion too high) an hour in, and the fill/evict partition read -449.4 ps setup and -297.6 ps hold where a
+# plain global route of the same database reads -65.2 and -16.8 ps. Repair comes after the tree and in the ECO
+# stage on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export KITE_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
