@@ -42,6 +42,7 @@ record                      level     stage      WNS ps      TNS ps       WNS at
 ``flow_partitions`` zs 4    kite_zs   tree       -14.1       --           --        166        +8.82   --      --                --
 ``flow_partitions`` fe 3    kite_fe   tree       -39.0       -2,317.8     -415.3    0          +10.00  --      --                --
 ``flow_kite_zc_route`` 2    kite_zc   placed     -1.3        --           --        --         --      --      --                --
+``flow_kite_zc_route`` 2    kite_zc   tree       -74.2       --           --        6,930      +9.89   --      --                --
 ==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
 
 The top's utilization is not a target: its core holds the partitions, and its own cells sit in the strip

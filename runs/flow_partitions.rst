@@ -142,9 +142,15 @@ the swing comes with the flow's repair at global route, not with the route; its 
 port budget that the functional mode gives every port.
 
 The slice's global route took 1,088 s for 20 rounds, since FastRoute repeated them with four clock nets' rules
-dropped one after another, and the repair after it ran for more than an hour. Neither partition had reached
-detailed routing when this record was written, so the register files' new position is not yet proven in the
-detailed router.
+dropped one after another. Its design repair then added 468 buffers on 233 nets, and the incremental route
+after it stopped an hour later::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The overflow lies around the tag banks and the FIFO column (x = 50 to 70 um, y = 70 to 95 um), where the
+quad-pair pins enter from the north edge and the two tag banks face each other across a 6 um channel. Both
+partitions skip the repair at global route from commit ``ff1538c`` on; their global route and detailed route
+ran again from the clock-tree databases above, with that setting given on the command line.
 
 Not run yet at this point: detailed routing, fill, GDS, the sign-off runs and the final checks of either routed
 partition.

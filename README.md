@@ -42,7 +42,7 @@ uncertainty. Figures after the clock tree come from the flow's own repair report
 | protocol models pass | 19 runs, 16 seeded faults each caught | `make model` |
 | mutants 26 of 30 (all), 14 of 20 (control) | 25 of 30, 18 of 20 (open, survivors argued in signoff/pending) | signoff mutants of `kite_zc` |
 | coverage 90% of lines and branches | passed, 3 of 3 items (at commit 1079bf8) | signoff coverage of `kite_zc` |
-| global route without overflow | `kite_fe` 0, `kite_zs` 166 (20 rounds, 20% derating), top 4,494 (CUGR of the placed top with port buffers, 10% derating) | runs/README.rst |
+| global route without overflow | `kite_fe` 0, `kite_zs` 166 (20 rounds, 20% derating), top 6,930 (CUGR after the tree, 10% derating) | runs/README.rst |
 | hold buffers under 10% of cell area | after the clock tree: `kite_zs` 6.80% (957dfec; 5,124 buffers at 69422dc), `kite_fe` 5.34% (c883c9c; 7,808 buffers at 69422dc) | runs/flow_partitions.rst |
 | setup and hold after routing, IR drop, DRC, LVS, max transition | not measured yet: no level has finished detailed routing | |
 
@@ -64,18 +64,19 @@ Closed:
 
 Open:
 - No level is routed to the end yet: no GDS, no sign-off run of a routed level in either mode, no flat timing and
-  no final checks (`flow/check_final.py`) on a routed database. Runs in progress at this commit are listed
-  below with the stage they had reached.
-- The fill/evict partition at global route (flow 69422dc): setup -415.3 ps (worst at `scan_out[2]`) and hold -297.6
-  ps at 5,904 endpoints, against -90.6 and -9.6 ps in the run before it (flow a5b179e) from the same RTL. The
-  swing is in paths to and from ports; the suspected cause, port budgets fixed at the clock tree against a
-  clock latency that moves at global route, is not confirmed.
-- The slice's global route: 166 overflowing gcells after 20 rounds (21 after 60), around the tag banks and the
-  FIFO column where the quad-pair pins enter; FastRoute repeats its rounds with one clock rule dropped each time,
-  so a global route call takes 15 to 18 minutes.
+  no final checks (`flow/check_final.py`) on a routed database. At this commit both partitions are in global
+  route again from their clock-tree databases and the top is in its first detailed route (runs/flow_partitions.rst,
+  runs/flow_kite_zc_route.rst); none has finished.
+- The fill/evict partition's repair at global route (flow 69422dc) turned setup from -65.2 ps (a plain global route
+  of the same database) into -449.4 ps at `scan_out[2]`, with hold -297.6 ps at 5,904 endpoints; the cause is
+  not found. The partitions now skip that repair and leave it to the ECO stage.
+- The slice's global route: 166 overflowing gcells after 20 rounds, around the tag banks and the FIFO column where
+  the quad-pair pins enter; after its design repair the incremental route stopped with GRT-0232 an hour in.
+  FastRoute repeats its rounds with one clock rule dropped each time, so one call takes 15 to 18 minutes.
 - The top's strip: CUGR lays no wire on M2, so the strip's east-west traffic (about 1,600 wires a cut) has M4 and
-  M6 alone; 4,494 overflowing gcells remain at a 10% derating. The top ran on the partitions' clock-tree views,
-  not on routed views.
+  M6 alone; 6,930 overflowing gcells remain at a 10% derating, and the first detailed route pass counted 4,202
+  violations at 40%. The top ran on the partitions' clock-tree views, not on routed views, and skips the repair
+  at global route (RSZ-0074 on CUGR's routes).
 - Scan in the partitions' functional mode: the partitions' `scan_out` ports carry the 660 ps port budget and miss
   it (`kite_fe` worst endpoint); the top's functional constraints drop the setup check into scan inputs, the
   partitions' do not yet. That exception rests on `scan_en` reaching every scan flop's SE pin as a constant 0
