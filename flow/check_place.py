@@ -239,7 +239,14 @@ class Checker:
                         if not self.reaches(enable, self.block.findInst(name).findITerm("SE"), set())]
         if loose_enable:
             problems.append(f"{len(loose_enable)} scan enables not on scan_en")
-        self.result("scan chains", not problems, f"chains of {lengths} flops, all {len(scan_flops)} scan flops"
+        partitions = [inst for inst in self.block.getInsts()
+                      if inst.getMaster().isBlock() and inst.findITerm("scan_en") is not None]
+        loose_partitions = [inst.getName() for inst in partitions
+                            if not self.reaches(enable, inst.findITerm("scan_en"), set())]
+        if loose_partitions:
+            problems.append(f"partition scan enables not on scan_en: {loose_partitions}")
+        self.result("scan chains", not problems, f"chains of {lengths} flops, all {len(scan_flops)} scan flops, "
+                    f"every scan enable on scan_en through buffers ({len(partitions)} partitions)"
                     if not problems else "; ".join(problems[:5]))
 
     def reaches(self, net, target, seen):

@@ -217,3 +217,15 @@ Not yet run: the script on a ``6_final.odb`` with its extracted SPEF, since no l
 the clock check at the top level. At the top a partition's ``clk`` pin counts as a macro clock pin, and its
 arrival there leaves out the partition's own insertion delay, which the top's tree is balanced against, so
 the top's skew figure will need that delay added before it means the same as a partition's.
+
+Scan enables of the partitions
+------------------------------
+
+The top's functional constraints drop the setup check into every scan input (see the top's clock-tree and
+global-route record), which holds only if ``scan_en`` reaches every scan flop's SE pin as the constant that the
+functional mode sets. ``flow/check_place.py`` already checked that each scan flop's SE pin of a level lies on
+``scan_en`` through buffers alone. It now also checks, at the top, that each partition's ``scan_en`` pin does.
+On the top's placed database of flow commit ``327e9cf`` it passes (5 partitions); on a copy with
+``u_zs2/scan_en`` disconnected it fails::
+
+    check scan chains      FAIL  partition scan enables not on scan_en: ['u_zs2']
