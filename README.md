@@ -79,8 +79,8 @@ Open:
   at global route (RSZ-0074 on CUGR's routes).
 - Scan in the partitions' functional mode: the partitions' `scan_out` ports carry the 660 ps port budget and miss
   it (`kite_fe` worst endpoint); the top's functional constraints drop the setup check into scan inputs, the
-  partitions' do not yet. That exception rests on `scan_en` reaching every scan flop's SE pin as a constant 0
-  under the functional case analysis; no script of the project checks that yet.
+  partitions' do not yet. That exception rests on `scan_en` reaching every scan flop's SE pin through buffers
+  alone, which `flow/check_place.py` checks at each level and, at the top, for each partition's `scan_en` pin.
 - Mutants: 25 of 30 caught (26 needed); two rounds of probes found no port-level difference for the five
   survivors (signoff/pending gives the measured reasons).
 - Every level is above its cell estimate: the slice by 34%, the fill/evict partition by 115% and the top by 95%.
