@@ -122,7 +122,7 @@ of it and leave M4 and M6 nearly free of cell shapes. The detailed router has to
 Last run
 --------
 
-.. image:: kite_zc_place.png
+The picture of the top's last placement is in the top's clock-tree and global-route record.
 
 Die 412.7 x 263.5 um. Slices 0 and 2 (R0) in the west column, the fill/evict partition in the middle,
 slices 1 and 3 (MY) in the east column, 5 um channels between them and along the south edge, and the 55 um

@@ -57,6 +57,12 @@ floorplan when a partition's pin lies off either grid. That check stopped the fi
 Run 2 (flow commit ``327e9cf``)
 -------------------------------
 
+.. image:: kite_zc_place.png
+
+The placed top of this run (``make -f mk/flow.mk report-place-kite_zc``): the port buffers line the strip's lowest
+rows above the slice columns, and the channel between the slice rows is empty. 30,311 cells (5,386 taps aside),
+4,216.5 um2, LVT 20.2%, RVT 79.8%.
+
 ================================================  ====================================================
 figure                                            value
 ================================================  ====================================================
