@@ -86,3 +86,7 @@ The resizer rebuilds each net's tree from the global routes, and CUGR's route of
 pins. The top now skips that repair (``SKIP_INCREMENTAL_REPAIR``, commit ``600b1a5``): it is repaired after the
 tree, and the ECO stage takes what detailed routing leaves. The run went on from its clock-tree database with
 that setting given on the command line.
+
+Detailed routing of run 2 started from that global route (20 passes at most, 6 threads, shared with both
+partitions' runs). Its first pass ended with 8,474 violations after 54.6 minutes; the later passes had not
+ended when this record was written.

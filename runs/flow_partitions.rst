@@ -152,5 +152,15 @@ quad-pair pins enter from the north edge and the two tag banks face each other a
 partitions skip the repair at global route from commit ``ff1538c`` on; their global route and detailed route
 ran again from the clock-tree databases above, with that setting given on the command line.
 
-Not run yet at this point: detailed routing, fill, GDS, the sign-off runs and the final checks of either routed
-partition.
+In that second try the fill/evict partition's detailed route got past the eviction banks: its first pass
+reached 30% with 10,053 violations and no DRT-0255, where the run before had stopped at 10% with 16 of them. The
+slice's global route again ended with 166 overflowing gcells after 20 rounds (1,033 s), and the stage then
+stopped in the incremental route that follows the power recovery, which the flow runs even without repair::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+So the slice needs a global route without overflow: the crowding around its tag banks has to be relieved in
+the floorplan.
+
+Not run yet at this point: detailed routing to the end, fill, GDS, the sign-off runs and the final checks of
+either routed partition.

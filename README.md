@@ -64,15 +64,17 @@ Closed:
 
 Open:
 - No level is routed to the end yet: no GDS, no sign-off run of a routed level in either mode, no flat timing and
-  no final checks (`flow/check_final.py`) on a routed database. At this commit both partitions are in global
-  route again from their clock-tree databases and the top is in its first detailed route (runs/flow_partitions.rst,
-  runs/flow_kite_zc_route.rst); none has finished.
+  no final checks (`flow/check_final.py`) on a routed database. At this commit the fill/evict partition and the
+  top are in detailed route (the partition's first pass past its eviction banks without DRT-0255, the top's first
+  pass at 8,474 violations), and the slice's global route stops with 166 overflowing gcells (GRT-0116)
+  (runs/flow_partitions.rst, runs/flow_kite_zc_route.rst).
 - The fill/evict partition's repair at global route (flow 69422dc) turned setup from -65.2 ps (a plain global route
   of the same database) into -449.4 ps at `scan_out[2]`, with hold -297.6 ps at 5,904 endpoints; the cause is
   not found. The partitions now skip that repair and leave it to the ECO stage.
 - The slice's global route: 166 overflowing gcells after 20 rounds, around the tag banks and the FIFO column where
-  the quad-pair pins enter; after its design repair the incremental route stopped with GRT-0232 an hour in.
-  FastRoute repeats its rounds with one clock rule dropped each time, so one call takes 15 to 18 minutes.
+  the quad-pair pins enter. The flow's incremental routes then stop (GRT-0232 after the design repair, GRT-0116
+  after the power recovery without it), so the slice needs a floorplan that routes without overflow. FastRoute
+  repeats its rounds with one clock rule dropped each time, so one call takes 15 to 18 minutes.
 - The top's strip: CUGR lays no wire on M2, so the strip's east-west traffic (about 1,600 wires a cut) has M4 and
   M6 alone; 6,930 overflowing gcells remain at a 10% derating, and the first detailed route pass counted 4,202
   violations at 40%. The top ran on the partitions' clock-tree views, not on routed views, and skips the repair
