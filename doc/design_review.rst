@@ -131,7 +131,9 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
      - The strip is 55 um (56% of the tracks), and the outline is derived again with it: slice 146 x 79 um,
        fill/evict unit 52 x 163 um, die 354 x 223 um (1.59:1).
      - Global route of ``kite_zc``: overflow and congestion map.
-     - open: global route of ``kite_zc`` not yet judged
+     - open: CUGR's global route of the top after the tree leaves 6,930 overflowing gcells, on M4 and M6 in the
+       strip (CUGR lays no wire on M2), about 1,600 wires at each cut of the strip's middle; the first detailed
+       route pass ended with 8,474 violations (flow commit 327e9cf, the top's clock-tree and global-route record)
    * - DR-13
      - With one in-order queue per pipe, uniformly random hits give about 2.6 quad pairs a cycle over four slices,
        about 21 pixels a cycle.

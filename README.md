@@ -20,7 +20,7 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 ## Targets and measured results
 
 Figures come from the runs named, each at the commits its record in `runs/` gives: the slice's RTL at e865f49, the
-fill/evict partition's at 1079bf8, the flow at c883c9c to 327e9cf and the bench at bced84d. Timing is at
+fill/evict partition's at 1079bf8, the flow at c883c9c to ff1538c and the bench at bced84d. Timing is at
 the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the register files) and 30 ps setup
 uncertainty. Figures after the clock tree come from the flow's own repair reports, not from sign-off.
 
