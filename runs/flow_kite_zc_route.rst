@@ -88,5 +88,5 @@ tree, and the ECO stage takes what detailed routing leaves. The run went on from
 that setting given on the command line.
 
 Detailed routing of run 2 started from that global route (20 passes at most, 6 threads, shared with both
-partitions' runs). Its first pass ended with 8,474 violations after 54.6 minutes; the later passes had not
-ended when this record was written.
+partitions' runs). Its first pass ended with 8,474 violations after 54.6 minutes; the second pass stood at 9,038
+violations at 30% when this record was written.

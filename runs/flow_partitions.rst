@@ -153,7 +153,7 @@ partitions skip the repair at global route from commit ``ff1538c`` on; their glo
 ran again from the clock-tree databases above, with that setting given on the command line.
 
 In that second try the fill/evict partition's detailed route got past the eviction banks: its first pass
-reached 30% with 10,053 violations and no DRT-0255, where the run before had stopped at 10% with 16 of them. The
+reached 50% with 10,053 violations and no DRT-0255, where the run before had stopped at 10% with 16 of them. The
 slice's global route again ended with 166 overflowing gcells after 20 rounds (1,033 s), and the stage then
 stopped in the incremental route that follows the power recovery, which the flow runs even without repair::
 
