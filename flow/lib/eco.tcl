@@ -1,0 +1,278 @@
+# Timing and transition ECO on a routed level
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Read a parasitics file at every corner. The kit has one set of extraction rules, so the slow and the fast
+# corner share one SPEF.
+proc kite_eco_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+# Report setup, hold, slew and capacitance misses at every corner; return their count.
+proc kite_eco_report {when} {
+  set misses 0
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -corner $corner -max]
+    set setup_total [sta::total_negative_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    set hold_total [sta::total_negative_slack -corner $corner -min]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner
+    set slews [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -scenes $corner
+    set loads [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+    puts [format "eco: %s, %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps; %d slew and %d capacitance misses" \
+      $when $corner [expr {min($setup, 0)}] $setup_total [expr {min($hold, 0)}] $hold_total $slews $loads]
+    if {$setup < 0} {
+      incr misses
+    }
+    if {$hold < 0} {
+      incr misses
+    }
+    incr misses [expr {$slews + $loads}]
+  }
+  return $misses
+}
+
+# Name a net's terminals, so that a net whose pins changed can be found after the repair.
+proc kite_eco_terminals {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+proc kite_eco_unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set started [clock seconds]
+set source $::env(KITE_ECO_SOURCE)
+set out $::env(RESULTS_DIR)
+log_cmd read_db $source/6_final.odb
+set block [ord::get_db_block]
+
+# Time the routed level with the parasitics that its final report extracted. An extraction in this session
+# would reorder the routed wires, which the detailed router then no longer reads as connected.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {![file exists $source/6_final.spef]} {
+  error "eco: $source/6_final.spef is missing"
+}
+kite_eco_parasitics $source/6_final.spef
+set constraints $::env(SDC_FILE)
+if {[env_var_exists_and_non_empty KITE_ECO_SDC]} {
+  set constraints $::env(KITE_ECO_SDC)
+}
+set ::clock_tree_built 1
+log_cmd read_sdc $constraints
+set_propagated_clock [all_clocks]
+set misses [kite_eco_report before]
+
+# A level without misses keeps its routed database as it is.
+if {$misses == 0} {
+  puts "eco: no setup, hold, slew or capacitance misses, so the routed database is kept unchanged"
+  file copy -force $source/6_final.odb $out/6_1_fill.odb
+  write_sdc -no_timestamp $out/6_1_fill.sdc
+  puts "eco: wrote $out/6_1_fill.odb in [expr {[clock seconds] - $started}] s"
+  exit
+}
+
+# Keep the registers: no register cell may replace another. The clock tree lies on no data path, so the
+# repair leaves it alone.
+set registers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isSequential]} {
+      lappend registers [$master getName]
+    }
+  }
+}
+set_dont_use $registers
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Record each cell and each routed net, so that the changes can be found after the repair.
+log_cmd remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set terminals {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set terminals [$net getName] [kite_eco_terminals $net]
+  }
+}
+
+# Repair with the flow's margins. A changed net's parasitics are estimated from its new global route, which
+# starts from the level's saved routes; that route may leave the overflow that the flow allows.
+if {![grt::have_routes]} {
+  error "eco: $source/6_final.odb holds no global routes"
+}
+est::set_parasitics_src detailed_routing
+set congestion_args {}
+if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+  set congestion_args -allow_congestion
+  grt::set_allow_congestion 1
+}
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize new and resized cells around the others, which stay where they are. The repairs routed their
+# changed nets themselves, so the incremental global route opens only here, for the cells that legalization
+# moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $cells $name] master location orient
+  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd global_route -start_incremental {*}$congestion_args
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# count the changed cells
+set added 0
+set resized 0
+set moved 0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+    dict set changed $name 1
+    continue
+  }
+  lassign [dict get $cells $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+    dict set changed $name 1
+  } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+    dict set changed $name 1
+  }
+}
+set total [dict size $cells]
+set removed [expr {$total + $added - [llength [$block getInsts]]}]
+puts [format "eco: of %d cells, %d added (%.2f%%), %d resized (%.2f%%), %d moved (%.2f%%), %d removed" $total \
+  $added [expr {100.0 * $added / $total}] $resized [expr {100.0 * $resized / $total}] \
+  $moved [expr {100.0 * $moved / $total}] $removed]
+if {$added + $resized > 0.03 * $total || $moved + $removed > 0.01 * $total} {
+  puts "eco: the changes exceed the specification's limits of 3% of cells added or resized and 1% moved"
+}
+
+# Destroy the wires of every net whose pins changed or moved, and route those nets again.
+set unrouted 0
+dict for {name old} $terminals {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set touched [expr {[kite_eco_terminals $net] ne $old}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    kite_eco_unroute $net
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets to route again"
+log_cmd global_route -end_incremental {*}$congestion_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# detailed route with the flow's settings
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# A pin without an access point stops the router (DRT-1231), also on a net that kept its wires. Destroy that
+# net's wires as well and route again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || $message ne "DRT-1231" || [llength $pins] == 0} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set net NULL
+    if {[string match PIN/* $pin]} {
+      set bterm [$block findBTerm [string range $pin 4 end]]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      }
+    } else {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL"} {
+      puts "eco: $pin has no access point, so [$net getName] is routed again"
+      kite_eco_unroute $net
+    }
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: unrouted nets after detailed route"
+}
+
+# fill and supply pins
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Write the database ahead of the extraction, which reorders its wires.
+write_db $out/6_1_fill.odb
+write_sdc -no_timestamp $out/6_1_fill.sdc
+
+# figures after the repair
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+kite_eco_parasitics $::env(OBJECTS_DIR)/eco.spef
+kite_eco_report after
+puts "eco: $violations routing violations after detailed route"
+puts "eco: wrote $out/6_1_fill.odb in [expr {[clock seconds] - $started}] s"

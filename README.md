@@ -90,7 +90,9 @@ Open:
 - DR-11, DR-12 and DR-18 wait for routed levels; DR-06 (four-state simulation of the netlist) for the final netlist.
 - The protocol models' counterexamples are written out as step sequences, and the bench drives the same
   collisions at full size, but no bench case follows a counterexample trace step by step yet.
-- The scripted ECO stage (`flow/lib/eco.tcl`, `make eco-LEVEL`) is not in this commit yet.
+- The scripted ECO stage (`flow/lib/eco.tcl`, `make eco-LEVEL`) is written but has run only on the platform's own
+  `gcd` example (hold -8.4 ps and 4 slew misses at SS repaired to none, 0 routing violations, 107 s); it has not
+  run on a KITE level, since none is routed yet. It reads only the functional constraints.
 
 Nothing is signed off: no level has a SIGNOFF PASS. The RTL is not frozen: the fill/evict partition's timing at
 global route is not understood yet, and the mutant bar is not met.
