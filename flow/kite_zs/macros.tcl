@@ -35,13 +35,19 @@ foreach {x y orient} $fifo_places bank $fifo_banks {
   kite_place_register_file $bank $x $y $orient
 }
 
-# tag banks: at the north edge, on top of the facing FIFO stacks
+# tag banks: on top of the facing FIFO stacks, their pin edges in the same channel. The band above them, up to
+# the north edge, is left to logic: the quad-pair pins enter there and spread east and west before they reach
+# their loads. With the tag banks at the north edge those pins landed on the banks, and global route overflowed
+# on the rows along the edge between x = 45 and 70 um.
 set tag_banks [kite_macros fakeregfile_32x46]
 if {[llength $tag_banks] != 2} {
   error "expected 2 tag banks, found [llength $tag_banks]"
 }
 lassign [kite_master_size [lindex $tag_banks 0]] tag_w tag_h
 lassign [kite_master_size [lindex $fifo_banks 0]] fifo_w fifo_h
-set tag_y [expr {$uy - $tag_h - 0.27}]
+set tag_y [expr {$ly + 2 * ($fifo_h + $stack_gap)}]
+if {$tag_y + $tag_h > $uy} {
+  error "tag banks at y = $tag_y um end above the core"
+}
 kite_place_register_file [lindex $tag_banks 0] [expr {[dict get $plan fifo_a] + $fifo_w - $tag_w}] $tag_y MY
 kite_place_register_file [lindex $tag_banks 1] [dict get $plan fifo_b] $tag_y R0
