@@ -33,3 +33,14 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 660 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+
+# A chain captures only with scan_en high, which this mode holds low, so a path into a scan input or out of
+# scan_out has no setup check here; the shift mode times both at 5 ns. Their hold checks stay, because the flow
+# repairs in this mode alone and the chains need hold repair for the shift mode. The synthesized netlist has
+# no scan flops yet. flow/check_place.py checks that scan_en reaches every scan flop's SE pin through buffers
+# alone.
+set scan_captures [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_captures] > 0} {
+  set_false_path -setup -to $scan_captures
+}
+set_false_path -setup -to [get_ports scan_out*]

@@ -478,8 +478,10 @@ Inside the slice
 From west to east, a slice holds data banks 0/4 (MY), lane group A, data banks 1/5 (R0), the FIFO and tag column,
 data banks 2/6 (MY), lane group B, data banks 3/7 (R0) and a 15 um strip for the fill buffer and release data along
 the east edge. Each bank column is two banks high (67.2 um). Every bank's pin edge faces its lanes. The FIFO banks
-stand in two facing stacks of two with the fifth beside them, and the two tag banks sit on top of the stacks at the
-north edge, close to the input pins. A channel of 6 um is left in front of every facing pin edge for the hold
+stand in two facing stacks of two with the fifth beside them, and the two tag banks sit directly on top of the two
+stacks, their pin edges in the same channel. The band above the tag banks, up to the north edge, holds logic: the
+quad pair pins enter there and spread east and west before they reach their loads. (With the tag banks at the north
+edge, under those pins, global route overflowed along the edge.) A channel of 6 um is left in front of every facing pin edge for the hold
 buffers, and 2 um between macros placed back to back.
 
 The north edge carries the register bus and flush pins over lane group A, the quad pair pins over the FIFO and tag
@@ -528,6 +530,14 @@ In ``func`` the SDC sets ``scan_en`` to 0 by case analysis, and in ``shift`` to 
 100 C) and hold at SS and FF, and clock slew is judged at TT. The derates are 5% early and late on cells and nets,
 and 10% on the register file macros, which have a typical view only. Every figure that rests on those views is an
 estimate.
+
+In ``func`` every level drops the setup check on paths into a scan flop's SI pin and on paths out of its
+``scan_out`` ports (and, at the top, into each partition's ``scan_in`` pins): a scan flop captures SI only with
+``scan_en`` high, which this mode holds low, and ``scan_out`` feeds only SI pins and the die's ``scan_out`` ports.
+The ``shift`` mode times those paths at 5 ns, and their hold checks stay in ``func`` so that the flow repairs the
+chains' hold. The exception rests on ``scan_en`` reaching every scan flop's SE pin, and each partition's
+``scan_en`` pin at the top, through buffers alone; ``flow/check_place.py`` checks that on every placed level, and
+fails on a copy of the top with one partition's ``scan_en`` cut.
 
 Paths between ``clk`` and ``pclk`` pass the four-phase handshake, whose data is held while the request and
 acknowledge cross two-stage synchronizers. Each crossing path is bounded by one core period (0.943 ns) without
