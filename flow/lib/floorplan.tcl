@@ -63,31 +63,59 @@ proc kite_place_macro {inst x y orient} {
     [kite_um [$box xMin]] [kite_um [$box yMin]]]
 }
 
-# Place a register file and move it by less than half an M5 pitch, so that its pin column (M4, 24 nm wide,
-# on the west edge in R0 and the east edge in MY) lies halfway between two M5 tracks. With an M5 track
-# inside the pins, the only access was a via on that track, the detailed router found no legal path from
-# it (DRT-0255 at every eviction bank of the fill/evict partition), and the banks whose pins lay between
-# tracks routed.
-proc kite_place_register_file {inst x y orient} {
-  kite_place_macro $inst $x $y $orient
-  set grid [[kite_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
-  lassign [$grid getGridPatternX 0] track_origin track_count track_pitch
-  set pin_width [kite_dbu 0.024]
-  set box [$inst getBBox]
-  set pin_x [expr {$orient eq "MY" ? [$box xMax] - $pin_width : [$box xMin]}]
-  set wanted [expr {($track_pitch - $pin_width) / 2}]
-  set phase [expr {($pin_x - $track_origin) % $track_pitch}]
+# shift that brings a coordinate onto the nearest track of a pattern, less than half a pitch either way
+proc kite_track_shift {coordinate track_origin track_pitch wanted} {
+  set phase [expr {($coordinate - $track_origin) % $track_pitch}]
   set shift [expr {$wanted - $phase}]
   if {$shift > $track_pitch / 2} {
     set shift [expr {$shift - $track_pitch}]
   } elseif {$shift < -$track_pitch / 2} {
     set shift [expr {$shift + $track_pitch}]
   }
+  return $shift
+}
+
+# Place a register file and move it by less than half a pitch in x and in y. Its pins are 24 nm squares on
+# M4 in one column (the west edge in R0, the east edge in MY), 96 nm apart.
+# - x: the pin column lies halfway between two M5 tracks. With an M5 track inside the pins, the detailed
+#   router found no legal path from the via on it (DRT-0255 at every eviction bank of the fill/evict
+#   partition), and the banks whose pins lay between tracks routed.
+# - y: every pin's centre lies on an M4 track, so that a wire on the pin's own layer can leave it along the
+#   track. With the pins between M4 tracks (DRT-0419 on every pin) the router reached a pin only through a
+#   via beside it, and its connectivity check then failed on 3 nets of the fill/evict partition and 26 of
+#   the slice (DRT-0206, pin not visited), each at a register file pin.
+proc kite_place_register_file {inst x y orient} {
+  kite_place_macro $inst $x $y $orient
+  set tech [ord::get_db_tech]
+  set pin_width [kite_dbu 0.024]
+  set box [$inst getBBox]
+  set pin_x [expr {$orient eq "MY" ? [$box xMax] - $pin_width : [$box xMin]}]
+  set grid_x [[kite_block] findTrackGrid [$tech findLayer M5]]
+  lassign [$grid_x getGridPatternX 0] track_origin track_count track_pitch
+  set wanted [expr {($track_pitch - $pin_width) / 2}]
+  set shift_x [kite_track_shift $pin_x $track_origin $track_pitch $wanted]
+
+  set pin_y ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      break
+    }
+  }
+  if {$pin_y eq ""} {
+    error "register file [$inst getName] has no signal pin"
+  }
+  set grid_y [[kite_block] findTrackGrid [$tech findLayer M4]]
+  lassign [$grid_y getGridPatternY 0] track_origin track_count track_pitch
+  set shift_y [kite_track_shift $pin_y $track_origin $track_pitch 0]
+
   lassign [$inst getLocation] origin_x origin_y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$origin_x + $shift}] $origin_y
+  $inst setLocation [expr {$origin_x + $shift_x}] [expr {$origin_y + $shift_y}]
   $inst setPlacementStatus FIRM
-  puts [format "macro %-40s moved %+d nm: pins %d nm past an M5 track" [$inst getName] $shift $wanted]
+  puts [format "macro %-40s moved %+d nm, %+d nm: pins %d nm past an M5 track, centred on M4 tracks" \
+    [$inst getName] $shift_x $shift_y $wanted]
 }
 
 # ports whose names match any of the patterns, bus bits in index order
