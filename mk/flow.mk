@@ -99,6 +99,15 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_report,$(level))))
 
 place-all: place-kite_zs place-kite_fe place-kite_zc
 
+# picture of a routed level: its routing and supply grid from the GDS, and its macros' outlines
+.PHONY: $(addprefix picture-,$(FLOW_LEVELS))
+$(addprefix picture-,$(FLOW_LEVELS)): picture-%:
+	mkdir -p $(FLOW_BUILD)/$*/final_report
+	KITE_PICTURE_ODB=$(call flow_results,$*)/6_final.odb KITE_PICTURE_BOXES=$(FLOW_BUILD)/$*/final_report/macros.txt \
+	  openroad -no_init -exit flow/lib/macro_boxes.tcl
+	klayout -zz -r flow/layout_picture.py -rd gds=$(call flow_results,$*)/6_final.gds \
+	  -rd boxes=$(FLOW_BUILD)/$*/final_report/macros.txt -rd png=$(FLOW_BUILD)/$*/final_report/routed.png
+
 # flat timing of the assembled block from every level's final netlist and parasitics, one corner a session
 flat-timing:
 	mkdir -p $(FLOW_BUILD)/flat

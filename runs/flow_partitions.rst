@@ -164,3 +164,51 @@ the floorplan.
 
 Not run yet at this point: detailed routing to the end, fill, GDS, the sign-off runs and the final checks of
 either routed partition.
+
+Slice floorplan and register-file pin access
+--------------------------------------------
+
+The slice's tag banks moved from the north edge onto the two facing FIFO stacks (commit ``4b9423f``), so that the
+quad-pair pins enter a band of logic instead of landing on the banks. Both partitions then ran from their
+synthesis results (the slice at 5, then 4 threads, worktree at ``69422dc`` with that ``macros.tcl`` and the
+repair at global route skipped; the fill/evict partition from its clock-tree database of the run above, 11
+threads)::
+
+    make -f mk/flow.mk final-kite_zs FLOW_THREADS=4
+    make -f mk/flow.mk final-kite_fe FLOW_THREADS=11
+
+================================================  ==================  ==================
+figure                                            ``kite_zs``         ``kite_fe``
+================================================  ==================  ==================
+setup WNS after the tree and repair, SS           +1.82 ps            (-39.0 ps, above)
+hold WNS after repair, FF                         +7.98 ps            (+10.00 ps, above)
+hold buffers inserted after the tree              4,185               (7,808, above)
+global route overflow                             0 (697 s)           0
+detailed route, first pass                        24,209 violations,  34,482 violations,
+                                                  30.6 min            36.4 min
+================================================  ==================  ==================
+
+The tag-bank move cleared the slice's global route (166 overflowing gcells before, around the tag banks) and
+improved its setup after the tree from -14.1 to +1.8 ps with 939 fewer hold buffers.
+
+Both detailed routes then stopped at the end of their first pass::
+
+    Error: u_evict_buffer.g_bank\[3\].u_sram.rdata\[7\] 1 pin not visited #guides = 17
+    [ERROR DRT-0206] checkConnectivity error.
+
+on 3 nets of the fill/evict partition and 26 of the slice. Every one of them ends at a register-file pin: in the
+fill/evict partition ``wmask_in[34]`` of fill bank 2 and eviction bank 2 (each tied high) and ``rdata_out[7]`` of
+eviction bank 3; in the slice pins of data banks 0 to 3 and 5 and FIFO banks 0 to 4. The register files' pins are
+24 nm squares on M4, 96 nm apart, and each pin's centre lay halfway between two M4 tracks (the router warned
+DRT-0419, no track through the centre, on every pin). A pin was then reached only by a via on an M5 track 12 nm
+beside it, whose M4 enclosure overlapped the pin by 11 nm; on these nets the router's connectivity check then
+found the pin unconnected (the cause inside the router is not known). The failing wire of ``rdata_out[7]`` starts
+with such a via at
+x = 56.988 um, 12 nm east of the pin (56.952 to 56.976 um).
+
+A reduced route reproduced it: the fill/evict partition's global-route database with every signal net removed
+except the 618 on fill bank 2 and eviction banks 2 and 3 (``detailed_route`` with two passes, 8 threads) stopped
+with the same three nets after 14 minutes. With the three banks moved so that each pin's centre lies on an M4
+track (+12 and -24 nm), the same route passed the check after its first pass (7,216 violations, 30 minutes at 4
+threads; the run was stopped in the second pass). Commit ``86fd932`` places every register file so
+(``kite_place_register_file``).
