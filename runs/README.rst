@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something; the records beside this 
 setup at SS (0.63 V, 100 C) with the functional constraints, from placement parasitics and, in the next
 column, from global-route parasitics. Rows at the stage "tree" give the slack after the clock tree (and, for
 ``flow_partitions``, after the flow's setup and hold repair there), hold at FF, and the overflow of the next
-stage's global route. No run has finished detailed routing yet, so DRC is not measured. Rows of the top at
+stage's global route. Rows at the stage "routed" come from ``signoff run`` (DRC from the sign-off deck). Rows of the top at
 the stage "placed" from record 10 on give the overflow of CUGR's global route of the placed top.
 
 ==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
@@ -43,6 +43,9 @@ record                      level     stage      WNS ps      TNS ps       WNS at
 ``flow_partitions`` fe 3    kite_fe   tree       -39.0       -2,317.8     -415.3    0          +10.00  --      --                --
 ``flow_kite_zc_route`` 2    kite_zc   placed     -1.3        --           --        --         --      --      --                --
 ``flow_kite_zc_route`` 2    kite_zc   tree       -74.2       --           --        6,930      +9.89   --      --                --
+``flow_partitions`` zs 5    kite_zs   tree       +1.8        --           --        0          +7.98   --      --                --
+``signoff_partitions`` zs   kite_zs   tree       +0.3        0            --        0          +9.36   --      --                --
+``signoff_partitions`` zs   kite_zs   routed     -159.2      -15,530      --        0          -45.6   0       34,050 / 4,888.0  61.2%
 ==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
 
 The top's utilization is not a target: its core holds the partitions, and its own cells sit in the strip

@@ -3,10 +3,14 @@
 include = ["signoff/kite_fe.limits.toml", "signoff/kite_fe.power.toml"]
 design = "designs/kite_fe.json"
 
+# the layout comes from the flow (variant "base") or from the ECO stage (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/kite_fe/results/asap7/kite_fe/base/1_2_yosys.v"
-odb = "build/flow/kite_fe/results/asap7/kite_fe/base/6_final.odb"
-gds = "build/flow/kite_fe/results/asap7/kite_fe/base/6_final.gds"
+odb = "build/flow/kite_fe/results/asap7/kite_fe/$variant/6_final.odb"
+gds = "build/flow/kite_fe/results/asap7/kite_fe/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

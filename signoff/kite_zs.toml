@@ -3,10 +3,14 @@
 include = ["signoff/kite_zs.limits.toml", "signoff/kite_zs.power.toml"]
 design = "designs/kite_zs.json"
 
+# the layout comes from the flow (variant "base") or from the ECO stage (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/kite_zs/results/asap7/kite_zs/base/1_2_yosys.v"
-odb = "build/flow/kite_zs/results/asap7/kite_zs/base/6_final.odb"
-gds = "build/flow/kite_zs/results/asap7/kite_zs/base/6_final.gds"
+odb = "build/flow/kite_zs/results/asap7/kite_zs/$variant/6_final.odb"
+gds = "build/flow/kite_zs/results/asap7/kite_zs/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -52,3 +56,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan, and the chains are stitched after global placement"
+
+# The register bus carries 32-bit values to every partition; the slice's test-state copies are 28 bits wide
+# (the widest field, a stencil state, ends at bit 27), so bits 31:28 of the bus are not read here.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the slice's test-state register copies hold bits 27:0 of the 32-bit register bus"

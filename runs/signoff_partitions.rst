@@ -1,0 +1,67 @@
+Sign-off of the routed partitions
+=================================
+
+Slice, flow output (variant ``base``)
+-------------------------------------
+
+The slice ran from its synthesis result to GDS with the flow of commit ``86fd932`` (the register files' pins on
+M4 tracks, the tag banks on the FIFO stacks, the repair at global route skipped) and the constraints of commit
+``db32aa6`` (no setup check into SI pins or out of ``scan_out`` in ``func``); 5 threads to global route, 6 in
+detailed route::
+
+    make -f mk/flow.mk final-kite_zs FLOW_THREADS=6
+    signoff run signoff/kite_zs.toml --record -j 6
+
+====================================================  ==================================================
+figure                                                ``kite_zs``, base
+====================================================  ==================================================
+setup WNS after the tree and repair (flow), SS        +0.29 ps
+hold WNS after repair (flow), FF                      +9.36 ps, 3,856 hold buffers
+global route overflow                                 0 (555 s)
+detailed route                                        11,474 violations after the first pass, 1,444 after
+                                                      the second, 4 left after 64 passes (M4 end-of-line
+                                                      keep-out at FIFO bank 4's pins), 7,465 s in all
+cells placed (fill and taps aside), cell area         34,050, 4,888.0 um2
+utilization (macros counted)                          61.2%
+wire length, vias                                     305,827 um, 361,735
+setup WNS / TNS, func, SS (sign-off)                  -159.2 ps / -15.53 ns, 442 of 8,139 endpoints
+setup WNS, func, TT and FF                            +68.0 ps, +108.5 ps
+hold WNS, SS / TT / FF                                -33.9 / -39.6 / -45.6 ps (12 / 24 / 51 endpoints)
+max transition                                        636 pins over 150 ps at SS, worst 761.5 ps
+clock slew at TT                                      103.0 ps at one leaf (13 pins over 60 ps)
+clock skew, insertion at SS                           139.0 ps, 318.5 ps
+IR drop (feed points at the top's M7 crossings)       VDD 2.02%, VSS 3.00% (limit 1%), at tag bank 1
+DRC (sign-off deck), LVS, equivalence                 0 violations, pass, pass
+power at SS on the workload                           112.4 mW (register files 105.8 mW)
+====================================================  ==================================================
+
+``SIGNOFF FAIL``: 20 checks passed; failed were slack, electrical, clocks, routing, ir, structure and gatesim.
+
+- The setup miss runs from ``u_fifo.read_valid_q`` through a NAND2x1 that drives 9.6 fF (176 ps) into
+  ``u_fifo.result_take_q``, with the capture clock 51 ps earlier than the launch clock; the flow's estimate
+  after the tree read +0.29 ps. The hold misses are at lane registers (``g_lanes[0].u_lanes.ta_depth``) fed
+  from ``u_pipe.rd_pixels``, the leaf whose clock slew is 103 ps. The transition misses come from nets that
+  the skipped repair at global route would have buffered (worst ``place8443/A``). These are the ECO stage's
+  work (below).
+- ``structure``: bits 31:28 of ``cfg_wdata`` are not read in the slice, whose test-state copies are 28 bits
+  wide. They are now listed under ``[[allow]]`` with that reason; ``--only structure`` then passes (7 of 7).
+- ``gatesim``: every gate-level run fails with random starting states (``seed2``, ``seed3``, ``ones``; the run
+  with ``seed1`` passes) at the top's flush check, ``kite_zc.sv`` line 414, at time 0: the check reads
+  ``core_reset_n`` and ``fl_req``, both registers that start at random values before the bench has applied a
+  reset. The check needs to wait for a reset; it stays open (signoff/pending).
+- ``ir``: the drop peaks at tag bank 1, which now stands on the FIFO stack in the middle of the slice, far
+  from the feed points; DR-18 stays open.
+- ``routing``: the detailed router's 4 remaining violations.
+
+The project's own checks on the same routed slice:
+
+- ``make -f mk/flow.mk check-final-kite_zs`` fails on utilization, 61.2% without fill against 56 +- 2%; pin
+  sides (920 pins on their planned edges, none above M6), SLVT share (0%) and the hold buffer share (5.75% of
+  4,888.0 um2, 3,856 buffers) pass. Clock arrival with the final parasitics: at SS 278.1 to 429.7 ps at the
+  6,384 registers and 222.3 to 384.5 ps at the 30 register-file clock pins (skew 207.4 ps); at FF 155.3 to 260.4
+  ps (134.1 ps). The check names 691 clock drivers without parasitics.
+- ``make scan-sim-kite_zs SCAN_STAGE=final`` (the final netlist, 34,065 instances) passes: 4 chains of 1,596
+  flops, each returning its pattern after 1,596 shift cycles, 60 s.
+- ``signoff run signoff/kite_zs.toml --only gatesim`` with the top's flush check waiting for the reset input
+  (``rst_n``) passed 20 of 20 (synthesized and final netlist, each test from zero, two random and all-ones
+  starting states).
