@@ -408,9 +408,10 @@ module kite_zc
     .done    (flush_done)
   );
 
-  // check the top is empty while the slices may walk their tags
+  // check the top is empty while the slices may walk their tags; registers start at random values until the
+  // reset input has been low, so the check waits for it
   always_ff @(posedge clk) begin
-    if (core_reset_n && fl_req) begin
+    if (rst_n && core_reset_n && fl_req) begin
       assert ((&input_empty) && !(|sending));
     end
   end
