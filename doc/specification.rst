@@ -500,18 +500,18 @@ Measured figures
 The right-hand column is filled from the first synthesis and placement of each level, and the outline is then
 derived again from the measured cell area at 56%.
 
-==============================  ====================  ========================
+==============================  ====================  ================================================
 Figure                          First cut             Measured
-==============================  ====================  ========================
-Slice cell area                 2,840 um2             not yet measured
-Slice outline                   146 x 79 um           not yet measured
-F/E cell area                   2,840 um2             not yet measured
-F/E outline                     52 x 163 um           not yet measured
-Top cell area                   1,790 um2             not yet measured
-Die                             354 x 223 um          not yet measured
-Strip track use at the middle   56%                   not yet measured
-Hold buffer area, slice         at most 6.4%          not yet measured
-==============================  ====================  ========================
+==============================  ====================  ================================================
+Slice cell area                 2,840 um2             4,888.0 um2 routed (signoff run, flow 86fd932)
+Slice outline                   146 x 79 um           152.658 x 95.580 um
+F/E cell area                   2,840 um2             not yet measured after routing
+F/E outline                     52 x 163 um           not yet measured after routing
+Top cell area                   1,790 um2             not yet measured after routing
+Die                             354 x 223 um          417.1 x 263.5 um
+Strip track use at the middle   56%                   not yet measured after routing
+Hold buffer area, slice         at most 6.4%          5.75% routed (3,856 buffers)
+==============================  ====================  ================================================
 
 Clocking and timing
 ===================

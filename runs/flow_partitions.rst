@@ -212,3 +212,24 @@ with the same three nets after 14 minutes. With the three banks moved so that ea
 track (+12 and -24 nm), the same route passed the check after its first pass (7,216 violations, 30 minutes at 4
 threads; the run was stopped in the second pass). Commit ``86fd932`` places every register file so
 (``kite_place_register_file``).
+
+Both partitions then ran again from floorplan with commit ``86fd932`` (and the constraints of ``db32aa6``): the
+slice as in runs/signoff_partitions.rst, the fill/evict partition at 6 threads to global route and 9 in detailed
+route::
+
+    make -f mk/flow.mk final-kite_fe FLOW_THREADS=9
+
+==================================================  ======================  ======================
+figure                                              ``kite_zs``             ``kite_fe``
+==================================================  ======================  ======================
+setup WNS / TNS after the tree and repair, SS       +0.29 ps / 0            -50.0 / -12,334 ps
+hold WNS after repair, FF                           +9.36 ps                +9.30 ps
+hold buffers inserted after the tree                3,856                   8,212
+global route overflow                               0 (555 s)               0 (818 s)
+detailed route: violations after passes 1, 2, 3     11,474, 1,444, --       25,730, 4,459, 3,723
+first pass                                          23.4 min, 6 threads     58 min, 9 threads
+==================================================  ======================  ======================
+
+Neither stopped at DRT-0206 after its first pass. The slice finished with 4 violations (runs/signoff_partitions.rst).
+The fill/evict partition's route was still in its fourth pass at this record; its remaining setup misses after the
+tree end at the AXI W output registers (``u_write.u_w.out_data``, 349 endpoints).

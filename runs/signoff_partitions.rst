@@ -65,3 +65,18 @@ The project's own checks on the same routed slice:
 - ``signoff run signoff/kite_zs.toml --only gatesim`` with the top's flush check waiting for the reset input
   (``rst_n``) passed 20 of 20 (synthesized and final netlist, each test from zero, two random and all-ones
   starting states).
+
+Slice ECO (variant ``eco``)
+---------------------------
+
+The ECO stage ran on the routed slice (``make eco-kite_zs FLOW_THREADS=4``, the flow at ``cfe335d``). Its timing
+of the routed database, from the final report's parasitics read at each corner, equalled sign-off's::
+
+    eco: before, slow: setup WNS -159.2 ps, TNS -15512.3 ps; hold WNS -33.9 ps, TNS -75.0 ps; 636 slew and 0 capacitance misses
+    eco: before, fast: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -45.6 ps, TNS -361.8 ps; 151 slew and 0 capacitance misses
+    eco: of 37494 cells, 1019 added (2.72%), 161 resized (0.43%), 0 moved (0.00%), 13 removed
+    eco: the changes exceed the specification's limits of 3% of cells added or resized and 1% moved
+    eco: 1045 nets to route again
+
+Its detailed route counted 8,122 violations after the first pass (30 minutes) and was in its second pass when this
+record was written; the repaired figures and the sign-off of the ``eco`` variant are still to come.

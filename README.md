@@ -20,7 +20,8 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 ## Targets and measured results
 
 Figures come from the runs named, each at the commits its record in `runs/` gives: the slice's RTL at e865f49, the
-fill/evict partition's at 1079bf8, the flow at c883c9c to ff1538c and the bench at bced84d. Timing is at
+fill/evict partition's at 1079bf8, the flow at c883c9c to 86fd932 and the bench at bced84d. Routed figures of the slice
+come from `signoff run` (runs/signoff_partitions.rst). Timing is at
 the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the register files) and 30 ps setup
 uncertainty. Figures after the clock tree come from the flow's own repair reports, not from sign-off.
 
@@ -29,12 +30,12 @@ uncertainty. Figures after the clock tree come from the flow's own repair report
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | after the clock tree and repair (flow 69422dc): `kite_zs` -14.1 ps, `kite_fe` -39.0 ps; at global route `kite_fe` -415.3 ps (see Open); the top -1.3 ps placed on the partitions' clock-tree views | runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
-| hold at FF, 5 ps uncertainty | after the clock tree (flow 69422dc): `kite_zs` +8.8 ps, `kite_fe` +10.0 ps (10 ps repair margin) | runs/flow_partitions.rst |
+| core clock 1.06 GHz (0.943 ns) | `kite_zs` routed, sign-off: -159.2 ps (442 endpoints; +0.29 ps in the flow after the tree); `kite_fe` after the tree -50.0 ps (flow 86fd932); the top -1.3 ps placed on the partitions' clock-tree views | runs/signoff_partitions.rst, runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
+| hold at FF, 5 ps uncertainty | `kite_zs` routed, sign-off: -45.6 ps (51 endpoints); `kite_fe` after the tree +9.3 ps (10 ps repair margin) | runs/signoff_partitions.rst |
 | about 19,000 cells per slice | 25,370 at synthesis (`LANES` = 8) | runs/cell_counts.rst |
 | about 19,000 cells in the fill/evict partition | 40,769 at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
-| utilization 56% in both partitions | 57.4% (`kite_zs`, placed), 55% (`kite_fe`, placed) | placement checks |
+| utilization 56% in both partitions | `kite_zs` 61.2% routed (57.4% placed; check-final fails it, 56 +- 2), `kite_fe` 55% placed | runs/signoff_partitions.rst, placement checks |
 | SLVT at most 28% of cells | 0% (LVT and RVT only) | placement runs |
 | die outline about 1.6:1 | 417.1 x 263.5 um (1.58:1) | runs/flow_kite_zc_place.rst |
 | channels between partitions at most 10 um | 9.342, 5.130 and 5.0 um | flow/kite_zc/outline.mk |
@@ -42,9 +43,9 @@ uncertainty. Figures after the clock tree come from the flow's own repair report
 | protocol models pass | 19 runs, 16 seeded faults each caught | `make model` |
 | mutants 26 of 30 (all), 14 of 20 (control) | 25 of 30, 18 of 20 (open, survivors argued in signoff/pending) | signoff mutants of `kite_zc` |
 | coverage 90% of lines and branches | passed, 3 of 3 items (at commit 1079bf8) | signoff coverage of `kite_zc` |
-| global route without overflow | `kite_fe` 0, `kite_zs` 166 (20 rounds, 20% derating), top 6,930 (CUGR after the tree, 10% derating) | runs/README.rst |
-| hold buffers under 10% of cell area | after the clock tree: `kite_zs` 6.80% (957dfec; 5,124 buffers at 69422dc), `kite_fe` 5.34% (c883c9c; 7,808 buffers at 69422dc) | runs/flow_partitions.rst |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | not measured yet: no level has finished detailed routing | |
+| global route without overflow | `kite_zs` 0 (tag banks on the FIFO stacks, 4b9423f), `kite_fe` 0, top 6,930 (CUGR after the tree, 10% derating) | runs/flow_partitions.rst |
+| hold buffers under 10% of cell area | `kite_zs` routed 5.75% (3,856 buffers, check-final); `kite_fe` 5.34% after the tree (c883c9c; 8,212 buffers at 86fd932) | runs/signoff_partitions.rst, runs/flow_partitions.rst |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` (flow output): setup and hold as above, IR drop 2.02% VDD and 3.00% VSS (limit 1%), DRC 0, LVS and equivalence pass, 636 pins over 150 ps transition at SS; `kite_fe` and the top not routed yet | runs/signoff_partitions.rst |
 
 
 ## Status
@@ -57,32 +58,43 @@ Closed:
   during an APB access), each with its test; the APB read data now survives a core reset.
 - The top's channel between the slice rows: each north-edge pin of `u_zs2` and `u_zs3` has a buffer in the
   strip above its own x, so the channel carries no sideways wiring (cells there 988 -> 1).
-- The register files' pin access: every register file's pin column now lies halfway between two M5 tracks; with a
-  track inside the pins the fill/evict partition's detailed route had stopped at every eviction bank (DRT-0255).
+- The register files' pin access: every register file is moved by less than half a pitch so that its pin column
+  lies halfway between two M5 tracks and each pin's centre on an M4 track. With an M5 track inside the pins the
+  fill/evict partition's detailed route stopped at every eviction bank (DRT-0255); with the pins between M4
+  tracks both partitions' routes stopped after their first pass (DRT-0206 on 3 and 26 nets, each at a register
+  file pin). A reduced route of the three failing banks confirmed the move before the full runs.
 - The partitions' pin access at the top: the top's M4 and M5 tracks now run through the partitions' pins; they
   lay between two tracks and global route stopped at pin access (DRT-0073).
+- The slice's global route: the tag banks stand on the FIFO stacks, below a band of logic where the quad-pair pins
+  enter; overflow fell from 166 gcells to 0 and setup after the tree from -14.1 to +0.3 ps.
+- The slice is routed to GDS (4 router violations left) and signed off in both modes (`signoff run`, SIGNOFF
+  FAIL, 20 checks passed): DRC 0, LVS, equivalence, bench, coverage and power pass (runs/signoff_partitions.rst,
+  runs/kite_zs_routed.png).
+- Scan in the partitions' functional mode: the partitions' constraints, like the top's, drop the setup check
+  into SI pins and out of `scan_out` (the shift mode times them); `flow/check_place.py` checks that `scan_en`
+  reaches every SE pin through buffers alone.
+- Gate-level simulation from random starting states: the top's flush check (`kite_zc.sv`) fired at time 0, before
+  the bench's reset, in every run but the zero-start one; it now waits for the reset input. The slice's
+  `gatesim` then passed 20 of 20; the top's bench and coverage pass with it.
 
 Open:
-- No level is routed to the end yet: no GDS, no sign-off run of a routed level in either mode, no flat timing and
-  no final checks (`flow/check_final.py`) on a routed database. At this commit the fill/evict partition and the
-  top are in detailed route (the partition's first pass past its eviction banks without DRT-0255, the top's first
-  pass at 8,474 violations), and the slice's global route stops with 166 overflowing gcells (GRT-0116)
-  (runs/flow_partitions.rst, runs/flow_kite_zc_route.rst).
-- The fill/evict partition's repair at global route (flow 69422dc) turned setup from -65.2 ps (a plain global route
-  of the same database) into -449.4 ps at `scan_out[2]`, with hold -297.6 ps at 5,904 endpoints; the cause is
-  not found. The partitions now skip that repair and leave it to the ECO stage.
-- The slice's global route: 166 overflowing gcells after 20 rounds, around the tag banks and the FIFO column where
-  the quad-pair pins enter. The flow's incremental routes then stop (GRT-0232 after the design repair, GRT-0116
-  after the power recovery without it), so the slice needs a floorplan that routes without overflow. FastRoute
-  repeats its rounds with one clock rule dropped each time, so one call takes 15 to 18 minutes.
+- The slice's routed timing: sign-off reads setup -159.2 ps at SS (442 endpoints, `u_fifo` result take), hold
+  -45.6 ps at FF (51 endpoints), 636 pins over the 150 ps transition limit, a clock leaf at 103 ps slew (limit
+  60 ps), and IR drop of 2.02% (VDD) and 3.00% (VSS) at tag bank 1 against 1%; utilization after routing is
+  61.2% against 56 +- 2%. The ECO stage ran on the routed slice for
+  the first time: its timing of the routed database equalled sign-off's (setup -159.2 ps, hold -33.9 and
+  -45.6 ps, 636 and 151 transition misses), and its repair added 1,019 cells and resized 161 (3.15% of 37,494,
+  over the specification's 3%); its detailed route of the 1,045 changed nets counted 8,122 violations after the
+  first pass and was still running at this commit, so no repaired figure exists yet. The ECO reads only the
+  functional constraints.
+- The fill/evict partition is in detailed route (flow 86fd932; 25,730, 4,459 and 3,723 violations after the first
+  three passes); after the tree it reads -50.0 ps setup at the AXI W output registers (`u_write.u_w.out_data`).
 - The top's strip: CUGR lays no wire on M2, so the strip's east-west traffic (about 1,600 wires a cut) has M4 and
-  M6 alone; 6,930 overflowing gcells remain at a 10% derating, and the first detailed route pass counted 4,202
-  violations at 40%. The top ran on the partitions' clock-tree views, not on routed views, and skips the repair
-  at global route (RSZ-0074 on CUGR's routes).
-- Scan in the partitions' functional mode: the partitions' `scan_out` ports carry the 660 ps port budget and miss
-  it (`kite_fe` worst endpoint); the top's functional constraints drop the setup check into scan inputs, the
-  partitions' do not yet. That exception rests on `scan_en` reaching every scan flop's SE pin through buffers
-  alone, which `flow/check_place.py` checks at each level and, at the top, for each partition's `scan_en` pin.
+  M6 alone; 6,930 overflowing gcells remain at a 10% derating, and the first detailed route pass counted 8,474
+  violations. The top ran on the partitions' clock-tree views, not on routed views, and skips the repair at global
+  route (RSZ-0074 on CUGR's routes). No flat timing yet.
+- The fill/evict partition's repair at global route (flow 69422dc) turned setup from -65.2 ps into -449.4 ps; the
+  cause is not found, and the partitions skip that repair.
 - Mutants: 25 of 30 caught (26 needed); two rounds of probes found no port-level difference for the five
   survivors (signoff/pending gives the measured reasons).
 - Every level is above its cell estimate: the slice by 34%, the fill/evict partition by 115% and the top by 95%.
@@ -90,12 +102,9 @@ Open:
 - DR-11, DR-12 and DR-18 wait for routed levels; DR-06 (four-state simulation of the netlist) for the final netlist.
 - The protocol models' counterexamples are written out as step sequences, and the bench drives the same
   collisions at full size, but no bench case follows a counterexample trace step by step yet.
-- The scripted ECO stage (`flow/lib/eco.tcl`, `make eco-LEVEL`) is written but has run only on the platform's own
-  `gcd` example (hold -8.4 ps and 4 slew misses at SS repaired to none, 0 routing violations, 107 s); it has not
-  run on a KITE level, since none is routed yet. It reads only the functional constraints.
 
-Nothing is signed off: no level has a SIGNOFF PASS. The RTL is not frozen: the fill/evict partition's timing at
-global route is not understood yet, and the mutant bar is not met.
+Nothing is signed off: no level has a SIGNOFF PASS. The RTL is not frozen: the routed timing of the partitions is
+not met and the mutant bar is not met.
 
 
 ## Tools
@@ -118,3 +127,5 @@ level off), OpenROAD-flow-scripts at `$FLOW_HOME` with the asap7 platform, OpenR
 | `make signoff` | every level to GDS, `signoff run` of each level (both modes) and the project's own checks (hours) |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation of every chain and the four-state reset simulation |
 | `make -f mk/flow.mk check-final-LEVEL`, `flat-timing` | the final checks of a routed level, and flat timing of the assembled block |
+| `make eco-LEVEL` | the timing and transition ECO of a routed level into the `eco` variant, with its report and GDS; `signoff run signoff/LEVEL.toml -D variant=eco` signs that variant off |
+| `make -f mk/flow.mk picture-LEVEL` | the picture of a routed level (routing and supply grid, macro outlines) |
