@@ -80,3 +80,11 @@ of the routed database, from the final report's parasitics read at each corner, 
 
 Its detailed route counted 8,122 violations after the first pass (30 minutes) and was in its second pass when this
 record was written; the repaired figures and the sign-off of the ``eco`` variant are still to come.
+
+The placement checks of that run (``make -f mk/flow.mk check-place-kite_zs`` on its placed database) fail on one
+item: the register-file move of commit ``86fd932`` took the five register files on the core's lower edge (data
+banks 4 to 7 and FIFO bank 0) 12 to 24 nm below the core (``leaves the core``); every other check passed
+(utilization 57.4%, keep-outs, pin sides, taps, supplies, scan chains, routing layers). The next commit moves a
+register file on an edge of the core by a pitch the other way, which keeps the pins on their tracks; a placement
+of the macros alone from the slice's and the fill/evict partition's floorplan databases then leaves none outside
+the core. The routed figures above come from the earlier placement.

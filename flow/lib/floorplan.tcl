@@ -94,6 +94,12 @@ proc kite_place_register_file {inst x y orient} {
   lassign [$grid_x getGridPatternX 0] track_origin track_count track_pitch
   set wanted [expr {($track_pitch - $pin_width) / 2}]
   set shift_x [kite_track_shift $pin_x $track_origin $track_pitch $wanted]
+  set core [[kite_block] getCoreArea]
+  if {[$box xMin] + $shift_x < [$core xMin]} {
+    set shift_x [expr {$shift_x + $track_pitch}]
+  } elseif {[$box xMax] + $shift_x > [$core xMax]} {
+    set shift_x [expr {$shift_x - $track_pitch}]
+  }
 
   set pin_y ""
   foreach iterm [$inst getITerms] {
@@ -109,6 +115,12 @@ proc kite_place_register_file {inst x y orient} {
   set grid_y [[kite_block] findTrackGrid [$tech findLayer M4]]
   lassign [$grid_y getGridPatternY 0] track_origin track_count track_pitch
   set shift_y [kite_track_shift $pin_y $track_origin $track_pitch 0]
+  # a register file on an edge of the core moves the other way, so that it stays inside the core
+  if {[$box yMin] + $shift_y < [$core yMin]} {
+    set shift_y [expr {$shift_y + $track_pitch}]
+  } elseif {[$box yMax] + $shift_y > [$core yMax]} {
+    set shift_y [expr {$shift_y - $track_pitch}]
+  }
 
   lassign [$inst getLocation] origin_x origin_y
   $inst setPlacementStatus PLACED
