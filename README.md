@@ -20,7 +20,7 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 ## Targets and measured results
 
 Figures come from the runs named, each at the commits its record in `runs/` gives: the slice's RTL at e865f49, the
-fill/evict partition's at 1079bf8, the flow at c883c9c to 86fd932 and the bench at bced84d. Routed figures of the slice
+fill/evict partition's at 1079bf8, the flow at c883c9c to 86fd932 (2e027c7 not yet run) and the bench at bced84d. Routed figures of the slice
 come from `signoff run` (runs/signoff_partitions.rst). Timing is at
 the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the register files) and 30 ps setup
 uncertainty. Figures after the clock tree come from the flow's own repair reports, not from sign-off.
@@ -86,7 +86,8 @@ Open:
   -45.6 ps, 636 and 151 transition misses), and its repair added 1,019 cells and resized 161 (3.15% of 37,494,
   over the specification's 3%); its detailed route of the 1,045 changed nets counted 8,122 violations after the
   first pass and was still running at this commit, so no repaired figure exists yet. The ECO reads only the
-  functional constraints.
+  functional constraints. That routed slice's placement had its five lower-edge register files 12 to 24 nm below
+  the core (its placement check fails on it); commit 2e027c7 moves them inwards and has not been routed yet.
 - The fill/evict partition is in detailed route (flow 86fd932; 25,730, 4,459 and 3,723 violations after the first
   three passes); after the tree it reads -50.0 ps setup at the AXI W output registers (`u_write.u_w.out_data`).
 - The top's strip: CUGR lays no wire on M2, so the strip's east-west traffic (about 1,600 wires a cut) has M4 and
