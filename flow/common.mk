@@ -4,11 +4,15 @@ export KITE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export KITE_FLOW := $(KITE_ROOT)/flow
 export PLATFORM = asap7
 
-# Synthesis: LVT first, so flops and clock buffers are LVT. SLVT is left out (the specification allows
-# 28% of cells): both partitions met the clock after placement without it.
+# Synthesis: LVT first, so flops and clock buffers are LVT. SLVT cells are loaded but kept out of synthesis
+# and placement (mk/flow.mk): the repair after the clock tree may take them (the specification allows 28% of
+# cells). Without them the slice met the clock after the tree by 0.3 ps and missed it routed by 159.2 ps.
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# signal wire capacitance of the estimates before routing, measured on the routed slice (flow/lib/set_rc.tcl)
+export KITE_WIRE_CAP_SCALE = 1.19
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0

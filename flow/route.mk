@@ -7,9 +7,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export KITE_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
-# Repair margins in ps. Hold inside a block reads a few ps worse in flat timing than alone.
+# Repair margins in ps. Hold inside a block reads a few ps worse in flat timing than alone. The setup margin
+# covers the long nets, which read 1.43 times their estimated wire capacitance routed where the wire figure
+# (flow/lib/set_rc.tcl) allows 1.19.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 
 # Global route: a residual overflow is left to the detailed router instead of stopping the run; the stage's
 # log keeps the final overflow, and the run records report it. The slice kept 7 to 21 overflowing gcells after

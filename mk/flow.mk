@@ -11,10 +11,18 @@ FLOW_THREADS ?= 4
 # Yosys maps every flop to DFFHQx4, which has no scan twin; the platform overwrites a setting in the design config
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# SLVT cells are kept out of synthesis and placement; the repair after the clock tree and the ECO may use them
+# (the specification allows 28% of cells)
+FLOW_DONT_USE += *_ASAP7_75t_SL
+
+# The platform sets SET_RC_TCL in its own settings, after the design's: the project's wire figures for the
+# estimates before routing are passed here
+FLOW_SET_RC := $(abspath flow/lib/set_rc.tcl)
+
 # ORFS for one level: $(call orfs,LEVEL,TARGETS)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SET_RC_TCL=$(FLOW_SET_RC) $(2)
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
@@ -49,10 +57,11 @@ flow_join = $(subst $(eval) ,$(comma),$(strip $(1)))
 flow_stage_inputs = \
   2_1_floorplan:$(call flow_join,flow/common.mk $(wildcard flow/$(1)/*.mk flow/$(1)/*.tcl) \
     flow/lib/post_floorplan.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/partition_pdn.tcl \
+    flow/lib/set_rc.tcl mk/flow.mk \
     $(if $(filter kite_zc,$(1)),flow/power.mk)) \
   3_3_place_gp:flow/lib/post_global_place.tcl,flow/lib/scan.tcl \
   3_5_place_dp:flow/lib/post_detail_place.tcl \
-  4_1_cts:$(call flow_join,flow/route.mk flow/lib/pre_cts.tcl flow/lib/post_cts.tcl) \
+  4_1_cts:$(call flow_join,flow/route.mk flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/repair_cells.tcl) \
   5_1_grt:$(call flow_join,flow/route.mk $(wildcard flow/lib/*_global_route.tcl)) \
   5_2_route:$(call flow_join,flow/route.mk $(wildcard flow/lib/*_detail_route.tcl)) \
   6_1_fill:$(call flow_join,flow/route.mk $(wildcard flow/lib/*_final*.tcl))

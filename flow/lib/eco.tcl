@@ -102,6 +102,8 @@ set_dont_use $registers
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+source $::env(KITE_FLOW)/lib/repair_cells.tcl
+kite_allow_slvt
 
 # Record each cell and each routed net, so that the changes can be found after the repair.
 log_cmd remove_fillers

@@ -1,6 +1,7 @@
 # Clock tree completion and repair
 
 source $::env(KITE_FLOW)/lib/floorplan.tcl
+source $::env(KITE_FLOW)/lib/repair_cells.tcl
 
 # Hang each register-file clock pin on the nearest leaf net of the ungated register tree: the closest tree
 # buffer whose net clocks flops and that reaches the clock port through buffers alone.
@@ -88,11 +89,13 @@ dict for {inst_name pin_names} $by_macro {
     [$buffer getName] [kite_um $best_distance]]
 }
 
-# Measure the port budgets again from the built tree, then repair setup and hold.
+# Measure the port budgets again from the built tree, then repair setup and hold. This repair may use the SLVT
+# cells, which synthesis and placement leave out.
 set ::clock_tree_built 1
 read_sdc $::env(KITE_SDC)
 estimate_parasitics -placement
 report_clock_skew
+kite_allow_slvt
 repair_timing_helper
 detailed_placement
 check_placement -verbose

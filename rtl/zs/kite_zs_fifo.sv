@@ -144,6 +144,20 @@ module kite_zs_fifo
     end
   end
 
+  // Copy of the read-valid flag for the select of the 320-bit head load, so that the head's muxes do not load
+  // the issue decision, which reads read_valid_q. On the routed slice the one flag drove both through four
+  // buffers (250 ps at SS) ahead of the decision logic. Keep stops synthesis from merging the copies.
+  logic read_valid_head_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_head_q <= 1'b0;
+    end else begin
+      read_valid_head_q <= fifo_read || (read_valid_q && !from_read);
+    end
+  end
+
   assign fifo_empty = !head_valid_q && !read_valid_q && !in_valid_q && (count_q == '0);
   assign fifo_almost_full = (count_q >= (FIFO_PTR_W+1)'(FIFO_DEPTH - 2));
 
@@ -252,7 +266,7 @@ module kite_zs_fifo
   always_ff @(posedge head_clk) begin
     if (bypass_second) begin
       head_q <= bypass_entry;
-    end else if (read_valid_q) begin
+    end else if (read_valid_head_q) begin
       head_q <= read_entry;
     end else begin
       head_q <= in_q;
