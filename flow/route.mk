@@ -19,9 +19,12 @@ export SETUP_SLACK_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(KITE_FLOW)/lib/pre_global_route.tcl
 export KITE_ROUTE_DERATE ?= 0.20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 10 -allow_congestion -verbose
-# No repair at global route. After its design repair the slice's incremental route stopped with GRT-0232
-# (congestion too high) an hour in, and the fill/evict partition read -449.4 ps setup and -297.6 ps hold where a
-# plain global route of the same database reads -65.2 and -16.8 ps. Repair comes after the tree and in the ECO
-# stage on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route in the slice alone. Its global-route parasitics foresee the routed timing: -143.6 ps
+# there against -159.2 ps routed (flow 86fd932), where the estimate after the tree read +0.3 ps. Since the tag
+# banks moved (4b9423f) the slice's global route has no overflow, and its repair there ends with setup met at
+# global route. Before that move its incremental route stopped with GRT-0232 (congestion too high). The
+# fill/evict partition read -449.4 ps setup and -297.6 ps hold after this repair where a plain global route of
+# the same database reads -65.2 and -16.8 ps (cause not found), so it and the top skip it; they are repaired
+# after the tree and in the ECO stage on the routed database.
+export SKIP_INCREMENTAL_REPAIR = $(if $(filter kite_zs,$(DESIGN_NAME)),0,1)
 export KITE_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
