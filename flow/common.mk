@@ -11,8 +11,10 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# signal wire capacitance of the estimates before routing, measured on the routed slice (flow/lib/set_rc.tcl)
+# signal wire capacitance of the estimates before routing, measured on the routed slice (flow/lib/set_rc.tcl);
+# ORFS's stages read the wire figures from LAYER_PARASITICS_FILE in place of the platform's setRC.tcl
 export KITE_WIRE_CAP_SCALE = 1.19
+export LAYER_PARASITICS_FILE = $(KITE_FLOW)/lib/set_rc.tcl
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0

@@ -15,14 +15,10 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # (the specification allows 28% of cells)
 FLOW_DONT_USE += *_ASAP7_75t_SL
 
-# The platform sets SET_RC_TCL in its own settings, after the design's: the project's wire figures for the
-# estimates before routing are passed here
-FLOW_SET_RC := $(abspath flow/lib/set_rc.tcl)
-
 # ORFS for one level: $(call orfs,LEVEL,TARGETS)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SET_RC_TCL=$(FLOW_SET_RC) $(2)
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
