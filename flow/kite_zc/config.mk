@@ -37,20 +37,22 @@ export PRE_RESIZE_TCL = $(KITE_FLOW)/kite_zc/release_port_buffers.tcl
 # third of the strip and global routing overflowed on M2 and M3, so its cells spread wider.
 export PLACE_DENSITY = 0.35
 
-# Global route by CUGR. FastRoute's layer assignment put the buses to the south slices on M2 to M5 over the
-# north slices, where only M7 is free, and overflowed there (M7 carried 0.6% of its capacity); CUGR keeps
-# them on M7 over every partition.
-export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+# Global route by FastRoute with 30 rounds of congestion removal. On the top's clock-tree database of flow
+# 327e9cf (partitions' clock-tree views, port buffers of the south slices in the strip) it ended with no
+# overflow: M2 38.6%, M4 37.9%, M6 19.0% and M7 3.0% of their capacity, 838 mm of wire, 21 minutes on 2 threads.
+# CUGR on the same database lays almost no wire on M2 (103 of 1,652 tracks at the strip's middle cut), so the
+# strip's east-west traffic has M4 and M6 alone, and 6,930 gcells overflowed at this 10% derating. An earlier
+# FastRoute run, before the south slices' port buffers stood in the strip, overflowed over the north slices.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 
-# CUGR lays no wire on M2, so the strip's east-west traffic has M4 and M6 alone; about 1,600 wires cross
-# each north-south cut of the strip's 60 um. Derated by 25%, M4 and M6 overflowed 13,511 times; by 10%,
-# 4,494. The strip's cells fill about a fifth of it, so its M4 and M6 carry few pin and cell shapes.
+# The strip's cells fill about a fifth of it, so its M2 to M6 carry few pin and cell shapes: 10% derating.
 export KITE_ROUTE_DERATE = 0.10
 
 # No repair at global route: the resizer could not build a net's tree from CUGR's routes (RSZ-0074, a net of
-# the result queue routed to 4 of its 5 pins), so the top is repaired after the tree and by the ECO stage.
+# the result queue routed to 4 of its 5 pins), so the top is repaired after the tree and by the ECO stage. With
+# FastRoute's routes that repair has not been tried yet.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed route: at most 20 rounds. The channels between the slice rows still overflow in global route, and
-# the run must end with a routed database whose violations the sign-off run then counts.
+# Detailed route: at most 20 rounds, so that the run ends with a routed database whose violations the sign-off
+# run then counts. The first detailed route of CUGR's routes counted 8,474 violations after its first round.
 export DETAILED_ROUTE_END_ITERATION = 20
