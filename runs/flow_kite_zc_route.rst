@@ -90,3 +90,37 @@ that setting given on the command line.
 Detailed routing of run 2 started from that global route (20 passes at most, 6 threads, shared with both
 partitions' runs). Its first pass ended with 8,474 violations after 54.6 minutes; the second pass stood at 9,038
 violations at 30% when this record was written.
+
+That run stopped with the session that held it; no routed top exists.
+
+Global route engines on the clock-tree database of run 2
+---------------------------------------------------------
+
+The clock-tree database of run 2 (flow ``327e9cf``) was routed globally again, pin access included, with
+CUGR as in run 2 and with FastRoute at 30 congestion rounds, both at the 10% derating of M2 to M6. The
+guides of each were counted with ``flow/guide_usage.py``: a gcell's use on a layer is the number of nets
+whose guides cover it (an upper bound on its wires). The counts below are the nets whose guides cross a
+vertical cut of the strip (y = 196 to 263 um) at x = 208 um, the strip's middle.
+
+================================  ===============  ===============
+figure                            CUGR             FastRoute
+================================  ===============  ===============
+overflow                          6,930            0
+M2 at the middle cut (1,725 tr.)  243              898
+M4 at the middle cut (1,401 tr.)  1,098            703
+M6 at the middle cut (1,051 tr.)  620              267
+M7 use (FastRoute's report)       --               3.0%
+wire length                       698 mm           838 mm
+run time (2 threads)              38 s             21.4 minutes
+================================  ===============  ===============
+
+.. image:: kite_zc_grt_cugr.png
+
+.. image:: kite_zc_grt_fastroute.png
+
+The two pictures (``python3 flow/guide_usage.py GUIDES --png PNG --from-y 190``) show, from the top down, the
+use of M2, M4, M6, M3 and M5 in the strip and the slices' upper rows: white is unused, red rises to the layer's
+track count in a gcell and black is above it. CUGR leaves M2 to the pins and packs the strip's east-west
+traffic on M4 and M6, which are over their tracks across the crossbar. FastRoute puts about half of it on M2.
+Its M2 gcells above their track count lie on the crossbar's cells, where the guides also cover pins. The top
+now routes globally with FastRoute (commit ``3a89450``); its detailed route on FastRoute's guides has not run.
