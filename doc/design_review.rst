@@ -135,8 +135,9 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
        fill/evict unit 52 x 163 um, die 354 x 223 um (1.59:1).
      - Global route of ``kite_zc``: overflow and congestion map.
      - open: CUGR's global route of the top after the tree leaves 6,930 overflowing gcells, on M4 and M6 in the
-       strip (CUGR lays no wire on M2), about 1,600 wires at each cut of the strip's middle; the first detailed
-       route pass ended with 8,474 violations (flow commit 327e9cf, the top's clock-tree and global-route record)
+       strip (CUGR lays almost no wire on M2); FastRoute with 30 congestion rounds routes the same database with
+       no overflow, about half of the strip's east-west traffic on M2, and the top uses it since 3a89450; its
+       detailed route has not run (flow commit 327e9cf, the top's clock-tree and global-route record)
    * - DR-13
      - With one in-order queue per pipe, uniformly random hits give about 2.6 quad pairs a cycle over four slices,
        about 21 pixels a cycle.
@@ -205,7 +206,9 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
        level's floorplan stops if a partition sees them elsewhere. Each partition's IR run is fed only at those
        crossings (252 points a net in a slice, 324 in the fill/evict partition), generated from its floorplan.
      - ``signoff run`` ir of ``kite_zs`` and ``kite_fe`` with the crossing feed points.
-     - open: needs routed partitions
+     - open: the routed slice (flow 86fd932) drops 2.02% (VDD) and 3.00% (VSS) at tag bank 1 against 1%, where
+       sign-off adds the limit's macro powers to the register files' own Liberty power (5.84 mW each); with the
+       requirements' macro powers in their place the same analysis reads 0.82% and 0.91% (signoff/pending)
 
 The review also recomputed the tag cycle, the hit latency, the data read to write-back latency, the AXI4 path, the
 partition outlines and the hold buffers at the macro pins, and found that they close. The KITE-ZC specification

@@ -465,10 +465,11 @@ F/E south edge on M5, 52 um        AXI4                                       68
 Die north edge on M5, 354 um       4 pipes of ``rp`` 249 and ``pm`` 18        1,068   7,375     14%
 =================================  =========================================  ======  ========  =====
 
-At 40 um the strip would leave too few free tracks for the crossbar's own cells, so it is 55 um. Global route of
-``kite_zc`` finds about 1,600 wires at each cut of the strip's middle, the crossing and the strip's own nets
-together, on M4 and M6 alone, because the top's global router (CUGR) lays no wire on M2. The top derates M2 to M6
-by 10% in global route, in place of the platform's 25%. The F/E south edge is the densest pin edge. The die's AXI4 pins can spread over the
+At 40 um the strip would leave too few free tracks for the crossbar's own cells, so it is 55 um. CUGR's global
+route of ``kite_zc`` put about 1,600 wires at each cut of the strip's middle, the crossing and the strip's own nets
+together, on M4 and M6 alone, since it lays almost no wire on M2, and overflowed. The top routes globally with
+FastRoute, which puts about half of that traffic on M2 and routed the same database without overflow. The top
+derates M2 to M6 by 10% in global route, in place of the platform's 25%. The F/E south edge is the densest pin edge. The die's AXI4 pins can spread over the
 F/E and both channels beside it (62 um), and if the F/E's pins do not fit, the F/E widens at the expense of the
 slices.
 
@@ -562,6 +563,17 @@ Clock tree
 ``clk`` enters on the west edge. The top level's tree drives each partition's ``clk`` pin and the strip's flops, and
 is balanced against each partition's own insertion delay, taken from its timing view. SRAM clock pins join the
 register tree. Clock wiring runs on M5 and above with a non-default rule of double width and spacing.
+
+Timing repair
+-------------
+
+Synthesis and placement use LVT and RVT cells; flops and clock buffers are LVT. The repair after the clock tree
+and the ECO may also take combinational SLVT cells, within the 28% that the targets allow. The estimates before
+routing take the platform's wire figures with the signal capacitance raised 1.19 times, the ratio of extracted to
+estimated wire capacitance measured on the routed slice. The repair after the tree works to 20 ps of setup margin
+and 10 ps of hold margin. The slice repairs again at global route, whose parasitics came within 16 ps of the
+routed slice's slack; the fill/evict unit and the top do not yet (see the README). What routing leaves is
+repaired by the ECO stage on the routed database.
 
 Tag cycle budget
 ----------------
