@@ -311,6 +311,10 @@ On a hit with an empty latency FIFO, the pass mask of a quad pair taken at edge 
 ``pm<i>_valid`` high) from edge ``n+9``. The latency is counted from the edge that takes the quad pair to the edge
 that raises ``pm<i>_valid`` with its mask. It is 9 cycles, and the requirement is at most 11.
 
+On a miss that is the only quad pair in the block, with no other fill or eviction in flight and ``pm<i>_ready``
+high, the pass mask is on ``pm<i>`` from edge ``m+16``, where ``m`` is the edge that takes the last R beat of the
+line's fill. This holds for any L2 latency. The slots run of the bench measures 64 such misses, 16 in each slice.
+
 The block takes one quad pair per pipe per cycle, and tests 32 pixels per cycle, when the following all hold:
 
 * every quad pair hits,

@@ -85,6 +85,26 @@ The latency limits of the requirements are met with margin:
 * Tag read, compare and hit-way selection onto the data bank address share the cycle that ends at E4.
 * On a hit with an empty FIFO, the pass mask leaves at E9, which is 9 cycles against a limit of 11.
 
+A miss waits at the FIFO head until its fill is written. When it is the only quad pair in the block and no other
+fill or eviction is in flight, its fill takes the following edges, counted from F0, the edge that takes the last R
+beat of the line. The mask is on ``pm<i>`` 16 cycles after F0, whatever the L2 latency before it.
+
+=====  ==========  =================================================================================
+Edge   Level       Work
+=====  ==========  =================================================================================
+F0     fill/evict  R input register.
+F1     fill/evict  Lower beat written to the fill buffer. The line is complete.
+F2     fill/evict  Delivery candidate registered.
+F3     fill/evict  Line picked for delivery.
+F4     fill/evict  Upper beat read from the fill buffer.
+F5     fill/evict  Lower beat read. Upper beat in the ``fd`` boundary register.
+F6     slice       Upper beat in the slice's ``fd`` boundary register.
+F7     slice       Upper beat in the fill buffer of the slice.
+F8     slice       Upper half written to banks 0 to 3.
+F9     slice       Lower half written to banks 4 to 7. Fill completion registered.
+F10    slice       Head decision. The quad pair then takes RD to PM at F11 to F16, as at E4 to E9.
+=====  ==========  =================================================================================
+
 A quad pair whose half-line is between RD and WB of an older one waits. The data bank returns its old contents when
 a read and a write meet on one edge, so the younger one reads at the earliest one edge after the older one's
 write-back, 4 cycles after the older read. A stream of quad pairs on one half-line therefore runs at one every 4

@@ -67,6 +67,27 @@ module kite_tb_blend
     returned[pipe]++;
     note_progress();
 
+    // misses on an idle block; latency runs from the edge that took the last R beat of the line
+    if (expected[10]) begin
+      if (!fill_last_cycle.exists(longint'(expected[47:14]))) begin
+        fail($sformatf("pipe %0d: quad pair %0d, a miss on an idle block, found no fill of line %010x, at cycle %0d",
+                       pipe, index, {expected[47:14], 6'd0}, cycle));
+      end else begin
+        latency = int'(shown_since - 1 - fill_last_cycle[longint'(expected[47:14])]);
+        miss_count++;
+        if (latency < miss_min_latency) begin
+          miss_min_latency = latency;
+        end
+        if (latency > miss_max_latency) begin
+          miss_max_latency = latency;
+        end
+        if (latency != MISS_LATENCY) begin
+          fail($sformatf("pipe %0d: quad pair %0d, a miss on an idle block, raised its mask %0d cycles after the last R beat of its line, the specification gives %0d, at cycle %0d",
+                         pipe, index, latency, MISS_LATENCY, cycle));
+        end
+      end
+    end
+
     // measured windows; latency runs from the edge that took the quad pair to the edge that raised its mask
     kind = int'(expected[9:8]);
     if (kind != 0) begin

@@ -331,6 +331,7 @@ module kite_tb_l2
       end
       read_beat[r_current]++;
       if (read_beat[r_current] == 2) begin
+        fill_last_cycle[longint'(read_address[r_current][39:6])] = cycle;
         read_active[r_current] = 1'b0;
         reads_open--;
         r_current = -1;

@@ -36,6 +36,7 @@ package kite_tb_pkg;
   localparam logic [7:0] OP_PM_MODE = 8'h50;
   localparam logic [7:0] OP_RP_MODE = 8'h51;
   localparam logic [7:0] OP_REPORT = 8'h60;
+  localparam logic [7:0] OP_REPORT_MISSES = 8'h61;
 
   // pass mask sink modes
   localparam int PM_ALWAYS = 0;
@@ -47,7 +48,7 @@ package kite_tb_pkg;
   logic [127:0] program_ops [MAX_OPS];
   logic [QP_W-1:0] quads [PIPES*MAX_QUADS];
   // expects: [63:48] earlier quad pair of the tile plus 1, [47:14] line address bits 39:6, [13:12] slice,
-  // [11] fresh miss, [9:8] measured kind, [7:0] pass mask
+  // [11] fresh miss, [10] miss on an idle block, [9:8] measured kind, [7:0] pass mask
   logic [63:0] expects [PIPES*MAX_QUADS];
   logic [575:0] line_entries [MAX_LINES];
   bit touched [longint];
@@ -78,6 +79,13 @@ package kite_tb_pkg;
   bit kind_open [KINDS];
   int kind_stalls [KINDS][PIPES];
   longint kind_reads_start [KINDS];
+
+  // misses on an idle block, measured from the edge that takes the last R beat of the line
+  localparam int MISS_LATENCY = 16;
+  longint fill_last_cycle [longint];
+  int miss_count = 0;
+  int miss_min_latency = 1 << 30;
+  int miss_max_latency = 0;
 
   // bench modes, set by the program
   int gap_percent = 0;

@@ -799,6 +799,17 @@ module kite_zc_tb;
     clear_kinds();
   endtask
 
+  task automatic report_misses();
+    $display("misses on an idle block: %0d quad pairs, %0d to %0d cycles from the last R beat of the line", miss_count,
+             miss_min_latency, miss_max_latency);
+    if (miss_count == 0) begin
+      fail("no misses on an idle block were measured");
+    end
+    miss_count = 0;
+    miss_min_latency = 1 << 30;
+    miss_max_latency = 0;
+  endtask
+
   task automatic check_slots(input int reads, input int writes);
     $display("[%0d] slots: up to %0d reads and %0d writes were open", cycle, max_reads_open, max_writes_open);
     if (max_reads_open < reads) begin
@@ -920,6 +931,7 @@ module kite_zc_tb;
           gap_max = int'(b);
         end
         OP_REPORT: report(int'(arg));
+        OP_REPORT_MISSES: report_misses();
         default: begin
           fail($sformatf("unknown operation %02x at %0d", code, pc));
           finish_run();

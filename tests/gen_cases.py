@@ -44,6 +44,7 @@ OP_CHECK_READS = 0x46
 OP_PM_MODE = 0x50
 OP_RP_MODE = 0x51
 OP_REPORT = 0x60
+OP_REPORT_MISSES = 0x61
 
 # pass mask sink modes
 PM_ALWAYS, PM_RANDOM, PM_TOGGLE, PM_BURSTS = range(4)
@@ -158,8 +159,9 @@ class Case:
     # traffic
 
     def quad(self, pipe, surf, tile_x, tile_y, half, sset, face=0, coverage=0xFF, kind=KIND_NONE, fresh=False,
-             depth=None, sref=None):
-        """One quad pair; fresh marks a certain miss whose fill request needs no eviction slot."""
+             depth=None, sref=None, idle_miss=False):
+        """One quad pair; fresh marks a certain miss whose fill request needs no eviction slot, and idle_miss a
+        miss on an otherwise idle block, whose pass mask latency from its fill is measured."""
         rng = self.rng
         index = len(self.quads[pipe])
         if index >= MAX_QUADS:
@@ -220,8 +222,8 @@ class Case:
         self.last_of_tile[pipe][key] = index
         self.quads[pipe].append(qp.pack())
         self.expects[pipe].append(((0 if previous is None else previous + 1) << 48) | ((address >> 6) << 14)
-                                  | (km.slice_of(tile_x, tile_y) << 12) | (int(fresh) << 11) | (kind << 8)
-                                  | mask)
+                                  | (km.slice_of(tile_x, tile_y) << 12) | (int(fresh) << 11)
+                                  | (int(idle_miss) << 10) | (kind << 8) | mask)
         self.touched.setdefault(address, None)
         self.sets_in_flight.add(sset)
         self.cached_surfaces.add(surf)
@@ -652,6 +654,17 @@ def case_slots(seed):
     case.drain()
     case.op(OP_CHECK_QID_WINDOW, 0)
     case.l2_mode((10, 40), (10, 40), True, 100, 100)
+    case.end_of_frame()
+
+    # misses on an idle block, one quad pair at a time to a line that no slice holds, 16 a slice, read only so
+    # that every victim is clean: each mask follows the last R beat of its fill by a fixed count of cycles,
+    # whatever the read latency
+    case.l2_mode((1, 120), (10, 40), True, 100, 100)
+    for number in range(64):
+        surf, tile_x, tile_y = pools[0].line(number % 4, rng.randrange(32))
+        case.quad(rng.randrange(4), surf, tile_x, tile_y, rng.randrange(2), 1, rng.randrange(2), idle_miss=True)
+        case.drain()
+    case.op(OP_REPORT_MISSES)
     case.end_of_frame()
     case.end()
     return case
