@@ -76,6 +76,12 @@ $(addprefix cts-,$(FLOW_LEVELS)): cts-%:
 	$(call flow_fresh,$*)
 	$(call orfs,$*,cts)
 
+# global route alone, to judge a run before detailed routing
+.PHONY: $(addprefix grt-,$(FLOW_LEVELS))
+$(addprefix grt-,$(FLOW_LEVELS)): grt-%:
+	$(call flow_fresh,$*)
+	$(call orfs,$*,grt)
+
 $(addprefix route-,$(FLOW_LEVELS)): route-%:
 	$(call flow_fresh,$*)
 	$(call orfs,$*,route)
@@ -146,7 +152,7 @@ endef
 $(foreach level,kite_zs kite_fe,$(eval $(call flow_abstract,$(level))))
 
 # the top takes the partitions as placed blocks
-synth-kite_zc floorplan-kite_zc place-kite_zc cts-kite_zc route-kite_zc final-kite_zc: abstract-kite_zs abstract-kite_fe
+synth-kite_zc floorplan-kite_zc place-kite_zc cts-kite_zc grt-kite_zc route-kite_zc final-kite_zc: abstract-kite_zs abstract-kite_fe
 
 # checks of a placed level: constraints, floorplan, scan and settings
 $(addprefix check-place-,$(FLOW_LEVELS)): check-place-%:
