@@ -124,3 +124,37 @@ track count in a gcell and black is above it. CUGR leaves M2 to the pins and pac
 traffic on M4 and M6, which are over their tracks across the crossbar. FastRoute puts about half of it on M2.
 Its M2 gcells above their track count lie on the crossbar's cells, where the guides also cover pins. The top
 now routes globally with FastRoute (commit ``3a89450``); its detailed route on FastRoute's guides has not run.
+
+Run 3: global route on the partitions' clock-tree views of commit ``c0b647d``
+-----------------------------------------------------------------------------
+
+The partitions ran from a clean build at commit ``c0b647d`` (the slice to GDS, the fill/evict partition into
+detailed route), and the top ran on the views of their clock-tree databases::
+
+    make -f mk/flow.mk grt-kite_zc FLOW_VIEW_SOURCE=4_cts FLOW_THREADS=3
+
+================================================  ====================================================
+figure                                            value
+================================================  ====================================================
+worst setup after the tree, flow's report         -43.3 ps (``gen_crossbar[2].u_port.in_qp[202]``)
+worst hold after the tree, FF                     +9.98 ps, 1,852 hold buffers
+clock-tree stage                                  1,872 s
+global route (FastRoute, 30 rounds)               2,411 overflowing gcells: M3 1,330, M5 996, M4 51, M6 34
+================================================  ====================================================
+
+The overflow lies in one column, x = 258 to 300 um and y = 100 to 210 um: the 5.13 um channel between the
+fill/evict partition and ``u_zs1`` and the west part of ``u_zs1``, where M3 and M5 have no capacity. The nets
+there are the buses from the port buffers in the strip to the north-edge pins of ``u_zs3``
+(``port_wire_u_zs3_in_qp_*``). FastRoute gives M7 no capacity over the partitions: its M7 resources (804,591)
+equal those of M6, which the partitions block, where a free M7 would give about three times as many, and none
+of its guides lies on M7 over a partition. The south slices' buses therefore reach them only through the
+channels beside the fill/evict partition, and the 5.13 um east channel is too narrow for those of ``u_zs3``.
+The flow then stopped with GRT-0116: ORFS's incremental route after power recovery does not allow congestion.
+
+M7 kept the platform's 25% derating, where M2 to M6 had 10%. Two diagnosis runs of global route alone on the
+same database (no pin-access step) gave M7 10% and 0%: 0 and 560 overflowing gcells. Commit ``6d22616`` derates
+every routing layer of a level by ``KITE_ROUTE_DERATE``; the flow's global route then ended with 72
+overflowing gcells (M5 39, M4 21, M3 5, M6 5, M7 2), all in the east channel, and stopped at GRT-0116 again
+(26.8 minutes on 2 threads). The east channel cannot widen within the requirements' 10 um: its width keeps the
+top's M7 straps at the partitions' planned offset, and the next such width is 15.93 um. CUGR, the other
+engine, routes over the partitions on M7 but leaves the strip's M2 empty (run 2). The top is not routed.
