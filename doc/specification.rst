@@ -489,7 +489,10 @@ At 40 um the strip would leave too few free tracks for the crossbar's own cells,
 route of ``kite_zc`` put about 1,600 wires at each cut of the strip's middle, the crossing and the strip's own nets
 together, on M4 and M6 alone, since it lays almost no wire on M2, and overflowed. The top routes globally with
 FastRoute, which puts about half of that traffic on M2 and routed the same database without overflow. The top
-derates M2 to M6 by 10% in global route, in place of the platform's 25%. The F/E south edge is the densest pin edge. The die's AXI4 pins can spread over the
+derates every routing layer, M2 to M7, by 10% in global route, in place of the platform's 25%. FastRoute gives M7
+no capacity over the partitions, so the south slices' buses reach them through the channels beside the F/E, and
+the 5.13 um east channel overflowed there in the top's global route of flow c0b647d (72 gcells); CUGR routes them
+over the north slices on M7 but overflows in the strip. The top is not routed yet. The F/E south edge is the densest pin edge. The die's AXI4 pins can spread over the
 F/E and both channels beside it (62 um), and if the F/E's pins do not fit, the F/E widens at the expense of the
 slices.
 
@@ -524,14 +527,14 @@ derived again from the measured cell area at 56%.
 ==============================  ====================  ================================================
 Figure                          First cut             Measured
 ==============================  ====================  ================================================
-Slice cell area                 2,840 um2             4,888.0 um2 routed (signoff run, flow 86fd932)
+Slice cell area                 2,840 um2             5,085.3 um2 routed (signoff run, flow c0b647d)
 Slice outline                   146 x 79 um           152.658 x 95.580 um
 F/E cell area                   2,840 um2             not yet measured after routing
 F/E outline                     52 x 163 um           not yet measured after routing
 Top cell area                   1,790 um2             not yet measured after routing
 Die                             354 x 223 um          417.1 x 263.5 um
 Strip track use at the middle   56%                   not yet measured after routing
-Hold buffer area, slice         at most 6.4%          5.75% routed (3,856 buffers)
+Hold buffer area, slice         at most 6.4%          7.55% routed (5,267 buffers, flow c0b647d)
 ==============================  ====================  ================================================
 
 Clocking and timing
@@ -592,7 +595,9 @@ and the ECO may also take combinational SLVT cells, within the 28% that the targ
 routing take the platform's wire figures with the signal capacitance raised 1.19 times, the ratio of extracted to
 estimated wire capacitance measured on the routed slice. The repair after the tree works to 20 ps of setup margin
 and 10 ps of hold margin. The slice repairs again at global route, whose parasitics came within 16 ps of the
-routed slice's slack; the fill/evict unit and the top do not yet (see the README). What routing leaves is
+routed slice's slack; the fill/evict unit and the top do not yet (see the README). With these settings the slice
+read -11.0 ps at global route and -23.6 ps in sign-off after routing (flow c0b647d), where the earlier flow read
++0.3 ps after the tree and -159.2 ps routed. What routing leaves is
 repaired by the ECO stage on the routed database.
 
 Tag cycle budget

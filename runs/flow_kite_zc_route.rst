@@ -157,4 +157,7 @@ every routing layer of a level by ``KITE_ROUTE_DERATE``; the flow's global route
 overflowing gcells (M5 39, M4 21, M3 5, M6 5, M7 2), all in the east channel, and stopped at GRT-0116 again
 (26.8 minutes on 2 threads). The east channel cannot widen within the requirements' 10 um: its width keeps the
 top's M7 straps at the partitions' planned offset, and the next such width is 15.93 um. CUGR, the other
-engine, routes over the partitions on M7 but leaves the strip's M2 empty (run 2). The top is not routed.
+engine, routes over the partitions on M7 but leaves the strip's M2 empty (run 2): on the same database with
+every layer at 10% it put 615 nets on M7 over the partitions and ended with a wire overflow of 5,538. The top is
+not routed. The ways left are a cause for FastRoute's blocked M7 over a block (its obstruction handling, or the
+abstract's), or a strip whose M2 CUGR will use.

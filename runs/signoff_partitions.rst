@@ -1,8 +1,66 @@
 Sign-off of the routed partitions
 =================================
 
-Slice, flow output (variant ``base``)
--------------------------------------
+Slice at flow ``c0b647d``, flow output (variant ``base``)
+---------------------------------------------------------
+
+The slice ran from a clean build at commit ``c0b647d`` (SLVT allowed in the repair after the tree, estimates
+with 1.19 times the platform's signal wire capacitance, 20 ps setup margin, repair at global route), 6 threads,
+8,317 s in all (detailed route 6,179 s)::
+
+    make -f mk/flow.mk final-kite_zs FLOW_THREADS=6
+    signoff run signoff/kite_zs.toml --record -j 4
+
+====================================================  ==================================================
+figure                                                ``kite_zs``, base, flow ``c0b647d``
+====================================================  ==================================================
+setup WNS after the tree and repair (flow), SS        -20.1 ps
+hold WNS after the tree (flow), FF                    +8.84 ps, 4,649 hold buffers
+global route, with repair                             0 overflow, -11.0 ps (1,093 s; 476 buffers, 618 hold
+                                                      buffers)
+detailed route                                        11,638, 1,498 and 1,106 violations after the first
+                                                      three passes, 0 after the seventh
+cells placed (fill and taps aside), cell area         36,317, 5,085.3 um2
+utilization (macros counted)                          62.6%
+wire length, vias                                     308,081 um, 373,417
+setup WNS / TNS, func, SS (sign-off)                  -23.6 ps / -0.23 ns, 28 of 8,139 endpoints
+setup WNS, func, TT and FF                            +72.5 ps, +124.6 ps
+hold WNS, SS / TT / FF                                +18.1 / +14.1 / +6.7 ps
+max transition                                        64 pins over 150 ps at SS, worst 263 ps
+clock slew at TT                                      100.7 ps at ``u_fill.fill_data[52]`` (11 pins over 60 ps)
+clock skew, insertion at SS (sign-off)                97.2 ps, 307.3 ps
+IR drop (feed points at the top's M7 crossings)       VDD 2.02%, VSS 3.00% (limit 1%), at tag bank 1
+DRC (sign-off deck), LVS, equivalence                 0 violations, pass, pass
+power at SS on the workload                           112.5 mW (register files 105.8 mW)
+====================================================  ==================================================
+
+``SIGNOFF FAIL``: 22 checks passed (among them drc, lvs, equiv, bench, gatesim 20 of 20, coverage, power,
+crossings); open were slack, electrical, clocks and ir, each on its pending row; ``routing`` failed only because
+its pending row (4 router markers of the earlier run) had nothing left under it, and the row is removed.
+
+- Setup: the 28 failing endpoints are ``fd_data`` inputs into ``u_fill.beat_q``. The worst, ``fd_data[64]``,
+  passes five hold buffers and its input buffer (237.6 ps at SS) before its flop, where its 660 ps external
+  delay leaves 214 ps. The hold buffers come from the input's minimum external delay of 0 ps at the mean clock
+  arrival, which hold at FF asks for and setup at SS then lacks.
+- Transition: the worst pins are the SE pins of two clock gates, ``u_pipe.u_rd_gate`` and
+  ``u_fifo.u_head_gate`` (263 ps at SS), on the test-enable net.
+- Clock slew: one leaf net, at ``u_fill.fill_data``, reads 100.7 ps at TT against 60 ps.
+- ``ir``: unchanged from the earlier run, since grid and register files are the same (see the pending row).
+
+The project's own checks on the same database:
+
+- ``make -f mk/flow.mk check-final-kite_zs`` fails on utilization, 62.6% without fill against 56 +- 2%; pin sides
+  (920 pins on their planned edges, none above M6), SLVT share (0.17%, 61 of 36,317 cells) and hold buffers
+  (7.55% of 5,085.3 um2, 5,267 buffers) pass. Clock arrival with the final parasitics: at SS 272.4 to 382.3 ps at
+  the 6,384 registers and 212.3 to 402.4 ps at the 30 register-file clock pins (skew 190.0 ps); at FF 153.0 to
+  226.8 ps (109.7 ps).
+- ``make scan-sim-kite_zs SCAN_STAGE=final`` (the final netlist, 36,332 instances) passes: 4 chains of 1,596
+  flops, each returning its pattern after 1,596 shift cycles, 62.9 s.
+
+.. image:: kite_zs_routed.png
+
+Slice at flow ``86fd932`` (earlier run)
+---------------------------------------
 
 The slice ran from its synthesis result to GDS with the flow of commit ``86fd932`` (the register files' pins on
 M4 tracks, the tag banks on the FIFO stacks, the repair at global route skipped) and the constraints of commit
