@@ -136,8 +136,11 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
      - Global route of ``kite_zc``: overflow and congestion map.
      - open: CUGR's global route of the top after the tree leaves 6,930 overflowing gcells, on M4 and M6 in the
        strip (CUGR lays almost no wire on M2); FastRoute with 30 congestion rounds routes the same database with
-       no overflow, about half of the strip's east-west traffic on M2, and the top uses it since 3a89450; its
-       detailed route has not run (flow commit 327e9cf, the top's clock-tree and global-route record)
+       no overflow, about half of the strip's east-west traffic on M2, and the top uses it since 3a89450 (flow
+       commit 327e9cf). On the clock-tree database of flow c0b647d FastRoute overflowed in the 5.13 um east channel
+       (2,411 gcells, and 72 with every layer derated by 10%), since it gives M7 no capacity over the partitions
+       and the south-east slice's buses pass that channel; the top is not routed (the top's clock-tree and
+       global-route record, run 3)
    * - DR-13
      - With one in-order queue per pipe, uniformly random hits give about 2.6 quad pairs a cycle over four slices,
        about 21 pixels a cycle.
