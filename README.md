@@ -19,34 +19,35 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 
 ## Targets and measured results
 
-Figures come from the runs named, each at the commits its record in `runs/` gives: the slice's RTL at e865f49, the
-fill/evict partition's at 1079bf8, the flow at c883c9c to 86fd932 (2e027c7 not yet run) and the bench at bced84d. Routed figures of the slice
-come from `signoff run` (runs/signoff_partitions.rst). Timing is at
-the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the register files) and 30 ps setup
-uncertainty. Figures after the clock tree come from the flow's own repair reports, not from sign-off.
+Figures come from the runs named, each at the commits its record in `runs/` gives. Routed figures of the slice
+come from a clean build of every stage at commit c0b647d and from `signoff run` on it (runs/signoff_partitions.rst);
+the top's figures from its run on the partitions' clock-tree views of the same build (runs/flow_kite_zc_route.rst);
+the bench, coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants`
+at commit 0be7c3a. Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the
+register files) and 30 ps setup uncertainty. Figures after the clock tree come from the flow's own repair reports,
+not from sign-off.
 
 | target (requirements) | measured | run |
 |---|---|---|
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | `kite_zs` routed, sign-off: -159.2 ps (442 endpoints; +0.29 ps in the flow after the tree); `kite_fe` after the tree -50.0 ps (flow 86fd932); the top -1.3 ps placed on the partitions' clock-tree views | runs/signoff_partitions.rst, runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
-| hold at FF, 5 ps uncertainty | `kite_zs` routed, sign-off: -45.6 ps (51 endpoints); `kite_fe` after the tree +9.3 ps (10 ps repair margin) | runs/signoff_partitions.rst |
-| about 19,000 cells per slice | 25,370 at synthesis (`LANES` = 8) | runs/cell_counts.rst |
-| about 19,000 cells in the fill/evict partition | 40,769 at synthesis | runs/cell_counts.rst |
+| core clock 1.06 GHz (0.943 ns) | `kite_zs` routed, sign-off: -23.6 ps (28 endpoints, `fd_data` inputs); `kite_fe` FE_SETUP; the top -43.3 ps after the tree on the partitions' clock-tree views, not routed | runs/signoff_partitions.rst, runs/flow_kite_zc_route.rst |
+| hold at FF, 5 ps uncertainty | `kite_zs` routed, sign-off: +6.7 ps; `kite_fe` FE_HOLD | runs/signoff_partitions.rst |
+| about 19,000 cells per slice | 25,315 at synthesis (`LANES` = 8) | signoff of `kite_zs`, runs/cell_counts.rst |
+| about 19,000 cells in the fill/evict partition | FE_CELLS at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
-| utilization 56% in both partitions | `kite_zs` 61.2% routed (57.4% placed; check-final fails it, 56 +- 2), `kite_fe` 55% placed | runs/signoff_partitions.rst, placement checks |
-| SLVT at most 28% of cells | 0% (LVT and RVT only) | placement runs |
+| utilization 56% in both partitions | `kite_zs` 62.6% routed (check-final fails it, 56 +- 2); `kite_fe` FE_UTIL | runs/signoff_partitions.rst |
+| SLVT at most 28% of cells | `kite_zs` 0.17% routed (61 of 36,317 cells); FE_SLVT | check-final |
 | die outline about 1.6:1 | 417.1 x 263.5 um (1.58:1) | runs/flow_kite_zc_place.rst |
 | channels between partitions at most 10 um | 9.342, 5.130 and 5.0 um | flow/kite_zc/outline.mk |
 | 68 macros: per slice 8 + 2 + 5, fill/evict 8 | 68, placed R0/MY | placement checks |
 | protocol models pass | 19 runs, 16 seeded faults each caught | `make model` |
-| mutants 26 of 30 (all), 14 of 20 (control) | 25 of 30, 18 of 20 (open, survivors argued in signoff/pending) | signoff mutants of `kite_zc` |
-| coverage 90% of lines and branches | passed, 3 of 3 items (at commit 1079bf8) | signoff coverage of `kite_zc` |
-| global route without overflow | `kite_zs` 0 (tag banks on the FIFO stacks, 4b9423f), `kite_fe` 0, top 6,930 (CUGR after the tree, 10% derating) | runs/flow_partitions.rst |
-| hold buffers under 10% of cell area | `kite_zs` routed 5.75% (3,856 buffers, check-final); `kite_fe` 5.34% after the tree (c883c9c; 8,212 buffers at 86fd932) | runs/signoff_partitions.rst, runs/flow_partitions.rst |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` (flow output): setup and hold as above, IR drop 2.02% VDD and 3.00% VSS (limit 1%), DRC 0, LVS and equivalence pass, 636 pins over 150 ps transition at SS; `kite_fe` and the top not routed yet | runs/signoff_partitions.rst |
-
+| mutants 26 of 30 (all), 14 of 20 (control) | 26 of 30, 18 of 20 (passed) | signoff mutants of `kite_zc` |
+| coverage 90% of lines and branches | 99.2% of lines, 99.1% of branches (passed) | signoff coverage of `kite_zc` |
+| global route without overflow | `kite_zs` 0, `kite_fe` 0 (flow c0b647d); top 72 gcells in the east channel (FastRoute), so not routed | runs/signoff_partitions.rst, runs/flow_kite_zc_route.rst |
+| hold buffers under 10% of cell area | `kite_zs` routed 7.55% (5,267 buffers); FE_HOLDBUF | check-final |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` (flow output): setup and hold as above, IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power), DRC 0, LVS and equivalence pass, 64 pins over 150 ps transition at SS; FE_ROUTED; the top not routed | runs/signoff_partitions.rst |
 
 ## Status
 
@@ -59,53 +60,49 @@ Closed:
 - The top's channel between the slice rows: each north-edge pin of `u_zs2` and `u_zs3` has a buffer in the
   strip above its own x, so the channel carries no sideways wiring (cells there 988 -> 1).
 - The register files' pin access: every register file is moved by less than half a pitch so that its pin column
-  lies halfway between two M5 tracks and each pin's centre on an M4 track. With an M5 track inside the pins the
-  fill/evict partition's detailed route stopped at every eviction bank (DRT-0255); with the pins between M4
-  tracks both partitions' routes stopped after their first pass (DRT-0206 on 3 and 26 nets, each at a register
-  file pin). A reduced route of the three failing banks confirmed the move before the full runs.
-- The partitions' pin access at the top: the top's M4 and M5 tracks now run through the partitions' pins; they
-  lay between two tracks and global route stopped at pin access (DRT-0073).
-- The slice's global route: the tag banks stand on the FIFO stacks, below a band of logic where the quad-pair pins
-  enter; overflow fell from 166 gcells to 0 and setup after the tree from -14.1 to +0.3 ps.
-- The slice is routed to GDS (4 router violations left) and signed off in both modes (`signoff run`, SIGNOFF
-  FAIL, 20 checks passed): DRC 0, LVS, equivalence, bench, coverage and power pass (runs/signoff_partitions.rst,
+  lies halfway between two M5 tracks and each pin's centre on an M4 track; one on an edge of the core moves
+  inwards.
+- The partitions' pin access at the top: the top's M4 and M5 tracks run through the partitions' pins.
+- The slice's global route: the tag banks stand on the FIFO stacks; no overflow.
+- The slice's timing repair: combinational SLVT cells in the repair after the tree, estimates with the measured
+  wire capacitance (1.19 times the platform's), 20 ps setup margin and a repair at global route. From a clean
+  build at c0b647d the slice routes with no router violation and signs off at -23.6 ps setup and +6.7 ps hold,
+  where the earlier flow gave -159.2 and -45.6 ps.
+- The slice is routed to GDS and signed off in both modes (`signoff run`): DRC 0, LVS, equivalence, bench,
+  gatesim 20 of 20, coverage and power pass; its final netlist's 4 scan chains shift (runs/signoff_partitions.rst,
   runs/kite_zs_routed.png).
-- Scan in the partitions' functional mode: the partitions' constraints, like the top's, drop the setup check
-  into SI pins and out of `scan_out` (the shift mode times them); `flow/check_place.py` checks that `scan_en`
-  reaches every SE pin through buffers alone.
-- Gate-level simulation from random starting states: the top's flush check (`kite_zc.sv`) fired at time 0, before
-  the bench's reset, in every run but the zero-start one; it now waits for the reset input. The slice's
-  `gatesim` then passed 20 of 20; the top's bench and coverage pass with it.
+- Mutants: the bench now checks the miss latency on an idle block, 16 cycles from the last R beat of a line's
+  fill (64 misses in the `slots` run; the fill path is in the specification); that catches the slice's late `fd`
+  credit return, and the top's mutants check passes at 26 of 30 (control 18 of 20). Lines 99.2%, branches 99.1%.
+- Scan in the partitions' functional mode, gate-level simulation from random starting states (see the records).
 
 Open:
-- The slice's routed timing: sign-off reads setup -159.2 ps at SS (442 endpoints, `u_fifo` result take), hold
-  -45.6 ps at FF (51 endpoints), 636 pins over the 150 ps transition limit, a clock leaf at 103 ps slew (limit
-  60 ps), and IR drop of 2.02% (VDD) and 3.00% (VSS) at tag bank 1 against 1%; utilization after routing is
-  61.2% against 56 +- 2%. The ECO stage ran on the routed slice for
-  the first time: its timing of the routed database equalled sign-off's (setup -159.2 ps, hold -33.9 and
-  -45.6 ps, 636 and 151 transition misses), and its repair added 1,019 cells and resized 161 (3.15% of 37,494,
-  over the specification's 3%); its detailed route of the 1,045 changed nets counted 8,122 violations after the
-  first pass and was still running at this commit, so no repaired figure exists yet. The ECO reads only the
-  functional constraints. That routed slice's placement had its five lower-edge register files 12 to 24 nm below
-  the core (its placement check fails on it); commit 2e027c7 moves them inwards and has not been routed yet.
-- The fill/evict partition is in detailed route (flow 86fd932; 25,730, 4,459 and 3,723 violations after the first
-  three passes); after the tree it reads -50.0 ps setup at the AXI W output registers (`u_write.u_w.out_data`).
-- The top's strip: CUGR lays no wire on M2, so the strip's east-west traffic (about 1,600 wires a cut) has M4 and
-  M6 alone; 6,930 overflowing gcells remain at a 10% derating, and the first detailed route pass counted 8,474
-  violations. The top ran on the partitions' clock-tree views, not on routed views, and skips the repair at global
-  route (RSZ-0074 on CUGR's routes). No flat timing yet.
+- The slice's routed timing at c0b647d: setup -23.6 ps at SS at 28 `fd_data` inputs (five hold buffers each,
+  from the inputs' 0 ps minimum external delay), 64 pins over the 150 ps transition limit (worst the SE pins of
+  two clock gates on the test-enable net, 263 ps), one clock leaf at 100.7 ps slew at TT (limit 60 ps), IR drop
+  2.02% (VDD) and 3.00% (VSS) against 1%, and utilization 62.6% against 56 +- 2%. ZS_ECO
+- The IR limit: sign-off adds the limit's macro figure to each register file's own Liberty power (5.84 mW), so it
+  draws 6.4 to 7.3 mW a macro where the requirements give 0.6 to 1.5 mW; with the requirements' figures the same
+  analysis reads 0.82% and 0.91%. The item stays pending with the limit taken to misstate the requirements.
+- The fill/evict partition FE_STATUS
+- The top is not routed. FastRoute gives M7 no capacity over the partitions, so the south slices' buses reach
+  them only through the channels beside the fill/evict partition, and the 5.13 um east channel overflows (72
+  gcells at c0b647d; the flow then stops at GRT-0116 in ORFS's incremental route after power recovery). The
+  channel cannot widen within 10 um while the M7 straps keep their offset over the partitions; CUGR uses M7 over
+  the partitions but leaves the strip's M2 empty (5,538 wire overflow). No flat timing yet, and the top's
+  views are the partitions' clock-tree views.
 - The fill/evict partition's repair at global route (flow 69422dc) turned setup from -65.2 ps into -449.4 ps; the
-  cause is not found, and the partitions skip that repair.
-- Mutants: 25 of 30 caught (26 needed); two rounds of probes found no port-level difference for the five
-  survivors (signoff/pending gives the measured reasons).
-- Every level is above its cell estimate: the slice by 34%, the fill/evict partition by 115% and the top by 95%.
+  cause is not found, and it skips that repair.
+- Every level is above its cell estimate: the slice by 33%, the fill/evict partition by 115% and the top by 95%.
   The extra cells are storage and timing copies, not padding (runs/cell_counts.rst).
-- DR-11, DR-12 and DR-18 wait for routed levels; DR-06 (four-state simulation of the netlist) for the final netlist.
+- DR-11, DR-12 and DR-18 wait for the routed top; DR-06 (four-state simulation of the netlist) for the final netlist.
 - The protocol models' counterexamples are written out as step sequences, and the bench drives the same
   collisions at full size, but no bench case follows a counterexample trace step by step yet.
+- The specification says that the flush walk's rate is set by the `ev` credits; a one-slice flush of 96 dirty
+  lines in a bench probe (not committed) took 4.48 cycles a line, so that sentence needs checking against the RTL.
 
-Nothing is signed off: no level has a SIGNOFF PASS. The RTL is not frozen: the routed timing of the partitions is
-not met and the mutant bar is not met.
+Nothing is signed off: no level has a SIGNOFF PASS. The RTL is not frozen: the partitions' routed timing is not
+met and the top is not routed.
 
 
 ## Tools
@@ -124,6 +121,7 @@ level off), OpenROAD-flow-scripts at `$FLOW_HOME` with the asap7 platform, OpenR
 | `make cases` | the model's self-test, then the bench cases in `tests/cases` from `tests/gen_cases.py` |
 | `make model` | the two Murphi protocol models and their seeded faults (outside CI) |
 | `make -f mk/flow.mk place-all` | synthesis, floorplan, scan and global placement of every level, partitions first |
+| `make -f mk/flow.mk grt-LEVEL` | a level through global route alone, to judge a run before detailed routing |
 | `make -f mk/flow.mk final-LEVEL` | a level through clock tree, routing and GDS (the top on its partitions' routed views) |
 | `make signoff` | every level to GDS, `signoff run` of each level (both modes) and the project's own checks (hours) |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation of every chain and the four-state reset simulation |
