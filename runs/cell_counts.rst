@@ -26,7 +26,13 @@ level        RTL                             estimate   cells   flops   clock ga
 ``kite_zc``  commit ``9979f84``              12,000     23,416  4,492   24           --                   about 3,037
 ``kite_zs``  commit ``e865f49``              19,000     25,370  --      33           --                   about 3,428
 ``kite_fe``  commit ``1079bf8``              19,000     40,769  12,713  166          --                   about 6,289
+``kite_zs``  commit ``c0b647d``              19,000     25,315  6,384   33           --                   --
+``kite_fe``  commit ``c0b647d``              19,000     40,777  12,713  --           --                   --
 ===========  ==============================  =========  ======  ======  ===========  ===================  ==========
+
+The rows of commit ``c0b647d`` come from the clean build of that commit: the slice's cells from sign-off's
+synthesis count and the fill/evict partition's from its synthesis report, flops from the placement checks' scan
+flops, and the slice's clock gates from its final report.
 
 Every level is over its estimate: the slice by 25% at ``LANES`` = 8, the fill/evict partition by 132% and
 the top by 98% in the first rows. Since then the slice grew to 25,370 cells (+34%) with the timing copies and

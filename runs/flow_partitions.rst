@@ -233,3 +233,36 @@ first pass                                          23.4 min, 6 threads     58 m
 Neither stopped at DRT-0206 after its first pass. The slice finished with 4 violations (runs/signoff_partitions.rst).
 The fill/evict partition's route was still in its fourth pass at this record; its remaining setup misses after the
 tree end at the AXI W output registers (``u_write.u_w.out_data``, 349 endpoints).
+
+Clean build at commit ``c0b647d``
+---------------------------------
+
+The machine's build folder was lost, and both partitions ran again from a clean build at commit ``c0b647d`` (SLVT
+in the repair after the tree, 1.19 times the platform's signal wire capacitance in the estimates, 20 ps setup
+margin; the slice repairs at global route, the fill/evict partition does not), the slice at 6 threads and the
+fill/evict partition at 8, side by side::
+
+    make -f mk/flow.mk final-kite_zs FLOW_THREADS=6
+    make -f mk/flow.mk final-kite_fe FLOW_THREADS=8
+
+==================================================  ======================  ======================
+figure                                              ``kite_zs``             ``kite_fe``
+==================================================  ======================  ======================
+cells at synthesis                                  25,315                  40,777
+utilization placed (check-place)                    57.7%                   55.6%
+setup WNS after the tree and repair, SS             -20.1 ps                -14.4 ps
+hold WNS after repair, FF                           +8.84 ps                +2.80 ps
+hold buffers inserted after the tree                4,649                   7,078
+global route                                        0 overflow, -11.0 ps    0 overflow, -64.1 ps
+                                                    after its repair        (no repair)
+global route time                                   1,093 s                 737 s
+detailed route: violations after passes 1, 2, 3     11,638, 1,498, 1,106    24,155, 4,051, 3,213
+detailed route time                                 6,179 s                 not ended at this record
+==================================================  ======================  ======================
+
+Both placement checks pass (``make -f mk/flow.mk check-place-LEVEL``). The fill/evict partition's worst setup
+after the tree is again at the AXI W output register (``u_write.u_w.out_data[21]``; 535 violating endpoints in
+the repair's last line). The W ready input (``m_axi_wready``) decides, through ``take = !out_valid || out_ready``
+in ``kite_fe_axi_hold``, whether each data bit of the output register loads, so the 283 ps that the input has
+inside the partition carry a fan-out tree of a few hundred loads. The register's clock gate already leaves the
+ready out of its enable; the load select is the path that remains.

@@ -32,13 +32,13 @@ not from sign-off.
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | `kite_zs` routed, sign-off: -23.6 ps (28 endpoints, `fd_data` inputs); `kite_fe` FE_SETUP; the top -43.3 ps after the tree on the partitions' clock-tree views, not routed | runs/signoff_partitions.rst, runs/flow_kite_zc_route.rst |
-| hold at FF, 5 ps uncertainty | `kite_zs` routed, sign-off: +6.7 ps; `kite_fe` FE_HOLD | runs/signoff_partitions.rst |
+| core clock 1.06 GHz (0.943 ns) | `kite_zs` routed, sign-off: -23.6 ps (28 endpoints, `fd_data` inputs); `kite_fe` `kite_fe` -14.4 ps after the tree and -64.1 ps at global route (in detailed route at this commit); the top -43.3 ps after the tree on the partitions' clock-tree views, not routed | runs/signoff_partitions.rst, runs/flow_kite_zc_route.rst |
+| hold at FF, 5 ps uncertainty | `kite_zs` routed, sign-off: +6.7 ps; `kite_fe` `kite_fe` +2.8 ps after the tree (10 ps repair margin) | runs/signoff_partitions.rst |
 | about 19,000 cells per slice | 25,315 at synthesis (`LANES` = 8) | signoff of `kite_zs`, runs/cell_counts.rst |
-| about 19,000 cells in the fill/evict partition | FE_CELLS at synthesis | runs/cell_counts.rst |
+| about 19,000 cells in the fill/evict partition | 40,777 at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
-| utilization 56% in both partitions | `kite_zs` 62.6% routed (check-final fails it, 56 +- 2); `kite_fe` FE_UTIL | runs/signoff_partitions.rst |
-| SLVT at most 28% of cells | `kite_zs` 0.17% routed (61 of 36,317 cells); FE_SLVT | check-final |
+| utilization 56% in both partitions | `kite_zs` 62.6% routed (check-final fails it, 56 +- 2); `kite_fe` `kite_fe` 55.6% placed | runs/signoff_partitions.rst |
+| SLVT at most 28% of cells | `kite_zs` 0.17% routed (61 of 36,317 cells); `kite_fe` not measured routed | check-final |
 | die outline about 1.6:1 | 417.1 x 263.5 um (1.58:1) | runs/flow_kite_zc_place.rst |
 | channels between partitions at most 10 um | 9.342, 5.130 and 5.0 um | flow/kite_zc/outline.mk |
 | 68 macros: per slice 8 + 2 + 5, fill/evict 8 | 68, placed R0/MY | placement checks |
@@ -46,8 +46,8 @@ not from sign-off.
 | mutants 26 of 30 (all), 14 of 20 (control) | 26 of 30, 18 of 20 (passed) | signoff mutants of `kite_zc` |
 | coverage 90% of lines and branches | 99.2% of lines, 99.1% of branches (passed) | signoff coverage of `kite_zc` |
 | global route without overflow | `kite_zs` 0, `kite_fe` 0 (flow c0b647d); top 72 gcells in the east channel (FastRoute), so not routed | runs/signoff_partitions.rst, runs/flow_kite_zc_route.rst |
-| hold buffers under 10% of cell area | `kite_zs` routed 7.55% (5,267 buffers); FE_HOLDBUF | check-final |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` (flow output): setup and hold as above, IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power), DRC 0, LVS and equivalence pass, 64 pins over 150 ps transition at SS; FE_ROUTED; the top not routed | runs/signoff_partitions.rst |
+| hold buffers under 10% of cell area | `kite_zs` routed 7.55% (5,267 buffers); `kite_fe` 7,078 hold buffers after the tree (share not measured) | check-final |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` (flow output): setup and hold as above, IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power), DRC 0, LVS and equivalence pass, 64 pins over 150 ps transition at SS; `kite_fe` in detailed route (258 and 46 violations after passes 4 and 5); the top not routed | runs/signoff_partitions.rst |
 
 ## Status
 
@@ -80,11 +80,16 @@ Open:
 - The slice's routed timing at c0b647d: setup -23.6 ps at SS at 28 `fd_data` inputs (five hold buffers each,
   from the inputs' 0 ps minimum external delay), 64 pins over the 150 ps transition limit (worst the SE pins of
   two clock gates on the test-enable net, 263 ps), one clock leaf at 100.7 ps slew at TT (limit 60 ps), IR drop
-  2.02% (VDD) and 3.00% (VSS) against 1%, and utilization 62.6% against 56 +- 2%. ZS_ECO
+  2.02% (VDD) and 3.00% (VSS) against 1%, and utilization 62.6% against 56 +- 2%. The ECO stage on it (`make eco-kite_zs`) added 104 cells and
+  resized 226 (0.83% of 39,761 cells), and its detailed route of the 518 changed nets (2,427 and 313 violations
+  after two passes) had not ended at this commit, so no repaired figure exists yet.
 - The IR limit: sign-off adds the limit's macro figure to each register file's own Liberty power (5.84 mW), so it
   draws 6.4 to 7.3 mW a macro where the requirements give 0.6 to 1.5 mW; with the requirements' figures the same
   analysis reads 0.82% and 0.91%. The item stays pending with the limit taken to misstate the requirements.
-- The fill/evict partition FE_STATUS
+- The fill/evict partition is in detailed route from the clean build (24,155, 4,051, 3,213, 258 and 46 violations after
+  passes 1 to 5) and is not signed off. Its worst path after the tree and at global route (-64.1 ps) is the W ready
+  input's load select into the AXI W output register (`kite_fe_axi_hold`, a few hundred loads in 283 ps), which
+  needs an RTL change (runs/flow_partitions.rst).
 - The top is not routed. FastRoute gives M7 no capacity over the partitions, so the south slices' buses reach
   them only through the channels beside the fill/evict partition, and the 5.13 um east channel overflows (72
   gcells at c0b647d; the flow then stops at GRT-0116 in ORFS's incremental route after power recovery). The
