@@ -23,7 +23,7 @@ Figures come from the runs named, each at the commits its record in `runs/` give
 come from a clean build of every stage at commit c0b647d and from `signoff run` on it (runs/signoff_partitions.rst);
 the top's figures from its run on the partitions' clock-tree views of the same build (runs/flow_kite_zc_route.rst);
 the bench, coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants`
-at commit 0be7c3a. Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the
+at commit 231bf42 (RTL and bench as at 3a44edd). Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the
 register files) and 30 ps setup uncertainty. Figures after the clock tree come from the flow's own repair reports,
 not from sign-off.
 
