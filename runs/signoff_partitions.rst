@@ -59,6 +59,23 @@ The project's own checks on the same database:
 
 .. image:: kite_zs_routed.png
 
+Slice ECO at flow ``c0b647d`` (variant ``eco``, not finished)
+--------------------------------------------------------------
+
+The ECO stage ran on that routed slice (``make eco-kite_zs FLOW_THREADS=4``). Its timing of the routed database
+came within 2.2 ps of sign-off's setup figure::
+
+    eco: before, slow: setup WNS -25.8 ps, TNS -298.6 ps; hold WNS 0.0 ps, TNS 0.0 ps; 64 slew and 0 capacitance misses
+    eco: before, fast: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS 0.0 ps, TNS 0.0 ps; 2 slew and 0 capacitance misses
+    eco: of 39761 cells, 104 added (0.26%), 226 resized (0.57%), 0 moved (0.00%), 0 removed
+    eco: 518 nets to route again
+
+Its detailed route counted 2,427 and 313 violations after its first two passes (45 and 40 minutes), then stopped
+with DRT-1231: the scan-enable pin ``u_pipe.bypass_window_key[46]$_DFF_P_/SE`` had no access point. The script
+routed that pin's net again and started the detailed route over (2,736 violations after its first pass). The run
+was stopped there, since it could not end before this record; no repaired figure exists. The restart after
+DRT-1231 repeats the whole route, so the pins that lose their access points need finding before the route.
+
 Slice at flow ``86fd932`` (earlier run)
 ---------------------------------------
 

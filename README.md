@@ -82,7 +82,8 @@ Open:
   two clock gates on the test-enable net, 263 ps), one clock leaf at 100.7 ps slew at TT (limit 60 ps), IR drop
   2.02% (VDD) and 3.00% (VSS) against 1%, and utilization 62.6% against 56 +- 2%. The ECO stage on it (`make eco-kite_zs`) added 104 cells and
   resized 226 (0.83% of 39,761 cells), and its detailed route of the 518 changed nets (2,427 and 313 violations
-  after two passes) had not ended at this commit, so no repaired figure exists yet.
+  after two passes) stopped with DRT-1231 at a scan-enable pin without an access point and started over; the run
+  was stopped there, so no repaired figure exists yet.
 - The IR limit: sign-off adds the limit's macro figure to each register file's own Liberty power (5.84 mW), so it
   draws 6.4 to 7.3 mW a macro where the requirements give 0.6 to 1.5 mW; with the requirements' figures the same
   analysis reads 0.82% and 0.91%. The item stays pending with the limit taken to misstate the requirements.
