@@ -42,6 +42,41 @@ its pending row (4 router markers of the earlier run) had nothing left under it,
   passes five hold buffers and its input buffer (237.6 ps at SS) before its flop, where its 660 ps external
   delay leaves 214 ps. The hold buffers come from the input's minimum external delay of 0 ps at the mean clock
   arrival, which hold at FF asks for and setup at SS then lacks.
+
+  The worst path in sign-off's setup report (func, SS), data path and capture::
+
+                                  0.6600    0.9872 v input external delay
+         1    2.2252    0.0187    0.0049    0.9922 v fd_data[64] (in)
+         1    3.4205    0.0255    0.0401    1.0323 v hold17775/Y (BUFx2_ASAP7_75t_R)
+         1    0.8103    0.0118    0.0357    1.0680 v hold16734/Y (BUFx2_ASAP7_75t_R)
+         1    3.3493    0.0251    0.0374    1.1054 v hold14209/Y (BUFx2_ASAP7_75t_R)
+         1    2.8973    0.0228    0.0423    1.1477 v hold16735/Y (BUFx2_ASAP7_75t_R)
+         1    2.9124    0.0228    0.0414    1.1891 v input609/Y (BUFx2_ASAP7_75t_R)
+         1    1.0917    0.0132    0.0354    1.2245 v hold14210/Y (BUFx2_ASAP7_75t_R)
+                        0.0132    0.0003    1.2248 v u_fill.beat_q[64]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                            1.2248   data arrival time
+                        0.0204    0.0006    1.2488 ^ u_fill.beat_q[64]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0300    1.2188   clock uncertainty
+                                 -0.0176    1.2012   library setup time
+                                            1.2012   data required time
+                                            1.2012   data required time
+                                           -1.2248   data arrival time
+                                           -0.0236   slack (VIOLATED)
+
+- Global route after its repair (the stage log's final congestion report)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    ---------------------------------------------------------------------------------------
+    M1                   0             0            0.00%             0 /  0 /  0
+    M2              281377        103982           36.95%             0 /  0 /  0
+    M3              381915        182494           47.78%             0 /  0 /  0
+    M4              293614         78458           26.72%             0 /  0 /  0
+    M5              318436         83178           26.12%             0 /  0 /  0
+    M6              267636         82384           30.78%             0 /  0 /  0
+    ---------------------------------------------------------------------------------------
+    Total          1542978        530496           34.38%             0 /  0 /  0
+    
+
 - Transition: the worst pins are the SE pins of two clock gates, ``u_pipe.u_rd_gate`` and
   ``u_fifo.u_head_gate`` (263 ps at SS), on the test-enable net.
 - Clock slew: one leaf net, at ``u_fill.fill_data``, reads 100.7 ps at TT against 60 ps.
