@@ -46,6 +46,10 @@ record                      level     stage      WNS ps      TNS ps       WNS at
 ``flow_partitions`` zs 5    kite_zs   tree       +1.8        --           --        0          +7.98   --      --                --
 ``signoff_partitions`` zs   kite_zs   tree       +0.3        0            --        0          +9.36   --      --                --
 ``signoff_partitions`` zs   kite_zs   routed     -159.2      -15,530      --        0          -45.6   0       34,050 / 4,888.0  61.2%
+``flow_partitions`` zs 6    kite_zs   tree       -20.1       --           -11.0     0          +8.84   --      --                --
+``flow_partitions`` fe 4    kite_fe   tree       -14.4       --           -64.1     0          +2.80   --      --                --
+``signoff_partitions`` zs2  kite_zs   routed     -23.6       -231         --        0          +6.7    0       36,317 / 5,085.3  62.6%
+``flow_kite_zc_route`` 3    kite_zc   tree       -43.3       --           --        72         +9.98   --      --                --
 ==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
 
 The top's utilization is not a target: its core holds the partitions, and its own cells sit in the strip
