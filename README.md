@@ -66,9 +66,10 @@ Closed:
 - The slice's global route: the tag banks stand on the FIFO stacks; no overflow.
 - The slice's timing repair: combinational SLVT cells in the repair after the tree, estimates with the measured
   wire capacitance (1.19 times the platform's), 20 ps setup margin and a repair at global route. From a clean
-  build at c0b647d the slice routes with no router violation and signs off at -23.6 ps setup and +6.7 ps hold,
-  where the earlier flow gave -159.2 and -45.6 ps.
-- The slice is routed to GDS and signed off in both modes (`signoff run`): DRC 0, LVS, equivalence, bench,
+  build at c0b647d the slice routes with no router violation, and sign-off reads -23.6 ps setup and +6.7 ps
+  hold, where the earlier flow gave -159.2 and -45.6 ps.
+- The slice is routed to GDS and `signoff run` ran on it in both modes (SIGNOFF FAIL, on a pending row that
+  had nothing left under it and is now removed; the rest open or passed): DRC 0, LVS, equivalence, bench,
   gatesim 20 of 20, coverage and power pass; its final netlist's 4 scan chains shift (runs/signoff_partitions.rst,
   runs/kite_zs_routed.png).
 - Mutants: the bench now checks the miss latency on an idle block, 16 cycles from the last R beat of a line's
