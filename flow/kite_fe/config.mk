@@ -27,3 +27,9 @@ export KITE_SCAN_CHAINS = {0 clk} {1 clk} {2 clk} {3 clk}
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# Global route: M2 and M3 derated more, M4 to M6 less than the flow's 20%. With 20% on every layer the
+# partition's global route (flow c0b647d) used M2 43.0%, M3 59.6%, M4 35.2%, M5 37.8% and M6 21.3% of their
+# capacity, and its detailed route took 47 to 68 minutes a pass on 8 threads (24,155 violations after the
+# first). Moving wire from the pin layers to M4 to M6 leaves the router room to reach the pins.
+export KITE_ROUTE_LAYER_DERATE = M2 0.50 M3 0.45 M4 0.15 M5 0.15 M6 0.15

@@ -9,3 +9,10 @@
 # the channels beside the fill/evict partition. With M7 at the platform's 25% the top's global route on its
 # clock-tree database overflowed 2,411 times at the east channel; with M7 at 10% like the rest, 0.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(KITE_ROUTE_DERATE)
+
+# A level may derate single layers otherwise: KITE_ROUTE_LAYER_DERATE is a list of layer and derating pairs.
+if {[info exists ::env(KITE_ROUTE_LAYER_DERATE)]} {
+  foreach {layer derate} $::env(KITE_ROUTE_LAYER_DERATE) {
+    set_global_routing_layer_adjustment $layer $derate
+  }
+}
