@@ -57,6 +57,54 @@ proc kite_eco_unroute {net} {
   }
 }
 
+# Clock pins over the clock-slew limit: the specification allows 60 ps at the typical corner, which this
+# session does not load. On the routed slice (flow c0b647d) the 11 clock pins over 60 ps at TT (65.5 to
+# 100.7 ps) read 78.3 to 112.0 ps at SS, and the next pin read 54.6 ps at TT and 71.3 ps at SS, so a pin over
+# 75 ps at the slow corner is taken as over the limit. They sit at the far ends of long leaf nets (a BUFx8
+# driving 5 to 7 pins), so each such net gets a clock buffer at the centre of its slow pins, which then
+# drives those pins alone. The repair after this step times the new leaf's delay.
+proc kite_eco_clock_leaves {} {
+  set limit 75.0
+  set slow_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      dict lappend slow_pins [get_nets -of_objects $pin] $pin
+    }
+  }
+  set count 0
+  dict for {net pins} $slow_pins {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set n [llength $pins]
+    # the buffer and its net are made in the database (insert_buffer stopped with a floating-point exception
+    # on a routed clock net)
+    set block [ord::get_db_block]
+    set db_net [sta::sta_to_db_net $net]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(KITE_MACRO_CLOCK_BUFFER)] \
+      kite_eco_clock_leaf_$count]
+    set leaf [odb::dbNet_create $block kite_eco_clock_leaf_net_$count]
+    $leaf setSigType CLOCK
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {$x / $n}] [expr {$y / $n}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: $n clock pins of [get_full_name $net] over $limit ps at the slow corner get the clock buffer kite_eco_clock_leaf_$count"
+    incr count
+  }
+  puts "eco: $count clock leaves split"
+}
+
 set started [clock seconds]
 set source $::env(KITE_ECO_SOURCE)
 set out $::env(RESULTS_DIR)
@@ -129,6 +177,7 @@ if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
   set congestion_args -allow_congestion
   grt::set_allow_congestion 1
 }
+kite_eco_clock_leaves
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
