@@ -43,9 +43,11 @@ export PLACE_DENSITY = 0.35
 # CUGR on the same database lays almost no wire on M2 (103 of 1,652 tracks at the strip's middle cut), so the
 # strip's east-west traffic has M4 and M6 alone, and 6,930 gcells overflowed at this 10% derating. An earlier
 # FastRoute run, before the south slices' port buffers stood in the strip, overflowed over the north slices.
-# FastRoute gives M7 no capacity over the partitions, so the south slices' buses pass the channels beside the
-# fill/evict partition. On the clock-tree database of flow c0b647d that overflowed in the 5.13 um east channel
-# (72 gcells with every layer at 10%), and ORFS's incremental route after power recovery then stops (GRT-0116).
+# With M7 as its top layer FastRoute gave M7 no capacity over the partitions, so the south slices' buses passed
+# the channels beside the fill/evict partition. On the clock-tree database of flow c0b647d that overflowed in
+# the 5.13 um east channel (72 gcells with every layer at 10%), and ORFS's incremental route after power
+# recovery then stops (GRT-0116). Global route now runs to M8 at zero capacity, which frees M7 over the
+# partitions (flow/lib/pre_global_route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 
 # The strip's cells fill about a fifth of it, so its M2 to M6 carry few pin and cell shapes: 10% derating.
@@ -59,3 +61,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed route: at most 20 rounds, so that the run ends with a routed database whose violations the sign-off
 # run then counts. The first detailed route of CUGR's routes counted 8,474 violations after its first round.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Global route runs one layer past M7 at zero capacity (flow/lib/pre_global_route.tcl); this sets the range
+# back to M7 before the database is written.
+export POST_GLOBAL_ROUTE_TCL = $(KITE_FLOW)/lib/post_global_route.tcl
