@@ -389,7 +389,20 @@ Flush
 A flush writes back and invalidates everything, as the KITE-ZC interface describes in section Flush. Inside each
 slice, the flush walk visits the 32 sets. For every valid and dirty way it sends an eviction-only request (``fr_fill``
 = 0) and a release with data, then it writes the set invalid. The walk takes the tag write port first, like the
-invalidate walk after reset. Its rate is set by the ``ev`` credits, since each dirty line sends two beats.
+invalidate walk after reset.
+
+The walk spends 6 cycles on each set: one to read its tags, one to check each of the four ways and one to write the
+set invalid. A dirty way sends its eviction-only request and pushes its release into the latency FIFO in its own
+check cycle, so it adds no cycle to the walk while an ``fr`` credit is free. The flush is limited by the releases
+instead. A release with data takes two of the four ``ev`` credits when it leaves the FIFO head, and they can pay for
+another release 8 and 9 cycles later, once both beats have been read, sent and taken from the release queue of the
+fill/evict unit. Two dirty lines therefore leave every 9 cycles, which is 4.5 cycles per dirty line. The walk runs
+ahead of its releases until every one of the 32 eviction slots is held, since each eviction-only request keeps its
+slot until the write response. The fill/evict unit then stops taking the slice's requests, the four ``fr`` credits
+run out and the walk waits at its next dirty way, after which it keeps pace with the releases. A slice's flush takes
+192 cycles when no line is dirty, and about 4.5 cycles per dirty line when that is longer. When all four slices hold
+dirty lines, the fill/evict unit takes one release beat a cycle from all of them together, which slows each slice to
+about 8 cycles per dirty line.
 
 Scan and clock gating
 =====================

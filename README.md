@@ -105,8 +105,11 @@ Open:
 - DR-11, DR-12 and DR-18 wait for the routed top; DR-06 (four-state simulation of the netlist) for the final netlist.
 - The protocol models' counterexamples are written out as step sequences, and the bench drives the same
   collisions at full size, but no bench case follows a counterexample trace step by step yet.
-- The specification says that the flush walk's rate is set by the `ev` credits; a one-slice flush of 96 dirty
-  lines in a bench probe (not committed) took 4.48 cycles a line, so that sentence needs checking against the RTL.
+- The flush walk's rate, traced through the RTL, is now in the specification (section Flush): 6 cycles a set, and
+  4.5 cycles a dirty line set by the 9-cycle `ev` credit loop of two beats; a one-slice flush of 96 dirty lines in
+  a bench probe (not committed) took 4.48 cycles a line. The specification's table of credit round trips (section
+  Credits and round trips) gives 4 cycles for `fr` and `ev`, where the RTL's loops are 6 and 9 cycles; it is being
+  checked link by link.
 
 Nothing is signed off: no level has a SIGNOFF PASS. The RTL is not frozen: the partitions' routed timing is not
 met and the top is not routed.
