@@ -29,7 +29,9 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
        tag stage stalls with quad pairs in flight.
      - major
      - Every link between levels (``in``, ``res``, ``fr``, ``ev``, ``fd``) uses credits, and each receiving queue
-       covers the 4-cycle round trip. The fill/evict unit queues requests per slice, and a slice's requests take
+       has 4 entries: on ``in`` and ``res`` they cover the 4-cycle round trip, and on ``fr``, ``ev`` and ``fd``
+       (6, 8 and 9 cycles) they carry less than one transfer a cycle, which no requirement needs there (the
+       KITE-ZC specification, section Credits and round trips). The fill/evict unit queues requests per slice, and a slice's requests take
        slots in order. One slice may hold all 32 fill and 32 eviction slots.
      - Message model: credits conserved on ``fr``, ``ev`` and ``fd``, and no deadlock. ``+test=slots``: all slots
        taken by one slice, then by four.

@@ -390,7 +390,10 @@ returned in later cycles.
 
 A credit that is high in the cycle after edge ``n`` reaches the sender's boundary register at edge ``n+1`` and can pay
 for a transfer launched at edge ``n+2``. The credit of a transfer launched at edge 0 can thus pay for another transfer
-at edge 4 at the earliest, and 4 credits carry one transfer a cycle.
+at edge 4 at the earliest, where the receiver frees the entry in the cycle it arrives: then 4 credits carry one
+transfer a cycle. The ``in`` and ``res`` links do so. On ``fr``, ``ev`` and ``fd`` the receiver queues the transfer
+once more and returns its credit a cycle after the pop, so their round trips are 6, 8 and 9 cycles a transfer; the
+KITE-ZC specification gives each link's figures in section Credits and round trips.
 
 =======  ===============  ==============  ===============================================  ========
 Link     From             To              Transfer                                         Credits

@@ -362,26 +362,68 @@ Credits and round trips
 
 Every partition port apart from clocks, resets and scan is registered on both sides of the boundary, so a ``ready``
 computed from "full" would arrive two registers late and overrun its receiver. The links between levels therefore use
-credits, with the rule and the counts given in the KITE-ZC interface, section Partition links. A transfer launched at
-edge 0 reaches the receiver's boundary register at edge 1. Its entry can leave at edge 2, when the credit register is
-set. The sender's boundary register holds the credit at edge 3 and pays with it at edge 4. The round trip is 4 cycles,
-so a queue of 4 entries carries one transfer a cycle.
+credits, with the rule and the counts given in the KITE-ZC interface, section Partition links. A credit's round trip
+runs from the cycle in which the sender takes it to the first cycle in which the returned credit can pay for another
+transfer. A link with C credits and a round trip of N cycles carries at most C transfers in N cycles.
 
-=======  ===========================================  ==============  ============
-Link     Receiving queue                              Entries         Round trip
-=======  ===========================================  ==============  ============
-in       slice input queue, ahead of TAG              4               4 cycles
-res      top result queue, one per slice              4               4 cycles
-fr       fill/evict request queue, one per slice      4               4 cycles
-ev       fill/evict release queue, one per slice      4 beats         4 cycles
-fd       slice fill buffer                            4 beats         4 cycles
-result   slice result FIFO, inside the slice          10              8 cycles
-=======  ===========================================  ==============  ============
+The receivers of ``in`` and ``res`` can pass an entry on from their boundary register. A transfer launched at edge 0
+reaches the receiver's boundary register at edge 1. The tag stage or the mask port can take it in the next cycle,
+and the credit register is set at edge 2. The sender's boundary register holds the credit at edge 3. The sender's
+count includes that register, so the credit pays for a transfer launched at edge 4. The round trip is 4 cycles, and
+4 credits carry one transfer a cycle.
 
-The result credit loop is longer, because the head decision is registered a cycle ahead. A decision at edge 0 reads
-at 1, tests at 2 and 3 and loads the result register at 4. The mask leaves the result FIFO at 5, the credit count
-takes it back at 6, the decision logic reads it at 7 and the next decision that it pays for is registered at 8.
-Eight credits sustain one quad pair a cycle, and 10 leave two to spare.
+The fill/evict unit takes requests and release beats only from the heads of its 3-entry queues, and its credit
+return adds a register. A request launched on ``fr`` at edge 0 reaches the boundary register at edge 1 and the
+request queue at edge 2. The allocation can take it in the next cycle, which sets the owed count at edge 3 and
+``fr_credit`` at edge 4. The slice's boundary register holds the credit at edge 5, and it pays for a request launched
+at edge 6. The round trip is 6 cycles.
+
+A release takes its ``ev`` credits at the FIFO head decision, two cycles before its first beat is launched, since the
+beat is read from the data banks. When the decision is registered at edge 0, the banks are read at edge 1 and the
+beat is launched at edge 2. From there it follows the ``fr`` timing, so the slice holds the returned credit at edge 7
+and the next decision that it pays for is registered at edge 8. A release with data takes two credits at once and
+sends its second beat a cycle behind the first, so its credits pay for another release 9 cycles after its decision.
+Four credits carry two releases with data in 9 cycles.
+
+The ``fd`` sender decides two registers ahead of the fill buffer read and adds a returned credit to its count one
+cycle after its boundary register holds it. A line becomes a delivery candidate, with two credits of its slice, at
+edge 0. It is picked at edge 1, its upper beat is read at edge 2 and launched at edge 3, and the lower beat follows a
+cycle later. The upper beat reaches the slice's boundary register at edge 4 and its fill buffer at edge 5, and it can
+be written to the banks in the next cycle, which sets ``fd_credit`` at edge 6. The fill/evict unit's boundary
+register holds the credit at edge 7, the count takes it at edge 8, and the next candidate that it pays for is
+registered at edge 9. The lower beat's credit arrives a cycle later, so a line's two credits pay for another line 10
+cycles after it became a candidate.
+
+=======  ============================================  =======  ======================  ===========================
+Link     Receiving queue                               Credits  Round trip              Sustained rate
+=======  ============================================  =======  ======================  ===========================
+in       slice input queue, ahead of TAG               4        4 cycles                one quad pair a cycle
+res      top result queue, one per slice               4        4 cycles                one result a cycle
+fr       fill/evict request queue, one per slice       4        6 cycles                4 requests in 6 cycles
+         (3 entries and the boundary register)
+ev       fill/evict release queue, one per slice       4 beats  8 cycles a beat, 9 for  2 releases with data
+         (3 beats and the boundary register)                    a release with data     (4 beats) in 9 cycles
+fd       slice fill buffer                             4 beats  9 cycles a beat, 10     2 lines (4 beats) in
+                                                                for a line              10 cycles
+result   slice result FIFO, inside the slice           10       5 cycles, 4 for a       one quad pair a cycle
+                                                                bypass
+=======  ============================================  =======  ======================  ===========================
+
+Hits use only ``in``, the result credits and ``res``, which all carry one quad pair a cycle, so the throughput of 32
+pixels per cycle on hits does not depend on the slower links. Those carry misses and flushes. On ``fr`` and ``ev``
+four slices together can send more than the fill/evict unit takes, which is one request a cycle into the slots and
+one release beat a cycle.
+
+A slice has at most one line on ``fd`` at a time and so never uses more than two of its ``fd`` credits. A fill is
+delivered only after its release (rule R1), and the next release leaves the FIFO head only after the quad pair of
+the previous miss, which waits for its fill. Fills to one slice are therefore at least 16 cycles apart.
+
+The result credit loop needs no boundary register. The head decision takes a result credit in the cycle before it is
+registered at edge 0. The quad pair reads at edge 1 and tests at edges 2 and 3. The result FIFO, bypassed when empty,
+loads its mask into the ``res`` boundary register at edge 4, and the count takes the credit back at the same edge.
+The next decision that it pays for is registered at edge 5. A quad pair that bypasses the FIFO takes its credit in
+the cycle that ends at its bank read (E4) instead of a cycle earlier, so its round trip is 4 cycles. Five credits
+sustain one quad pair a cycle, and the 10 entries leave five to spare.
 
 Flush
 =====

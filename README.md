@@ -107,9 +107,10 @@ Open:
   collisions at full size, but no bench case follows a counterexample trace step by step yet.
 - The flush walk's rate, traced through the RTL, is now in the specification (section Flush): 6 cycles a set, and
   4.5 cycles a dirty line set by the 9-cycle `ev` credit loop of two beats; a one-slice flush of 96 dirty lines in
-  a bench probe (not committed) took 4.48 cycles a line. The specification's table of credit round trips (section
-  Credits and round trips) gives 4 cycles for `fr` and `ev`, where the RTL's loops are 6 and 9 cycles; it is being
-  checked link by link.
+  a bench probe (not committed) took 4.48 cycles a line. The specification's credit round trips (section Credits and round
+  trips) are now traced link by link through the RTL and a bench probe (not committed): `in` and `res` 4 cycles,
+  `fr` 6, `ev` 8 a beat, `fd` 9 a beat, the slice's result loop 5 (4 on a bypass); the table had 4 cycles for every
+  link. No requirement needs more than one transfer a cycle on `fr`, `ev` or `fd`.
 
 Nothing is signed off: no level has a SIGNOFF PASS. The RTL is not frozen: the partitions' routed timing is not
 met and the top is not routed.
