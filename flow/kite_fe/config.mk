@@ -31,5 +31,8 @@ export PLACE_DENSITY = 0.60
 # Global route: M2 and M3 derated more, M4 to M6 less than the flow's 20%. With 20% on every layer the
 # partition's global route (flow c0b647d) used M2 43.0%, M3 59.6%, M4 35.2%, M5 37.8% and M6 21.3% of their
 # capacity, and its detailed route took 47 to 68 minutes a pass on 8 threads (24,155 violations after the
-# first). Moving wire from the pin layers to M4 to M6 leaves the router room to reach the pins.
-export KITE_ROUTE_LAYER_DERATE = M2 0.50 M3 0.45 M4 0.15 M5 0.15 M6 0.15
+# first). Moving wire from the pin layers to M4 to M6 leaves the router room to reach the pins. With M2 50%,
+# M3 45% and M4 to M6 15% (commit cd3e1ca) the demand on M2 fell from 174,371 to 119,157 and on M3 from 354,756
+# to 267,319, and 5 gcells overflowed on M5 and M6 (53.0% and 25.6% used), which stops ORFS's incremental route
+# after power recovery (GRT-0116); so M5 and M6 keep 10% and M2 and M3 a little more.
+export KITE_ROUTE_LAYER_DERATE = M2 0.45 M3 0.40 M4 0.15 M5 0.10 M6 0.10
