@@ -14,17 +14,28 @@ foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
   }
 }
 
+# Each level's final database: the ECO variant's where the level has one, since the ECO stage comes last,
+# else the flow's own (base).
+foreach level {kite_zs kite_fe kite_zc} {
+  set variant base
+  if {[file exists $results/$level/results/asap7/$level/eco/6_final.v]} {
+    set variant eco
+  }
+  set final($level) $results/$level/results/asap7/$level/$variant
+  puts "flat_timing: $level from its $variant variant"
+}
+
 # netlists of the partitions first, then the top that instantiates them
 foreach level {kite_zs kite_fe kite_zc} {
-  read_verilog $results/$level/results/asap7/$level/base/6_final.v
+  read_verilog $final($level)/6_final.v
 }
 link_design kite_zc
 
 # parasitics: the top's own nets, then each partition copy under its instance
 set partitions {u_zs0 kite_zs u_zs1 kite_zs u_zs2 kite_zs u_zs3 kite_zs u_fe kite_fe}
-read_spef $results/kite_zc/results/asap7/kite_zc/base/6_final.spef
+read_spef $final(kite_zc)/6_final.spef
 foreach {instance level} $partitions {
-  read_spef -path $instance $results/$level/results/asap7/$level/base/6_final.spef
+  read_spef -path $instance $final($level)/6_final.spef
 }
 
 # constraints with the built trees

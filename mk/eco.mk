@@ -18,3 +18,15 @@ eco-$(1): $(call flow_results,$(1))/6_final.odb
 	$(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-gds)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_level,$(level))))
+
+# Views of a partition from its ECO variant, one corner a session, into the same folder as the flow's views
+# (abstract-LEVEL in mk/flow.mk writes them from the base variant)
+define eco_abstract
+.PHONY: abstract-eco-$(1)
+abstract-eco-$(1): $(call eco_results,$(1))/6_final.odb
+	$(foreach view,$(FLOW_VIEW_CORNERS),$(call orfs,$(1),run FLOW_VARIANT=eco CORNERS= \
+	  CORNER=$(firstword $(subst :, ,$(view))) KITE_VIEW_CORNER=$(lastword $(subst :, ,$(view))) \
+	  KITE_VIEW_DIR=$(abspath $(FLOW_BUILD)/$(1)/views) KITE_ABSTRACT_SOURCE=6_final \
+	  RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(lastword $(subst :, ,$(view)))) && ) true
+endef
+$(foreach level,kite_zs kite_fe,$(eval $(call eco_abstract,$(level))))
