@@ -79,10 +79,14 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
      - Message model: core reset with the invalidate walk. ``+test=core_reset``: a core reset alone in
        mid-traffic, then an access in the first cycle after it. The four-state reset simulation of the netlist,
        with the SRAMs starting from random and from all-ones contents.
-     - partly: message model and ``+test=core_reset`` passed (commit dfdf366). Sign-off's gate-level runs of the
-       routed slice, every bench test from zero, two random and all-ones register states, pass 20 of 20 once the
-       top's flush check waits for the reset input (commit c6473cf); the register files' random contents and the
-       fill/evict partition's netlist are still open
+     - passed: message model and ``+test=core_reset`` (commit dfdf366). Sign-off's gate-level runs of the routed
+       slice, every bench test from zero, two random and all-ones register states, pass 20 of 20 once the top's
+       flush check waits for the reset input (commit c6473cf). The four-state reset simulation passes on the top's
+       RTL and on the synthesized netlists of ``kite_zs`` and ``kite_fe``, with every register file starting
+       unknown, random (seed 1) and all-ones (``make reset-sim reset-sim-kite_zs reset-sim-kite_fe
+       reset-sim-registers``). In the random and all-ones runs the tag invalidation changes all 32 words of both
+       tag banks in every slice, and every other register file keeps its loaded contents. Not covered: the routed
+       netlists and the top's netlist in this simulation, and a lookup during it, since its inputs stay idle
    * - DR-07
      - ``rst_n`` alone while read ID 3 is outstanding and a write burst has sent one W beat. After the reset the
        next burst's beats are shifted by one at the L2, and the old R and B beats land in new slots.

@@ -25,3 +25,20 @@ reset-sim:
 $(addprefix reset-sim-,kite_zs kite_fe): reset-sim-%:
 	python3 tests/reset_4state.py --level $* --build $(RESET_BUILD)/$*_netlist \
 	  --netlist build/flow/$*/results/asap7/$*/base/1_2_yosys.v
+
+# the same runs with every register file loaded from random (seed RESET_SEED) or all-ones contents
+RESET_SEED ?= 1
+RESET_LOADS := random ones
+RESET_PARTITION_LOADS := $(foreach level,kite_zs kite_fe,$(addprefix reset-sim-$(level)-,$(RESET_LOADS)))
+
+.PHONY: reset-sim-registers $(addprefix reset-sim-,$(RESET_LOADS)) $(RESET_PARTITION_LOADS)
+
+$(addprefix reset-sim-,$(RESET_LOADS)): reset-sim-%:
+	python3 tests/reset_4state.py --level kite_zc --build $(RESET_BUILD)/kite_zc_$* --macro-init $* --seed $(RESET_SEED)
+
+$(RESET_PARTITION_LOADS): reset-sim-%:
+	python3 tests/reset_4state.py --level $(firstword $(subst -, ,$*)) --build $(RESET_BUILD)/$(subst -,_netlist_,$*) \
+	  --netlist build/flow/$(firstword $(subst -, ,$*))/results/asap7/$(firstword $(subst -, ,$*))/base/1_2_yosys.v \
+	  --macro-init $(lastword $(subst -, ,$*)) --seed $(RESET_SEED)
+
+reset-sim-registers: $(addprefix reset-sim-,$(RESET_LOADS)) $(RESET_PARTITION_LOADS)

@@ -31,7 +31,7 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_THREADS) || status=1; \
 	done; \
-	for check in $(addprefix check-final-,$(SIGNOFF_LEVELS)) flat-timing scan-sim reset-sim; do \
+	for check in $(addprefix check-final-,$(SIGNOFF_LEVELS)) flat-timing scan-sim reset-sim reset-sim-registers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

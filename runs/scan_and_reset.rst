@@ -165,6 +165,30 @@ with ``--root`` on the copy), failed::
 The output is 0 while the APB side is in reset, because the top gates it with the synchronized APB reset,
 and turns unknown once the reset is released.
 
+Register files from random and all-ones contents
+------------------------------------------------
+
+``tests/reset_4state.py --macro-init random|ones`` (make ``reset-sim-registers``, seed 1) writes every register
+file's storage through hierarchical references 0.1 ns after the start, before the first clock edge and reset, and
+checks that each word reads back as loaded. Run at commit 2f609ee plus this change:
+
+==========================================  ========  ==========================================================
+run                                         result    register-file words at the end
+==========================================  ========  ==========================================================
+top RTL, random                             PASS      0 unknown, 256 of 6,144 changed (3 phases)
+top RTL, all-ones                           PASS      0 unknown, 256 of 6,144 changed (3 phases)
+``kite_zs`` synthesized netlist, random     PASS      0 unknown, 64 of 1,408 changed
+``kite_zs`` synthesized netlist, all-ones   PASS      0 unknown, 64 of 1,408 changed
+``kite_fe`` synthesized netlist, random     PASS      0 unknown, 0 of 512 changed
+``kite_fe`` synthesized netlist, all-ones   PASS      0 unknown, 0 of 512 changed
+==========================================  ========  ==========================================================
+
+The changed words are the tag banks' 32 words in each bank of every slice, which the invalidate walk writes;
+every other register file keeps what was loaded. Seed 2 passed on all three as well. The load check was seen to
+fail once: with the first register file left unloaded, the ``kite_zs`` run printed ``RESET FAIL ... 128
+register-file words not as loaded`` (exit status 1). The plain runs (``make reset-sim reset-sim-kite_zs
+reset-sim-kite_fe``) pass as before. Since the inputs stay idle, no lookup reads a register file in these runs.
+
 Not run
 -------
 

@@ -26,6 +26,12 @@ AFTER_CYCLES = 200
 # Icarus notes that do not change the result
 KNOWN_NOTES = ("constant selects in always_* processes", "ifnone with an edge-sensitive path")
 
+# register-file models, named by words and bits
+REGISTER_FILE = re.compile(r"fakeregfile_(\d+)x(\d+)$")
+
+# Load the register files 0.1 ns after the start, before the first clock edge and the first reset.
+LOAD_NS = 0.1
+
 
 def design_description(root, level):
     path = root / ("design.json" if level == "kite_zc" else f"designs/{level}.json")
@@ -55,7 +61,71 @@ def module_ports(text, name):
     return ports
 
 
-def bench_text(level, ports, description, package):
+def register_files(program):
+    """Hierarchical path, words and bits of every register-file model in a compiled Icarus program."""
+    scopes = {}
+    found = []
+    for line in program.read_text(errors="replace").splitlines():
+        match = re.match(r'(S_0x[0-9a-f]+) \.scope (\w+), "([^"]*)" "([^"]*)".*?(?:, (S_0x[0-9a-f]+))?;$', line)
+        if match is None:
+            continue
+        identity, kind, name, module, parent = match.groups()
+        scopes[identity] = (kind, name, parent)
+        if REGISTER_FILE.match(module):
+            found.append((identity, module))
+    instances = []
+    for identity, module in found:
+        names = []
+        while identity in scopes:
+            kind, name, identity = scopes[identity]
+
+            # escape netlist names that hold dots or brackets; a generate block keeps its index
+            plain = r"[A-Za-z_][\w$]*" + (r"(\[\d+\])?" if kind == "generate" else "")
+            names.append(name if re.fullmatch(plain, name) else f"\\{name} ")
+        words, bits = (int(value) for value in REGISTER_FILE.match(module).groups())
+        instances.append((".".join(reversed(names)), words, bits))
+    return sorted(instances)
+
+
+def register_file_word(init, bits):
+    """Expression for one word of the chosen starting contents."""
+    if init == "ones":
+        return "'1"
+    return "{" + ", ".join(["$random(seed)"] * ((bits + 31) // 32)) + "}"
+
+
+def load_text(instances, init, seed):
+    """Task that writes the starting contents of every register file through hierarchical references."""
+    lines = ["  task automatic load_register_files();", f"    integer seed = {seed};"]
+    for path, words, bits in instances:
+        lines += [f"    for (int word = 0; word < {words}; word++) begin",
+                  f"      {path}.mem[word] = {register_file_word(init, bits)};", "    end"]
+    lines += ["  endtask", ""]
+    return lines
+
+
+def survey_text(instances, init, seed):
+    """Task that counts the unknown words and the words changed since loading in every register file."""
+    lines = ["  task automatic survey_register_files(output int unknown_words, output int changed_words);",
+             f"    integer seed = {seed};", f"    logic [{max(bits for _, _, bits in instances) - 1}:0] loaded;",
+             "    int unknown_here;", "    int changed_here;",
+             "    unknown_words = 0;", "    changed_words = 0;"]
+    for path, words, bits in instances:
+        name = re.sub(r"\\(\S+) ", r"\1", path)
+        lines += ["    unknown_here = 0;", "    changed_here = 0;",
+                  f"    for (int word = 0; word < {words}; word++) begin",
+                  f"      loaded = {register_file_word(init, bits)};",
+                  f"      if ($isunknown({path}.mem[word])) begin", "        unknown_here++;",
+                  f"      end else if ({path}.mem[word] !== loaded[{bits - 1}:0]) begin", "        changed_here++;",
+                  "      end", "    end",
+                  f"    $display(\"- %s: {name} = %0d unknown, %0d changed of {words} words\","
+                  " phase, unknown_here, changed_here);",
+                  "    unknown_words += unknown_here;", "    changed_words += changed_here;"]
+    lines += ["  endtask", ""]
+    return lines
+
+
+def bench_text(level, ports, description, package, instances=None, init="x", seed=1):
     """Bench that holds the inputs idle, applies the resets and watches the control outputs."""
     clocks = {clock["port"]: clock["period_ns"] for clock in description["clocks"]}
     resets = [description["reset"]] + description.get("more_resets", [])
@@ -79,6 +149,8 @@ def bench_text(level, ports, description, package):
         else:
             lines.append(f"  wire {width + ' ' if width else ''}{port};")
     lines += ["", "  string phase = \"power-up\";", "  bit checking = 1'b0;", "  int misses = 0;"]
+    if instances:
+        lines.append("  int load_misses = 0;")
     for port in control:
         lines.append(f"  bit unknown_{port} = 1'b0;")
     lines.append("")
@@ -115,6 +187,25 @@ def bench_text(level, ports, description, package):
     for port in control:
         lines.append(f"    $display(\"- %s: {port} = %b\", phase, {port});")
     lines += ["  endtask", ""]
+
+    # register files: starting contents and a count of what the design left in them
+    if instances:
+        lines += load_text(instances, init, seed) + survey_text(instances, init, seed)
+        total = sum(words for _, words, _ in instances)
+        lines += ["  task automatic show_register_files();", "    int unknown_words;", "    int changed_words;",
+                  "    survey_register_files(unknown_words, changed_words);",
+                  f"    $display(\"%s: register files hold %0d unknown and %0d changed words of {total}\", phase,"
+                  " unknown_words, changed_words);", "  endtask", ""]
+
+        # the loaded contents must read back exactly before the first reset, or the load missed a word
+        lines += ["  task automatic check_register_files();", "    int unknown_words;", "    int changed_words;",
+                  "    survey_register_files(unknown_words, changed_words);",
+                  "    load_misses = unknown_words + changed_words;", "    if (load_misses != 0) begin",
+                  f"      $display(\"RESET FAIL %0t ps %s: register files hold %0d unknown and %0d changed words of"
+                  f" {total} after loading\", $realtime, phase, unknown_words, changed_words);",
+                  "    end else begin",
+                  f"      $display(\"%s: {len(instances)} register files loaded with {init} contents, {total} words\","
+                  " phase);", "    end", "  endtask", ""]
     lines += ["  task automatic reset_phase(string name, bit [31:0] which);", "    phase = name;",
               "    $display(\"%s: resets asserted at %0t ps\", phase, $time);"]
     for index, reset in enumerate(resets):
@@ -124,15 +215,54 @@ def bench_text(level, ports, description, package):
         lines.append(f"    if (which[{index}]) {reset['port']} = 1'b{1 if reset['active'] == 'low' else 0};")
     lines += ["    $display(\"%s: resets released at %0t ps\", phase, $time);",
               f"    #({AFTER_CYCLES * period:.3f});",
-              "    show_outputs();", "  endtask", ""]
-    lines += ["  initial begin", "    #1;", f"    reset_phase(\"power-up\", 32'h{(1 << len(resets)) - 1:x});"]
+              "    show_outputs();"]
+    if instances:
+        lines.append("    show_register_files();")
+    lines += ["  endtask", ""]
+    lines += ["  initial begin"]
+    if instances:
+        lines += [f"    #({LOAD_NS});", "    load_register_files();", "    check_register_files();",
+                  f"    #({1 - LOAD_NS});"]
+    else:
+        lines.append("    #1;")
+    lines.append(f"    reset_phase(\"power-up\", 32'h{(1 << len(resets)) - 1:x});")
     if len(resets) > 1:
         for index, reset in enumerate(resets):
             lines.append(f"    reset_phase(\"{reset['port']} alone\", 32'h{1 << index:x});")
-    lines += ["    if (misses == 0) begin", "      $display(\"RESET PASS\");", "    end else begin",
-              "      $display(\"RESET FAIL: control outputs turned unknown %0d times\", misses);", "    end", "    $finish;",
-              "  end", "", "endmodule", ""]
+    if instances:
+        lines += ["    if (misses == 0 && load_misses == 0) begin", "      $display(\"RESET PASS\");",
+                  "    end else begin",
+                  "      $display(\"RESET FAIL: control outputs turned unknown %0d times, %0d register-file words not"
+                  " as loaded\", misses, load_misses);", "    end"]
+    else:
+        lines += ["    if (misses == 0) begin", "      $display(\"RESET PASS\");", "    end else begin",
+                  "      $display(\"RESET FAIL: control outputs turned unknown %0d times\", misses);", "    end"]
+    lines += ["    $finish;", "  end", "", "endmodule", ""]
     return "\n".join(lines), control
+
+
+def compile_bench(build, sources, bench_path):
+    """Compile the bench under Icarus; False when iverilog stops."""
+
+    # packages, then the bench, so that its timescale holds for the sources without one
+    start = time.time()
+    compile_log = build / "compile.log"
+    packages = [name for name in sources if name.endswith("_pkg.sv")]
+    others = [name for name in sources if name not in packages]
+    command = ["iverilog", "-g2012", "-o", str(build / "reset.vvp"), "-s", "kite_reset_tb"] + packages
+    command += [str(bench_path)] + others
+    with open(compile_log, "w") as log:
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    notes = [line for line in compile_log.read_text().splitlines() if line.strip()]
+    unknown = [line for line in notes if not any(known in line for known in KNOWN_NOTES)]
+    print(f"reset_4state: compiled in {time.time() - start:.1f} s, {len(notes) - len(unknown)} known Icarus notes, "
+          f"{len(unknown)} other lines ({compile_log})")
+    for line in unknown[:20]:
+        print("  " + line)
+    if status != 0:
+        print("RESET FAIL: iverilog stopped")
+        return False
+    return True
 
 
 def main():
@@ -141,6 +271,9 @@ def main():
     parser.add_argument("--root", type=Path, default=ROOT, help="tree that holds the RTL and design descriptions")
     parser.add_argument("--netlist", type=Path, help="gate netlist of the level in place of its RTL")
     parser.add_argument("--build", type=Path, help="scratch folder (default build/reset/LEVEL)")
+    parser.add_argument("--macro-init", choices=("x", "random", "ones"), default="x",
+                        help="starting contents of every register file (default x, as the models leave them)")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random contents")
     args = parser.parse_args()
     root = args.root.resolve()
     build = (args.build or ROOT / "build" / "reset" / (args.level + ("_netlist" if args.netlist else ""))).resolve()
@@ -177,25 +310,21 @@ def main():
     bench_path.write_text(bench)
     print(f"reset_4state: {args.level} {'netlist ' + str(args.netlist) if args.netlist else 'RTL from ' + str(root)}")
     print(f"reset_4state: {len(control)} control outputs: {' '.join(control)}")
-
-    # compile: packages, then the bench, so that its timescale holds for the sources without one
-    start = time.time()
-    compile_log = build / "compile.log"
-    packages = [name for name in sources if name.endswith("_pkg.sv")]
-    others = [name for name in sources if name not in packages]
-    command = ["iverilog", "-g2012", "-o", str(build / "reset.vvp"), "-s", "kite_reset_tb"] + packages
-    command += [str(bench_path)] + others
-    with open(compile_log, "w") as log:
-        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-    notes = [line for line in compile_log.read_text().splitlines() if line.strip()]
-    unknown = [line for line in notes if not any(known in line for known in KNOWN_NOTES)]
-    print(f"reset_4state: compiled in {time.time() - start:.1f} s, {len(notes) - len(unknown)} known Icarus notes, "
-          f"{len(unknown)} other lines ({compile_log})")
-    for line in unknown[:20]:
-        print("  " + line)
-    if status != 0:
-        print("RESET FAIL: iverilog stopped")
+    if not compile_bench(build, sources, bench_path):
         return 1
+
+    # find the register files in the compiled hierarchy, then load them from a second bench
+    if args.macro_init != "x":
+        instances = register_files(build / "reset.vvp")
+        if not instances:
+            print("RESET FAIL: no register-file model found in the design")
+            return 1
+        seed = f", seed {args.seed}" if args.macro_init == "random" else ""
+        print(f"reset_4state: {len(instances)} register files start from {args.macro_init} contents{seed}")
+        bench, control = bench_text(args.level, ports, description, package, instances, args.macro_init, args.seed)
+        bench_path.write_text(bench)
+        if not compile_bench(build, sources, bench_path):
+            return 1
 
     # run
     start = time.time()
