@@ -161,3 +161,36 @@ engine, routes over the partitions on M7 but leaves the strip's M2 empty (run 2)
 every layer at 10% it put 615 nets on M7 over the partitions and ended with a wire overflow of 5,538. The top is
 not routed. The ways left are a cause for FastRoute's blocked M7 over a block (its obstruction handling, or the
 abstract's), or a strip whose M2 CUGR will use.
+
+Run 4: global route with M7 free over the partitions (flow commit ``32423ff``)
+-------------------------------------------------------------------------------
+
+Diagnosis on the clock-tree database of run 3: a global route of one round (``-congestion_iterations 0``), after
+which the gcell grid in the database gives each layer's capacity and use at chosen points. With M7 as the top
+routing layer, every point over a partition had every layer at full use, M7 included (9 of 9 tracks) where no
+wire lay on M7, also with the partitions' obstructions removed from their masters and with their supply pins
+removed too. In the strip M7 read 9 and 1. With M8 added to the range at zero capacity (``set_routing_layers
+-signal M2-M8``, M8 derated by 100%), M7 over the fill/evict partition read 9 and 6, M7's resources before
+derating rose from 804,591 to 1,587,319, and that one round put 91,585 of demand on M7 (none before) with
+18,779 overflowing gcells instead of 102,962. Global routing evidently takes the level's top layer as blocked
+over a block whose obstructions reach the layer under it.
+
+``flow/lib/pre_global_route.tcl`` now finds such blocks by query and runs global routing to the next layer at
+zero capacity; ``flow/lib/post_global_route.tcl`` sets the range back to M2-M7 before the database is written,
+since the detailed router takes its top layer from the database. The top ran again from its floorplan::
+
+    make -f mk/flow.mk grt-kite_zc FLOW_VIEW_SOURCE=4_cts FLOW_THREADS=2
+
+================================================  ====================================================
+figure                                            value
+================================================  ====================================================
+worst setup after the tree, flow's report         -43.32 ps (as run 3)
+worst hold after the tree, FF                     +9.98 ps
+global route (FastRoute, 30 rounds)               0 overflowing gcells; 17.3 minutes on 2 threads, 2.4 GB
+layer use (demand of derated resources)           M2 34.4%, M3 15.6%, M4 32.4%, M5 3.3%, M6 10.0%, M7 7.5%
+M8                                                no demand (zero capacity)
+================================================  ====================================================
+
+The top's detailed route started from this database (``make -f mk/flow.mk route-kite_zc FLOW_VIEW_SOURCE=4_cts
+FLOW_THREADS=3``), with the fill/evict partition's views written again from its clock-tree database of the same
+session (commit ``f29d99d``, whose placement and tree settings are those of ``c0b647d``).
