@@ -19,14 +19,18 @@ eco-$(1): $(call flow_results,$(1))/6_final.odb
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_level,$(level))))
 
-# Views of a partition from its ECO variant, one corner a session, into the same folder as the flow's views
-# (abstract-LEVEL in mk/flow.mk writes them from the base variant)
-define eco_abstract
-.PHONY: abstract-eco-$(1)
-abstract-eco-$(1): $(call eco_results,$(1))/6_final.odb
-	$(foreach view,$(FLOW_VIEW_CORNERS),$(call orfs,$(1),run FLOW_VARIANT=eco CORNERS= \
+# Views of a partition for the top's sign-off, one corner a session, from its final database: the flow's own
+# (SIGNOFF_VIEW_VARIANT=base) or the ECO stage's (eco). They go to a folder of their own, since the top's flow
+# stages take build/flow/LEVEL/views by date and writing those again restarts the top from synthesis.
+SIGNOFF_VIEW_VARIANT ?= base
+signoff_view_dir = $(FLOW_BUILD)/$(1)/signoff_views
+define signoff_views
+.PHONY: signoff-views-$(1)
+signoff-views-$(1): $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(SIGNOFF_VIEW_VARIANT)/6_final.odb
+	$(foreach view,$(FLOW_VIEW_CORNERS),$(call orfs,$(1),run FLOW_VARIANT=$(SIGNOFF_VIEW_VARIANT) CORNERS= \
 	  CORNER=$(firstword $(subst :, ,$(view))) KITE_VIEW_CORNER=$(lastword $(subst :, ,$(view))) \
-	  KITE_VIEW_DIR=$(abspath $(FLOW_BUILD)/$(1)/views) KITE_ABSTRACT_SOURCE=6_final \
-	  RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(lastword $(subst :, ,$(view)))) && ) true
+	  KITE_VIEW_DIR=$(abspath $(call signoff_view_dir,$(1))) KITE_ABSTRACT_SOURCE=6_final \
+	  RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=signoff_view_$(lastword $(subst :, ,$(view)))) && ) true
+	echo $(SIGNOFF_VIEW_VARIANT) > $(call signoff_view_dir,$(1))/variant
 endef
-$(foreach level,kite_zs kite_fe,$(eval $(call eco_abstract,$(level))))
+$(foreach level,kite_zs kite_fe,$(eval $(call signoff_views,$(level))))

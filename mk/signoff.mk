@@ -15,9 +15,14 @@ test-function:
 # the main partition through global placement and repair, with its floorplan, scan and constraint checks
 test-flow: ci-flow
 
-# constraints and taps of every level before routing: the partitions placed, the top synthesized on their views
+# constraints and taps of every level before routing: the partitions placed, the top synthesized on their views,
+# which its early sign-off reads as its partitions' sign-off views
 test-early: test-flow
 	$(MAKE) --no-print-directory place-kite_fe synth-kite_zc FLOW_VIEW_SOURCE=3_place
+	for level in kite_zs kite_fe; do \
+	  rm -rf build/flow/$$level/signoff_views && cp -r build/flow/$$level/views build/flow/$$level/signoff_views && \
+	  echo 3_place > build/flow/$$level/signoff_views/variant || exit 1; \
+	done
 	$(MAKE) --no-print-directory early-kite_zs early-kite_fe early-kite_zc
 
 # Every level from a clean checkout to GDS, then the sign-off run of each level (partitions first) and the
@@ -27,6 +32,7 @@ SIGNOFF_THREADS ?= 8
 signoff:
 	$(MAKE) --no-print-directory final-kite_zs final-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory signoff-views-kite_zs signoff-views-kite_fe
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_THREADS) || status=1; \

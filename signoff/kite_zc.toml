@@ -4,7 +4,7 @@ include = ["signoff/kite_zc.limits.toml", "signoff/kite_zc.power.toml"]
 design = "design.json"
 
 # each partition's layout comes from its flow (variant "base") or from its ECO stage (-D zs_variant=eco,
-# -D fe_variant=eco); its views are written from the same variant
+# -D fe_variant=eco); make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=... writes its views from the same variant
 [vars]
 zs_variant = "base"
 fe_variant = "base"
@@ -25,15 +25,15 @@ sdc = ["constraints/kite_zc_shift.sdc"]
 # Hardened partitions: one timing view a corner, each written in its own session.
 [[macro]]
 name = "kite_zs"
-lef = "build/flow/kite_zs/views/kite_zs.lef"
+lef = "build/flow/kite_zs/signoff_views/kite_zs.lef"
 gds = "build/flow/kite_zs/results/asap7/kite_zs/$zs_variant/6_final.gds"
-lib = { slow = "build/flow/kite_zs/views/kite_zs_slow.lib", typical = "build/flow/kite_zs/views/kite_zs_typ.lib", fast = "build/flow/kite_zs/views/kite_zs_fast.lib" }
+lib = { slow = "build/flow/kite_zs/signoff_views/kite_zs_slow.lib", typical = "build/flow/kite_zs/signoff_views/kite_zs_typ.lib", fast = "build/flow/kite_zs/signoff_views/kite_zs_fast.lib" }
 
 [[macro]]
 name = "kite_fe"
-lef = "build/flow/kite_fe/views/kite_fe.lef"
+lef = "build/flow/kite_fe/signoff_views/kite_fe.lef"
 gds = "build/flow/kite_fe/results/asap7/kite_fe/$fe_variant/6_final.gds"
-lib = { slow = "build/flow/kite_fe/views/kite_fe_slow.lib", typical = "build/flow/kite_fe/views/kite_fe_typ.lib", fast = "build/flow/kite_fe/views/kite_fe_fast.lib" }
+lib = { slow = "build/flow/kite_fe/signoff_views/kite_fe_slow.lib", typical = "build/flow/kite_fe/signoff_views/kite_fe_typ.lib", fast = "build/flow/kite_fe/signoff_views/kite_fe_fast.lib" }
 
 # Register files inside the partitions.
 [[macro]]
