@@ -838,15 +838,15 @@ links, the walks in the pipeline model, AXI handshakes and errors) is listed the
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``4f84659``, the last commit that changed ``rtl/``; every layout run named in the
-records (the slice's routed and ECO databases, the fill/evict partition's runs and the top's runs) comes from that
-RTL. At the freeze the bench passes its 12 runs, coverage reads 99.2% of lines and 99.1% of branches, and the
-mutant checks read 26 of 30 and 18 of 20 against bars of 26 and 14 (``signoff run`` at commit ``231bf42``, with
-the RTL unchanged since). The slice's routed and ECO runs called for no RTL change; the fill/evict partition
-and the top are not routed yet, and a change that their routed runs call for comes under the rule below. The fill/evict partition's worst path at
-global route, the W ready input's load select into the AXI W output register, is the register slice that every
-AXI master with a registered output has: the output register must load in the cycle after a beat is taken, so
-its enable follows ``m_axi_wready`` in that cycle, and the fix is the buffer tree that timing repair builds, not
-a different RTL.
+The RTL is frozen at commit ``4f84659``, the last commit that changed ``rtl/``. Every layout run from the clean
+build at commit ``c0b647d`` on (the slice's routed and ECO databases, the fill/evict partition's runs and the top's
+runs) comes from that RTL. At the freeze the bench passes its 12 runs, coverage reads 99.2% of lines and 99.1% of
+branches, and the mutant checks read 26 of 30 and 18 of 20 against bars of 26 and 14 (``signoff run`` at commit
+``231bf42``, with the RTL unchanged since). The slice's routed and ECO runs called for no RTL change; the
+fill/evict partition and the top are not routed yet, and a change that their routed runs call for comes under
+the rule below. The fill/evict partition's worst path at global route, the W ready input's load select into the
+AXI W output register, is the register slice that every AXI master with a registered output has: the output
+register must load in the cycle after a beat is taken, so its enable follows ``m_axi_wready`` in that cycle, and
+the fix is the buffer tree that timing repair builds, not a different RTL.
 
 A later RTL change needs a reason from a report, a review or a failing test, and its commit states it.
