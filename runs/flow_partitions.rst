@@ -266,3 +266,33 @@ the repair's last line). The W ready input (``m_axi_wready``) decides, through `
 in ``kite_fe_axi_hold``, whether each data bit of the output register loads, so the 283 ps that the input has
 inside the partition carry a fan-out tree of a few hundred loads. The register's clock gate already leaves the
 ready out of its enable; the load select is the path that remains.
+
+Fill/evict partition with layer-by-layer global-route derating (commit ``f29d99d``)
+----------------------------------------------------------------------------------
+
+Its detailed route at ``c0b647d`` took 47 to 68 minutes a pass on 8 threads, with M3 at 59.6% and M2 at 43.0% of
+their capacity after global route. The partition ran again from its floorplan (the setting lives in its
+configuration) with M2 and M3 derated more and M4 to M6 less (``KITE_ROUTE_LAYER_DERATE``), 10 threads::
+
+    make -f mk/flow.mk route-kite_fe FLOW_THREADS=10
+
+=====================================================  ==========================  ==========================
+figure                                                 M2 50%, M3 45%, M4-M6 15%   M2 45%, M3 40%, M4 15%,
+                                                       (commit ``cd3e1ca``)        M5 and M6 10% (``f29d99d``)
+=====================================================  ==========================  ==========================
+setup and hold after the tree (same as ``c0b647d``)    -14.4 ps, +2.80 ps          -14.4 ps, +2.80 ps
+global route overflow                                  5 gcells (M5 3, M6 2);      0
+                                                       stopped at GRT-0116
+demand M2 / M3 / M4 / M5 / M6                          119,157 / 267,319 /         130,142 / 281,865 /
+                                                       217,545 / 266,084 / 87,935  182,127 / 238,906 / 91,004
+use of derated capacity, M2 / M3                       46.7% / 67.5%               47.9% / 63.4%
+wire length                                            667,857 um                  641,564 um
+global route time                                      about 25 minutes            742 s
+detailed route pass 1: violations, time                --                          19,456, 50.0 minutes
+=====================================================  ==========================  ==========================
+
+At ``c0b647d`` the demand was 174,371 on M2 and 354,756 on M3. The first pass ended with 19,456 violations
+(24,155 before) but took as long (50.0 minutes on 10 threads against 46.6 on 8), so the derating moved wire to
+the upper layers without shortening the router's passes. The second pass was at 70% after 60 minutes when this
+record was written; the run goes on. The ORFS run stops at GRT-0116 on any overflow left after global route,
+since its incremental route after power recovery does not allow congestion.
