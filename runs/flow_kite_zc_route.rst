@@ -191,6 +191,16 @@ layer use (demand of derated resources)           M2 34.4%, M3 15.6%, M4 32.4%, 
 M8                                                no demand (zero capacity)
 ================================================  ====================================================
 
-The top's detailed route started from this database (``make -f mk/flow.mk route-kite_zc FLOW_VIEW_SOURCE=4_cts
-FLOW_THREADS=3``), with the fill/evict partition's views written again from its clock-tree database of the same
-session (commit ``f29d99d``, whose placement and tree settings are those of ``c0b647d``).
+The detailed route was started from this database with ``make -f mk/flow.mk route-kite_zc FLOW_VIEW_SOURCE=4_cts
+FLOW_THREADS=3``. That make first wrote the fill/evict partition's views again, from its clock-tree database of
+the run at ``f29d99d`` (placement and tree settings as at ``c0b647d``, the same tree figures), and ORFS's
+synthesis and floorplan stages of the top take the views' files by date, so the top ran again from synthesis:
+the same figures after the tree (-43.32 ps, +9.98 ps, 42.3 minutes on 3 threads) and at global route (0
+overflow, M7 97,129 of demand, 18.3 minutes). Sign-off views now go to a folder of their own (commit
+``1f88a6f``), so writing them leaves the top's stages alone.
+
+Its detailed route reached 10% of its first pass in 12.6 minutes on 3 threads, at 9.5 GB and then 13.1 GB,
+while the fill/evict partition's detailed route held 25 GB of the machine's 47. At that rate its first pass alone
+would take about two hours, and the three full passes of the router about six, so it was stopped to free the
+memory for the slice's ECO sign-off. The top is not routed; its detailed route needs more threads than the
+machine had free beside the fill/evict partition's route.
