@@ -287,7 +287,7 @@ demand M2 / M3 / M4 / M5 / M6                          119,157 / 267,319 /      
                                                        217,545 / 266,084 / 87,935  182,127 / 238,906 / 91,004
 use of derated capacity, M2 / M3                       46.7% / 67.5%               47.9% / 63.4%
 wire length                                            667,857 um                  641,564 um
-global route time                                      about 25 minutes (log times) 742 s
+global route time                                      about 25 minutes            742 s
 detailed route pass 1: violations, time                --                          19,456, 50.0 minutes
 =====================================================  ==========================  ==========================
 
