@@ -268,7 +268,7 @@ inside the partition carry a fan-out tree of a few hundred loads. The register's
 ready out of its enable; the load select is the path that remains.
 
 Fill/evict partition with layer-by-layer global-route derating (commit ``f29d99d``)
-----------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------
 
 Its detailed route at ``c0b647d`` took 47 to 68 minutes a pass on 8 threads, with M3 at 59.6% and M2 at 43.0% of
 their capacity after global route. The partition ran again from its floorplan (the setting lives in its
