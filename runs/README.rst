@@ -50,6 +50,9 @@ record                      level     stage      WNS ps      TNS ps       WNS at
 ``flow_partitions`` fe 4    kite_fe   tree       -14.4       --           -64.1     0          +2.80   --      --                --
 ``signoff_partitions`` zs2  kite_zs   routed     -23.6       -231         --        0          +6.7    0       36,317 / 5,085.3  62.6%
 ``flow_kite_zc_route`` 3    kite_zc   tree       -43.3       --           --        72         +9.98   --      --                --
+``flow_partitions`` fe 5    kite_fe   tree       -14.4       --           --        0          +2.80   --      --                --
+``flow_kite_zc_route`` 4    kite_zc   tree       -43.3       --           --        0          +9.98   --      --                --
+``signoff_partitions`` eco  kite_zs   routed     +9.8        0            --        --         -6.8    0       -- / 5,093.1      --
 ==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
 
 The top's utilization is not a target: its core holds the partitions, and its own cells sit in the strip

@@ -94,22 +94,55 @@ The project's own checks on the same database:
 
 .. image:: kite_zs_routed.png
 
-Slice ECO at flow ``c0b647d`` (variant ``eco``, not finished)
---------------------------------------------------------------
+Slice ECO at flow ``c0b647d`` (variant ``eco``)
+-----------------------------------------------
 
-The ECO stage ran on that routed slice (``make eco-kite_zs FLOW_THREADS=4``). Its timing of the routed database
-came within 2.2 ps of sign-off's setup figure::
+The ECO stage ran on that routed slice with the clock-leaf step (commit ``685e4c5``; ``make -f mk/flow.mk -f
+mk/eco.mk eco-kite_zs FLOW_THREADS=5``, 11,187 s), then sign-off on its variant (``signoff run
+signoff/kite_zs.toml -D variant=eco -j 4``, about 36 minutes, both modes, not recorded). The ECO's own lines::
 
     eco: before, slow: setup WNS -25.8 ps, TNS -298.6 ps; hold WNS 0.0 ps, TNS 0.0 ps; 64 slew and 0 capacitance misses
-    eco: before, fast: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS 0.0 ps, TNS 0.0 ps; 2 slew and 0 capacitance misses
-    eco: of 39761 cells, 104 added (0.26%), 226 resized (0.57%), 0 moved (0.00%), 0 removed
-    eco: 518 nets to route again
+    eco: 4 clock pins of clknet_4_14__leaf_g_lanes[0].u_lanes.tb_clk over 75.0 ps at the slow corner get the clock buffer kite_eco_clock_leaf_0
+    eco: 6 clock pins of clknet_4_15__leaf_g_lanes[0].u_lanes.tb_clk over 75.0 ps at the slow corner get the clock buffer kite_eco_clock_leaf_1
+    eco: 1 clock pins of clknet_leaf_13_u_fill.g_entry[0].entry_clk over 75.0 ps at the slow corner get the clock buffer kite_eco_clock_leaf_2
+    eco: of 39761 cells, 108 added (0.27%), 226 resized (0.57%), 0 moved (0.00%), 0 removed
+    eco: 522 nets to route again
+    eco: u_pipe.bypass_window_key\[46\]$_DFF_P_/SE has no access point, so net12311 is routed again
+    eco: after, slow: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS 0.0 ps, TNS 0.0 ps; 69 slew and 0 capacitance misses
+    eco: after, fast: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -6.8 ps, TNS -6.8 ps; 2 slew and 0 capacitance misses
+    eco: 301 routing violations after detailed route
 
-Its detailed route counted 2,427 and 313 violations after its first two passes (45 and 40 minutes), then stopped
-with DRT-1231: the scan-enable pin ``u_pipe.bypass_window_key[46]$_DFF_P_/SE`` had no access point. The script
-routed that pin's net again and started the detailed route over (2,736 violations after its first pass). The run
-was stopped there, since it could not end before this record; no repaired figure exists. The restart after
-DRT-1231 repeats the whole route, so the pins that lose their access points need finding before the route.
+The repair resized 230 cells (225 of them to a faster threshold voltage), added 48 buffers on 40 nets for slew and
+57 hold buffers. The detailed route counted 2,381 and 301 violations after two passes and stopped with DRT-1231 at
+the same scan-enable pin as in the first attempt; after that net was routed again it started over (2,678, 602,
+543, 302) and stayed at 301 from its fifth pass to its 64th (224 metal spacing, 33 shorts, 199 of them with VDD
+or VSS), so about an hour of the run went to passes that changed nothing. Sign-off's DRC deck finds none of them.
+
+=================================================  ============================  ============================
+figure                                             ``kite_zs`` base              ``kite_zs`` eco
+=================================================  ============================  ============================
+setup WNS, SS                                      -23.6 ps (28 endpoints)       +9.8 ps
+hold WNS, FF                                       +6.7 ps                       -6.84 ps (1 endpoint: fill_data[47]
+                                                                                 QN to fill_data[52] SI)
+pins over 150 ps transition, SS / TT / FF          64 / 3 / 2                    69 / 19 / 2
+worst transition                                   SE of u_pipe.u_rd_gate, 263   the same, 263 ps
+                                                   ps
+clock-pin slew at TT, limit 60 ps                  100.7 ps (11 pins over)       44.9 ps (passes)
+DRC, LVS, equivalence                              pass                          pass
+bench, gatesim, coverage, power                    pass, 20 of 20, pass, pass    pass, 20 of 20, pass, pass
+IR drop VDD / VSS (limit 1%)                       2.02% / 3.00%                 2.02% / 3.00%
+cell area                                          5,085.3 um2                   5,093.1 um2
+verdict                                            SIGNOFF FAIL                  SIGNOFF FAIL (clocks: the
+                                                                                 stale pending row; record:
+                                                                                 setup differs from the
+                                                                                 recorded base)
+=================================================  ============================  ============================
+
+The ECO met setup and the clock-slew limit. Its one hold miss is a scan input whose register now hangs on a new
+clock buffer (``fill_data[52]``, which the clock-leaf step moved), so its clock comes later. The transition misses
+are the clock gates' SE pins on the test-enable net and pins near them; the repair found 41 slew violations of
+the 64 that the timer counted before it and left these, so that net needs its own buffering. The pending rows
+now name the ECO variant, and the clock row is removed.
 
 Slice at flow ``86fd932`` (earlier run)
 ---------------------------------------
