@@ -144,6 +144,22 @@ are the clock gates' SE pins on the test-enable net and pins near them; the repa
 the 64 that the timer counted before it and left these, so that net needs its own buffering. The pending rows
 now name the ECO variant, and the clock row is removed.
 
+``make -f mk/flow.mk check-final-kite_zs FLOW_VARIANT=eco`` on the ECO variant::
+
+    check utilization      FAIL  62.7% without fill, target 56 +- 2
+    check pin sides        PASS  920 pins on their planned edges, none above M6
+    check SLVT share       PASS  0.90% (329 of 36425 cells without fill, decap and taps), limit 28%
+    check hold buffers     PASS  7.63% of 5093.1 um2 cell area, 5324 buffers of 388.4 um2 (...), limit under 10%
+    check clk SS           REPORT  skew 214.9 ps, insertion of 6384 registers 272.4 to 427.4 ps, 30 macros 212.5 to
+                                   402.1 ps, earliest at g_data_bank[7].u_data_bank.u_macro/wclk, latest at
+                                   u_fill.fill_data[52]$_DFF_P_/CLK, 689 drivers without parasitics
+    check clk FF           REPORT  skew 134.3 ps, insertion of 6384 registers 153.3 to 253.7 ps, ...
+
+The register that the clock-leaf step moved onto its own buffer, ``fill_data[52]``, is now the latest clock pin
+of the slice (427.4 ps at SS; the skew was 190.0 ps on the base), and it is the hold miss above. The ECO's hold
+repair ran after the split, on the split net's estimated wire, and its report showed no miss at FF; the routed
+and extracted database misses by 6.84 ps.
+
 Slice at flow ``86fd932`` (earlier run)
 ---------------------------------------
 
