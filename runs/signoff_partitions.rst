@@ -141,7 +141,10 @@ verdict                                            SIGNOFF FAIL                 
 The ECO met setup and the clock-slew limit. Its one hold miss is a scan input whose register now hangs on a new
 clock buffer (``fill_data[52]``, which the clock-leaf step moved), so its clock comes later. The transition misses
 are the clock gates' SE pins on the test-enable net and pins near them; the repair found 41 slew violations of
-the 64 that the timer counted before it and left these, so that net needs its own buffering. The pending rows
+the 64 that the timer counted before it and left these, so that net needs its own buffering. The SE pins hang on
+``net12290``, a BUFx10 that drives 12 clock-gate SE pins over 28.8 fF of wire; on the ECO variant the timer counts
+the same 69 pins over with and without the case analysis on ``scan_en``, so the case analysis is not what hid
+them from the repair. The pending rows
 now name the ECO variant, and the clock row is removed.
 
 ``make -f mk/flow.mk check-final-kite_zs FLOW_VARIANT=eco`` on the ECO variant::
