@@ -202,5 +202,8 @@ overflow, M7 97,129 of demand, 18.3 minutes). Sign-off views now go to a folder 
 Its detailed route reached 10% of its first pass in 12.6 minutes on 3 threads, at 9.5 GB and then 13.1 GB,
 while the fill/evict partition's detailed route held 25 GB of the machine's 47. At that rate its first pass alone
 would take about two hours, and the three full passes of the router about six, so it was stopped to free the
-memory for the slice's ECO sign-off. The top is not routed; its detailed route needs more threads than the
-machine had free beside the fill/evict partition's route.
+memory for the slice's ECO sign-off. Started again later on 5 threads (``FLOW_THREADS=5``), it reached 10% of its
+first pass in 6.2 minutes and 20% in 13.6 minutes (2,687 violations), at 13.3 GB, so the first pass takes about 70
+minutes there, and it was stopped again before this record so that the fill/evict partition's final stage and
+sign-off have the machine. The top is not routed; its detailed route needs more threads than the machine had free
+beside the fill/evict partition's route.
