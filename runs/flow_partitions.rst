@@ -293,6 +293,6 @@ detailed route pass 1: violations, time                --                       
 
 At ``c0b647d`` the demand was 174,371 on M2 and 354,756 on M3. The first pass ended with 19,456 violations
 (24,155 before) but took as long (50.0 minutes on 10 threads against 46.6 on 8), so the derating moved wire to
-the upper layers without shortening the router's passes. The second pass was at 70% after 60 minutes when this
-record was written; the run goes on. The ORFS run stops at GRT-0116 on any overflow left after global route,
+the upper layers without shortening the router's passes. The next passes ended with 2,722 (75 minutes), 1,906 (49
+minutes) and 116 violations; the fifth pass was running when this record was written. The ORFS run stops at GRT-0116 on any overflow left after global route,
 since its incremental route after power recovery does not allow congestion.

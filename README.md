@@ -48,7 +48,7 @@ flow's own repair reports, not from sign-off.
 | coverage 90% of lines and branches | 99.2% of lines, 99.1% of branches (passed) | signoff coverage of `kite_zc` |
 | global route without overflow | `kite_zs` 0 (c0b647d), `kite_fe` 0 (f29d99d), the top 0 (32423ff) | runs/ |
 | hold buffers under 10% of cell area | `kite_zs` routed 7.55% (5,267 buffers, base); `kite_fe` 7,078 hold buffers after the tree (share not measured) | check-final |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` ECO variant: setup and hold as above, clock-pin slew 44.9 ps at TT (limit 60), IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power), DRC 0, LVS and equivalence pass, 69 pins over 150 ps transition at SS; `kite_fe` in detailed route (19,456 and 2,722 violations after passes 1 and 2); the top not routed | runs/signoff_partitions.rst |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` ECO variant: setup and hold as above, clock-pin slew 44.9 ps at TT (limit 60), IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power), DRC 0, LVS and equivalence pass, 69 pins over 150 ps transition at SS; `kite_fe` in detailed route (19,456, 2,722, 1,906 and 116 violations after passes 1 to 4); the top not routed | runs/signoff_partitions.rst |
 
 ## Status
 
@@ -89,7 +89,7 @@ Open:
   draws 6.4 to 7.3 mW a macro where the requirements give 0.6 to 1.5 mW; with the requirements' figures the same
   analysis reads 0.82% and 0.91%. The item stays pending with the limit taken to misstate the requirements.
 - The fill/evict partition is in detailed route (commit f29d99d: 19,456 violations after the first pass in 50
-  minutes on 10 threads, 2,722 after the second), so it has no GDS and no sign-off yet. Deeper derating of M2 and
+  minutes on 10 threads, then 2,722, 1,906 and 116 after passes 2 to 4), so it has no GDS and no sign-off yet. Deeper derating of M2 and
   M3 moved wire to M4 to M6 but did not shorten the router's passes. Its worst path after the tree is the W ready
   input's load select into the AXI W output register, a repair item (the specification, section RTL freeze).
 - The top is not routed: its detailed route on the 0-overflow global route reached 10% of its first pass in 12.6
