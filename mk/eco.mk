@@ -1,7 +1,11 @@
 # Timing and transition ECO of each routed level
 
-eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
-eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/eco/eco.log
+# ECO_FROM names the variant repaired (base, the flow's own, or eco for a second round), ECO_VARIANT the
+# variant written. ECO_TRIAL=1 runs the transition steps alone and writes nothing.
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
+eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)/eco.log
 
 .PHONY: $(addprefix eco-,$(FLOW_LEVELS))
 
@@ -9,13 +13,14 @@ eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/eco/eco.log
 # makes the variant's final report, netlist, parasitics and GDS. KITE_ECO_SDC on the command line replaces
 # the level's constraints.
 define eco_level
-eco-$(1): $(call flow_results,$(1))/6_final.odb
+eco-$(1): $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)/6_final.odb
 	rm -f $(call eco_log,$(1))
-	$(call orfs,$(1),run FLOW_VARIANT=eco KITE_ECO_SOURCE=$(abspath $(call flow_results,$(1))) \
-	  RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco)
+	$(call orfs,$(1),run FLOW_VARIANT=$(ECO_VARIANT) KITE_ECO_SOURCE=$(abspath $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)) \
+	  $(if $(ECO_TRIAL),KITE_ECO_TRIAL=1) RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco)
+	$(if $(ECO_TRIAL),@grep -q '^eco: trial: ' $(call eco_log,$(1)) || { echo "eco-$(1): the ECO trial did not finish"; exit 1; },
 	@grep -q '^eco: wrote ' $(call eco_log,$(1)) || { echo "eco-$(1): the ECO script did not finish"; exit 1; }
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
-	$(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-gds)
+	$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds))
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_level,$(level))))
 

@@ -105,6 +105,142 @@ proc kite_eco_clock_leaves {} {
   puts "eco: $count clock leaves split"
 }
 
+# Input pins of data nets over the transition limit at the slow corner, timed with the routed level's
+# extracted parasitics, as a dictionary from each pin's net to its pins (clock nets have their own step). The resizer's own repair estimates a net from its global route,
+# and on the slice's ECO variant (685e4c5) it found 41 of the 64 pins that the extracted parasitics put over
+# the limit.
+proc kite_eco_slew_pins {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend pins [get_full_name $net] $pin
+  }
+  return $pins
+}
+
+proc kite_eco_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Weak drivers of long nets. On the slice (flows c0b647d and 685e4c5) most pins over the 150 ps limit are
+# the single loads of HB1xp67 delay cells that the hold repair put on the fd_data inputs' paths, each driving
+# 20 to 50 um of wire at 165 to 260 ps. Each such driver takes the smallest cell of its own function and
+# threshold whose loads then stay under 90% of the limit, timed on the same extracted wire. A net that no
+# size mends is left for the repeater step.
+proc kite_eco_weak_drivers {limit} {
+  set target [expr {0.9 * $limit}]
+  set count 0
+  set left {}
+  dict for {net pins} [kite_eco_slew_pins $limit] {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      dict set left $net $pins
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set db_master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$db_master isSequential] || [$db_master isBlock]} {
+      dict set left $net $pins
+      continue
+    }
+    set cell [get_lib_cells -of_objects $inst]
+    set name [get_name $cell]
+    regexp {_ASAP7_75t_[A-Z]+$} $name vt
+    set area [get_property $cell area]
+    set sizes {}
+    sta::make_equiv_cells [$cell liberty_library]
+    foreach equiv [sta::find_equiv_cells $cell] {
+      set equiv_name [get_name $equiv]
+      if {[string match *$vt $equiv_name] && [get_property $equiv area] > $area &&
+          ![get_property $equiv dont_use]} {
+        lappend sizes [list [get_property $equiv area] $equiv_name]
+      }
+    }
+    set mended 0
+    foreach size [lsort -real -index 0 $sizes] {
+      replace_cell $inst [lindex $size 1]
+      if {[kite_eco_net_slew $net] <= $target} {
+        set mended 1
+        break
+      }
+    }
+    if {$mended} {
+      puts [format "eco: %s drives %s: %s for %s, worst load %.1f ps" [get_full_name $inst] $net [lindex $size 1] \
+        $name [kite_eco_net_slew $net]]
+      incr count
+    } else {
+      replace_cell $inst $name
+      dict set left $net $pins
+    }
+  }
+  puts "eco: $count weak drivers resized"
+  return $left
+}
+
+# Long nets whose far loads stay over the limit with a strong driver: on the slice's ECO variant the
+# test-enable net of a BUFx10 reads 51 ps at the driver and 263 ps at two clock-gate SE pins 45 um away. The
+# loads over 80% of the limit get a repeater (BUFx4f) half-way from the driver to their centre, which then
+# drives them alone.
+proc kite_eco_far_loads {nets limit} {
+  set far_limit [expr {0.8 * $limit}]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set count 0
+  dict for {net pins} $nets {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "eco: $net has [llength $driver] drivers and keeps its loads"
+      continue
+    }
+    set far {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+      if {[get_property $pin slew_max] > $far_limit} {
+        lappend far $pin
+      }
+    }
+    set x 0
+    set y 0
+    foreach pin $far {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set n [llength $far]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2 + $x / $n) / 2}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2 + $y / $n) / 2}]
+    set db_net [$block findNet $net]
+    set repeater [odb::dbInst_create $block $master kite_eco_repeater_$count]
+    set branch [odb::dbNet_create $block kite_eco_repeater_net_$count]
+    foreach pin $far {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$repeater findITerm A] connect $db_net
+    [$repeater findITerm Y] connect $branch
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts [format "eco: %d loads of %s over %.0f ps get the repeater kite_eco_repeater_%d at (%.1f, %.1f) um" $n $net \
+      $far_limit $count [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr count
+  }
+  puts "eco: $count repeaters added"
+}
+
 set started [clock seconds]
 set source $::env(KITE_ECO_SOURCE)
 set out $::env(RESULTS_DIR)
@@ -164,6 +300,23 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     dict set terminals [$net getName] [kite_eco_terminals $net]
   }
+}
+
+# Transition repairs on the extracted wires, ahead of the resizer's own repair: the specification's limit,
+# 150 ps, as the constraints set it.
+set max_slew 150.0
+kite_eco_far_loads [kite_eco_weak_drivers $max_slew] $max_slew
+
+# KITE_ECO_TRIAL=1 stops here and reports the transition steps' result on the extracted wires, which still
+# hold for every net whose driver was only resized; nothing is written.
+if {[env_var_equals KITE_ECO_TRIAL 1]} {
+  set left [kite_eco_slew_pins $max_slew]
+  set count 0
+  dict for {net pins} $left {
+    incr count [llength $pins]
+  }
+  puts "eco: trial: $count data pins on [dict size $left] nets over $max_slew ps at the slow corner after the transition steps (new nets untimed)"
+  exit
 }
 
 # Repair with the flow's margins. A changed net's parasitics are estimated from its new global route, which
