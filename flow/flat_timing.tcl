@@ -41,6 +41,9 @@ foreach {instance level} $partitions {
 # constraints with the built trees
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# the register files' 10% derate, as the partitions' constraints set it (the top has no register file)
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
 
 # report
 set out [open $report w]
