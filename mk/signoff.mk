@@ -29,9 +29,13 @@ test-early: test-flow
 # project's own checks. It takes hours and runs outside CI. Every step runs even when an earlier one fails,
 # and the target fails if any did.
 SIGNOFF_THREADS ?= 8
+# The top's GDS holds each partition's GDS (ORFS merges ADDITIONAL_GDS into it), from the variant that the
+# top's sign-off reads; without them the merge stops on the partitions' empty cells.
+TOP_BLOCK_GDS ?= $(abspath build/flow/kite_zs/results/asap7/kite_zs/base/6_final.gds \
+  build/flow/kite_fe/results/asap7/kite_fe/base/6_final.gds)
 signoff:
 	$(MAKE) --no-print-directory final-kite_zs final-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS) ADDITIONAL_GDS="$(TOP_BLOCK_GDS)"
 	$(MAKE) --no-print-directory signoff-views-kite_zs signoff-views-kite_fe
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
