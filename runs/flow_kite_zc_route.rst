@@ -207,3 +207,10 @@ first pass in 6.2 minutes and 20% in 13.6 minutes (2,687 violations), at 13.3 GB
 minutes there, and it was stopped again before this record so that the fill/evict partition's final stage and
 sign-off have the machine. The top is not routed; its detailed route needs more threads than the machine had free
 beside the fill/evict partition's route.
+
+A third attempt on the same global route (``make -f mk/flow.mk route-kite_zc FLOW_VIEW_SOURCE=4_cts
+FLOW_THREADS=5``, beside the fill/evict partition's detailed route on 10 threads) reached 50% of its first pass in
+41.9 minutes, with 6,525 violations at 14.3 GB (15.1 GB peak). The first pass alone would so take about 85 minutes
+on 5 threads, and the whole route several hours more, longer than the session had left for the final stage and
+sign-off after it. It was stopped after 57 minutes and its 5 threads went to the slice's second ECO round. The
+top's detailed route is to run alone on the machine, on 14 threads.
