@@ -321,6 +321,15 @@ if {[env_var_equals KITE_ECO_TRIAL 1]} {
 
 # Repair with the flow's margins. A changed net's parasitics are estimated from its new global route, which
 # starts from the level's saved routes; that route may leave the overflow that the flow allows.
+# The flow's final database keeps its global routes; an ECO variant's holds its detailed wires alone. A second
+# round so routes the level globally first, with the flow's layer derating and arguments, so that the repairs
+# can estimate the nets they change and the incremental route can start. The detailed wires stay.
+if {![grt::have_routes]} {
+  puts "eco: $source/6_final.odb holds no global routes, so the level is routed globally first"
+  source_step_tcl PRE GLOBAL_ROUTE
+  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/eco_grt_congestion.rpt
+  source_step_tcl POST GLOBAL_ROUTE
+}
 if {![grt::have_routes]} {
   error "eco: $source/6_final.odb holds no global routes"
 }
@@ -331,7 +340,16 @@ if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
   grt::set_allow_congestion 1
 }
 kite_eco_clock_leaves
-repair_design_helper
+# On a level routed globally again from its detailed wires (a second round), the resizer stopped once with
+# RSZ-0074, a net whose global route reached one of its two pins. The transition steps above have repaired the
+# pins over the limit on the extracted wires, so such a stop ends this repair alone, and the report after the
+# route counts what is left.
+if {[catch {repair_design_helper} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco: repair_design stopped: $message"
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 
