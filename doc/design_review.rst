@@ -140,13 +140,12 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
      - The strip is 55 um (56% of the tracks), and the outline is derived again with it: slice 146 x 79 um,
        fill/evict unit 52 x 163 um, die 354 x 223 um (1.59:1).
      - Global route of ``kite_zc``: overflow and congestion map.
-     - open: CUGR's global route of the top after the tree leaves 6,930 overflowing gcells, on M4 and M6 in the
-       strip (CUGR lays almost no wire on M2); FastRoute with 30 congestion rounds routes the same database with
-       no overflow, about half of the strip's east-west traffic on M2, and the top uses it since 3a89450 (flow
-       commit 327e9cf). On the clock-tree database of flow c0b647d FastRoute overflowed in the 5.13 um east channel
-       (2,411 gcells, and 72 with every layer derated by 10%), since it gives M7 no capacity over the partitions
-       and the south-east slice's buses pass that channel; the top is not routed (the top's clock-tree and
-       global-route record, run 3)
+     - passed at global route (flow commit 32423ff): with global routing run to M8 at zero capacity, so that M7
+       is free over the partitions, FastRoute routes the top's clock-tree database with no overflow, M2 34.4%, M4
+       32.4%, M6 10.0% and M7 7.5% of their derated capacity (the top's clock-tree and global-route record, run
+       4). Before that, CUGR left 6,930 overflowing gcells on M4 and M6 in the strip (it lays almost no wire on
+       M2), and FastRoute, which then gave M7 no capacity over the partitions, overflowed in the 5.13 um east
+       channel (run 3). The top's detailed route has not finished yet.
    * - DR-13
      - With one in-order queue per pipe, uniformly random hits give about 2.6 quad pairs a cycle over four slices,
        about 21 pixels a cycle.
