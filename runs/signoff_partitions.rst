@@ -163,6 +163,76 @@ of the slice (427.4 ps at SS; the skew was 190.0 ps on the base), and it is the 
 repair ran after the split, on the split net's estimated wire, and its report showed no miss at FF; the routed
 and extracted database misses by 6.84 ps.
 
+Slice ECO, second round (variant ``eco2``)
+------------------------------------------
+
+The ECO stage ran again on the ECO variant with two transition steps that work on the extracted wires, ahead of
+the resizer's own repair (commits ``f2f9ecc`` and ``2826ee8``)::
+
+    make -f mk/flow.mk -f mk/eco.mk eco-kite_zs ECO_FROM=eco ECO_VARIANT=eco2 FLOW_THREADS=5
+    signoff run signoff/kite_zs.toml -D variant=eco2 --record -j 4 --out build/signoff/kite_zs_eco2
+
+A diagnosis on the ECO variant had found that 28 of the 69 pins over the limit are the single loads of HB1xp67
+delay cells (SLVT, named ``wire*`` by the repair that placed them) on the ``fd_data`` paths, each driving 20 to
+50 um of wire at 165 to 260 ps; the resizer's repair, which estimates a net from its global route, had not seen
+them. The first step resizes each weak driver to the smallest cell of its own function and threshold whose loads
+then stay under 135 ps on the same extracted wire; the second gives the loads of a net that no size mends a
+repeater half-way from the driver (the test-enable net ``net12290``, whose two clock-gate SE pins lie 45 um from a
+BUFx10). The ECO variant's database keeps no global routes, so the round routes the slice globally first. The
+ECO's own lines::
+
+    eco: before, slow: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS 0.0 ps, TNS 0.0 ps; 69 slew and 0 capacitance misses
+    eco: before, fast: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -6.8 ps, TNS -6.8 ps; 2 slew and 0 capacitance misses
+    eco: 33 weak drivers resized
+    eco: 2 loads of net12290 over 120 ps get the repeater kite_eco_repeater_0 at (84.1, 50.8) um
+    eco: repair_design stopped: RSZ-0074
+    eco: of 39869 cells, 19 added (0.05%), 71 resized (0.18%), 0 moved (0.00%), 0 removed
+    eco: 155 nets to route again
+    eco: after, slow: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS 0.0 ps, TNS 0.0 ps; 0 slew and 0 capacitance misses
+    eco: after, fast: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS 0.0 ps, TNS 0.0 ps; 0 slew and 0 capacitance misses
+    eco: 0 routing violations after detailed route
+    eco: wrote build/flow/kite_zs/results/asap7/kite_zs/eco2/6_1_fill.odb in 4420 s
+
+The resized drivers are 30 HB1xp67 to BUFx2 (worst load then 57 to 99 ps) and three buffers one or two sizes up.
+The resizer's own repair stopped at RSZ-0074 (``net8400``, whose global route reached one of its two pins), which
+ends that repair alone; the setup repair then changed 39 cells (33 to a faster threshold voltage) and the hold
+repair added 18 buffers. The detailed route counted 1,155, 154, 143 and 0 violations after its four passes (26,
+26, 6 minutes and the last), with no DRT-1231 stop.
+
+=================================================  ============================================
+figure                                             ``kite_zs`` eco2 (sign-off)
+=================================================  ============================================
+setup WNS, func, SS / TT / FF                      +20.8 / +95.9 / +131.7 ps
+hold WNS, func, SS / TT / FF                       +20.1 / +15.5 / +9.99 ps (FF: u_tag.write_data_q[48] QN
+                                                   to u_tag.write_data_q[56] SI)
+setup and hold, shift                              +2.69 ns at SS; hold as in func
+pins over 150 ps transition, every corner          0 (worst 149.7 ps at SS, ``_34788_/A1``)
+clock-pin slew at TT, limit 60 ps                  44.8 ps
+clock skew, insertion at SS; port skew             141.4 ps, 307.2 ps; 29.5 ps (limit 47.2 ps)
+router markers, DRC, LVS, equivalence              0, 0, pass, pass
+bench, gatesim, coverage, mutants, power           pass, 20 of 20, pass, pass, 112.5 mW at SS
+IR drop VDD / VSS (limit 1%)                       2.02% / 3.00% (pending row kite_zs:ir)
+cells placed, cell area, utilization               36,444, 5,095.2 um2, 62.7%
+wire length, vias                                  307,947 um, 375,436
+verdict                                            ``SIGNOFF OPEN``: 26 checks passed, ir open on
+                                                   its pending row
+=================================================  ============================================
+
+The first sign-off run of the variant (not recorded) passed slack and electrical whole, and failed them only
+because their pending rows had nothing left under them; both rows are removed, and the recording run above then
+reads ``SIGNOFF OPEN``. ``make -f mk/flow.mk check-final-kite_zs FLOW_VARIANT=eco2``::
+
+    check utilization      FAIL  62.7% without fill, target 56 +- 2
+    check pin sides        PASS  920 pins on their planned edges, none above M6
+    check SLVT share       PASS  0.99% (362 of 36444 cells without fill, decap and taps), limit 28%
+    check hold buffers     PASS  7.65% of 5095.2 um2 cell area, 5342 buffers of 389.8 um2 (...), limit under 10%
+    check clk SS           REPORT  skew 214.5 ps, insertion of 6384 registers 271.6 to 426.1 ps, 30 macros 211.6 to
+                                   401.8 ps, ..., latest at u_fill.fill_data[52]$_DFF_P_/CLK, 689 drivers without parasitics
+    check clk FF           REPORT  skew 134.0 ps, insertion of 6384 registers 152.6 to 252.6 ps, ...
+
+The slice's layout is now this variant. Left open: the utilization (62.7% against 56 +- 2%, which needs a larger
+slice outline) and the IR drop (its pending row).
+
 Slice at flow ``86fd932`` (earlier run)
 ---------------------------------------
 
