@@ -20,8 +20,8 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 ## Targets and measured results
 
 Figures come from the runs named, each at the commits its record in `runs/` gives. Routed figures of the slice
-come from a clean build of every stage at commit c0b647d, its ECO at commit 685e4c5 and `signoff run` on each
-(runs/signoff_partitions.rst); the fill/evict partition's from its run at commit f29d99d (runs/flow_partitions.rst);
+come from a clean build of every stage at commit c0b647d, its two ECO rounds (commits 685e4c5 and 2826ee8, the
+second the variant `eco2`) and `signoff run` on each (runs/signoff_partitions.rst); the fill/evict partition's from its run at commit f29d99d (runs/flow_partitions.rst);
 the top's from its run at commit 32423ff on the partitions' clock-tree views (runs/flow_kite_zc_route.rst); the
 bench, coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants`
 at commit 231bf42 (the RTL as frozen at 4f84659). Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock
@@ -33,13 +33,13 @@ flow's own repair reports, not from sign-off.
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | `kite_zs` ECO variant, sign-off: +9.8 ps (the routed base -23.6 ps); `kite_fe` -14.4 ps after the tree, in detailed route; the top -43.3 ps after the tree on the partitions' clock-tree views, not routed | runs/signoff_partitions.rst, runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
-| hold at FF, 5 ps uncertainty | `kite_zs` ECO variant, sign-off: -6.84 ps at one scan input (base +6.7 ps); `kite_fe` +2.80 ps after the tree; the top +9.98 ps after the tree | same |
+| core clock 1.06 GHz (0.943 ns) | `kite_zs` variant `eco2`, sign-off: +20.8 ps (the routed base -23.6 ps); `kite_fe` -14.4 ps after the tree, in detailed route; the top -43.3 ps after the tree on the partitions' clock-tree views, not routed | runs/signoff_partitions.rst, runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
+| hold at FF, 5 ps uncertainty | `kite_zs` variant `eco2`, sign-off: +9.99 ps (base +6.7 ps); `kite_fe` +2.80 ps after the tree; the top +9.98 ps after the tree | same |
 | about 19,000 cells per slice | 25,315 at synthesis (`LANES` = 8) | signoff of `kite_zs`, runs/cell_counts.rst |
 | about 19,000 cells in the fill/evict partition | 40,777 at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
-| utilization 56% in both partitions | `kite_zs` 62.6% routed (check-final fails it, 56 +- 2); `kite_fe` 55.6% placed | runs/signoff_partitions.rst |
-| SLVT at most 28% of cells | `kite_zs` 0.17% routed (61 of 36,317 cells, base); `kite_fe` not measured routed | check-final |
+| utilization 56% in both partitions | `kite_zs` 62.7% routed, `eco2` (check-final fails it, 56 +- 2); `kite_fe` 55.6% placed | runs/signoff_partitions.rst |
+| SLVT at most 28% of cells | `kite_zs` 0.99% routed (362 of 36,444 cells, `eco2`); `kite_fe` not measured routed | check-final |
 | die outline about 1.6:1 | 417.1 x 263.5 um (1.58:1) | runs/flow_kite_zc_place.rst |
 | channels between partitions at most 10 um | 9.342, 5.130 and 5.0 um | flow/kite_zc/outline.mk |
 | 68 macros: per slice 8 + 2 + 5, fill/evict 8 | 68, placed R0/MY | placement checks |
@@ -47,8 +47,8 @@ flow's own repair reports, not from sign-off.
 | mutants 26 of 30 (all), 14 of 20 (control) | 26 of 30, 18 of 20 (passed) | signoff mutants of `kite_zc` |
 | coverage 90% of lines and branches | 99.2% of lines, 99.1% of branches (passed) | signoff coverage of `kite_zc` |
 | global route without overflow | `kite_zs` 0 (c0b647d), `kite_fe` 0 (f29d99d), the top 0 (32423ff) | runs/ |
-| hold buffers under 10% of cell area | `kite_zs` routed 7.55% (5,267 buffers, base); `kite_fe` 7,078 hold buffers after the tree (share not measured) | check-final |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` ECO variant: setup and hold as above, clock-pin slew 44.9 ps at TT (limit 60), IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power), DRC 0, LVS and equivalence pass, 69 pins over 150 ps transition at SS; `kite_fe` in detailed route (19,456, 2,722, 1,906 and 116 violations after passes 1 to 4); the top not routed | runs/signoff_partitions.rst |
+| hold buffers under 10% of cell area | `kite_zs` routed 7.65% (5,342 buffers, `eco2`); `kite_fe` 7,078 hold buffers after the tree (share not measured) | check-final |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` variant `eco2`, `SIGNOFF OPEN`: setup and hold as above in both modes, no pin over 150 ps transition (worst 149.7 ps at SS), clock-pin slew 44.8 ps at TT (limit 60), DRC 0, LVS and equivalence pass, IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power); `kite_fe` in detailed route (19,456, 2,722, 1,906 and 116 violations after passes 1 to 4); the top not routed | runs/signoff_partitions.rst |
 
 ## Status
 
@@ -67,9 +67,12 @@ Closed:
   the top (see the records).
 - The slice: routed from a clean build at c0b647d with no router violation and signed off in both modes
   (DRC 0, LVS, equivalence, bench, gatesim 20 of 20, coverage and power pass); its 4 scan chains shift on the
-  final netlist. Its ECO (`make eco-kite_zs`) splits the clock leaves over the clock-slew limit and repairs timing:
-  sign-off of the ECO variant reads setup +9.8 ps and clock-pin slew 44.9 ps at TT, with DRC, LVS and
-  equivalence passing (runs/signoff_partitions.rst).
+  final netlist. Its ECO (`make eco-kite_zs`) splits the clock leaves over the clock-slew limit and repairs timing;
+  a second round (`make eco-kite_zs ECO_FROM=eco ECO_VARIANT=eco2`) resizes weak drivers of long nets and adds a
+  repeater, timed on the extracted wires, and repairs hold. Sign-off of that variant, `eco2`, reads `SIGNOFF OPEN`:
+  every check passes (setup +20.8 ps, hold +9.99 ps, no pin over 150 ps, clock-pin slew 44.8 ps, DRC 0, LVS,
+  equivalence, gatesim 20 of 20, router markers 0) except the IR drop on its pending row
+  (runs/signoff_partitions.rst).
 - The top's global route: FastRoute took the top routing layer M7 as blocked over every partition; global
   routing now runs to M8 at zero capacity, and the top routes globally with no overflow (runs/flow_kite_zc_route.rst
   run 4).
@@ -80,11 +83,9 @@ Closed:
   transfer a cycle on `fr`, `ev` or `fd`.
 
 Open:
-- The slice's ECO variant: one hold miss of 6.84 ps at FF (a scan input whose register the clock-leaf step moved
-  onto a new clock buffer), 69 pins over the 150 ps transition limit at SS (the clock gates' SE pins on the
-  test-enable net, 263 ps, which the ECO's repair left), IR drop 2.02% and 3.00% against 1%, and utilization
-  62.6% against 56 +- 2%. Its detailed route kept 301 router violations from its fifth pass to its 64th (sign-off's
-  DRC deck finds none), and DRT-1231 at one scan-enable pin made the router start over once.
+- The slice's utilization, 62.7% against 56 +- 2% (check-final), which needs a larger slice outline and so a new
+  top outline. Its ECO rounds: the first's detailed route kept 301 router violations from its fifth pass to its
+  64th and restarted once at DRT-1231; the second's ended at 0 in four passes.
 - The IR limit: sign-off adds the limit's macro figure to each register file's own Liberty power (5.84 mW), so it
   draws 6.4 to 7.3 mW a macro where the requirements give 0.6 to 1.5 mW; with the requirements' figures the same
   analysis reads 0.82% and 0.91%. The item stays pending with the limit taken to misstate the requirements.
@@ -107,7 +108,8 @@ Open:
   change to either runs the level again from its floorplan; ORFS's own stages of the top follow the partitions'
   view files by date.
 
-Nothing is signed off: no level has a SIGNOFF PASS.
+Nothing is signed off: no level has a SIGNOFF PASS. The slice (variant `eco2`) reads SIGNOFF OPEN, open only on
+its IR pending row.
 
 
 ## Tools
