@@ -294,5 +294,30 @@ detailed route pass 1: violations, time                --                       
 At ``c0b647d`` the demand was 174,371 on M2 and 354,756 on M3. The first pass ended with 19,456 violations
 (24,155 before) but took as long (50.0 minutes on 10 threads against 46.6 on 8), so the derating moved wire to
 the upper layers without shortening the router's passes. The next passes ended with 2,722 (75 minutes), 1,906 (49
-minutes) and 116 violations; the fifth pass was running when this record was written. The ORFS run stops at GRT-0116 on any overflow left after global route,
-since its incremental route after power recovery does not allow congestion.
+minutes) and 116 violations; the fifth pass was running when this record was written, and that run was stopped
+with its session. The ORFS run stops at GRT-0116 on any overflow left after global route, since its incremental
+route after power recovery does not allow congestion.
+
+The same detailed route ran again from that global route (``make -f mk/flow.mk route-kite_fe FLOW_THREADS=10``,
+the flow at ``f29d99d`` unchanged) and ended without a violation:
+
+=====================================================  ==================================================
+figure, ``kite_fe``                                    value
+=====================================================  ==================================================
+violations after each pass                             19,456, 2,722, 1,906, 116, 33, 6, 2, 2 and, after a
+                                                       stubborn-tiles pass, 0 (the first four as before)
+detailed route time, peak memory                       3 h 51 min on 10 threads (744% of one core), 25.7 GB
+wire length, vias (router)                             529,413 um, 608,240
+final stage (fill, report, GDS)                        6 minutes on 12 threads
+cells in the final report                              8 register files, 12,713 registers, 166 clock gates,
+                                                       2,573 clock buffers and 486 clock inverters, 16,936
+                                                       repair buffers, 19,209 logic cells, 6,021 inverters,
+                                                       526 tie cells and 16 buffers; 17,516.3 um2 with 64,784
+                                                       fill and 3,164 tap cells
+IR drop in the flow's final report (its own feeds)     VDD 2.17%, VSS 2.36% at SS
+=====================================================  ==================================================
+
+Its sign-off is in the record of the routed partitions' sign-off.
+
+.. image:: kite_fe_routed.png
+

@@ -48,3 +48,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan, and the chains are stitched after global placement"
+
+# Each line is one AXI burst of two 32-byte beats at a 64-byte aligned address (the interface, section AXI4
+# transactions), so bits 5:0 of every read and write address are zero.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
+reason = "every line address is 64-byte aligned, one burst of two 32-byte beats a line"
+
+# The read path counts each slot's two R beats itself (the upper half first), by read ID, since read data may
+# interleave across IDs; RLAST would repeat that count.
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "the fill path counts the two beats of each read ID itself, so the last-beat flag is not needed"
