@@ -54,6 +54,7 @@ record                      level     stage      WNS ps      TNS ps       WNS at
 ``flow_kite_zc_route`` 4    kite_zc   tree       -43.3       --           --        0          +9.98   --      --                --
 ``signoff_partitions`` eco  kite_zs   routed     +9.8        0            --        --         -6.8    0       -- / 5,093.1      --
 ``signoff_partitions`` eco2 kite_zs   routed     +20.8       0            --        --         +9.99   0       36,444 / 5,095.2  62.7%
+``signoff_partitions`` fe   kite_fe   routed     -35.8       --           --        0          -13.0   0       58,646 / 9,066.8  61.1%
 ==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
 
 The top's utilization is not a target: its core holds the partitions, and its own cells sit in the strip

@@ -1,4 +1,20 @@
 name,figure,value
+kite_fe,bench_cycles,3445
+kite_fe,bench_hit_latency_cycles,9
+kite_fe,bench_hit_pixels_per_cycle,32
+kite_fe,bench_random_pixels_per_cycle,20.92
+kite_fe,cell_area_um2,9066.76
+kite_fe,core_area_um2,18051.8
+kite_fe,die_area_um2,18676.6
+kite_fe,excepted_endpoints,12717
+kite_fe,exceptions,4
+kite_fe,hold_slack_ns,-0.013018
+kite_fe,period_ns,0.943
+kite_fe,power_mw,67.1979
+kite_fe,setup_slack_ns,-0.035771
+kite_fe,synth_cells,40769
+kite_fe,timed_endpoints,42541
+kite_fe,wire_length_um,529413
 kite_zs,bench_cycles,3445
 kite_zs,bench_hit_latency_cycles,9
 kite_zs,bench_hit_pixels_per_cycle,32

@@ -233,6 +233,71 @@ reads ``SIGNOFF OPEN``. ``make -f mk/flow.mk check-final-kite_zs FLOW_VARIANT=ec
 The slice's layout is now this variant. Left open: the utilization (62.7% against 56 +- 2%, which needs a larger
 slice outline) and the IR drop (its pending row).
 
+Fill/evict partition at flow ``f29d99d`` (variant ``base``)
+-----------------------------------------------------------
+
+The partition routed with no violation (the record of the partitions' flow, last section) and went through its
+final stage, then sign-off (started at commit ``3e62a81``)::
+
+    make -f mk/flow.mk final-kite_fe FLOW_THREADS=12
+    signoff run signoff/kite_fe.toml --record -j 10
+    signoff run signoff/kite_fe.toml --only structure --out build/signoff/kite_fe_structure
+    signoff run signoff/kite_fe.toml --only bench,coverage,mutants,gatesim,power,ir,macros --record -j 12 \
+      --out build/signoff/kite_fe_bench
+
+The first run could not build the bench: the partition is tested where it stands, in the top's bench, whose slices
+hold the other two register-file sizes, and the configuration named only its own. With those two models added, the
+second run's bench, coverage, mutants, gatesim, power and macros passed. Its structure check failed on 12 constant
+outputs (``m_axi_araddr`` and ``m_axi_awaddr`` bits 5:0, zero since every line is one 64-byte burst) and the unread
+``m_axi_rlast`` (the fill path counts each read ID's two beats); both are listed under ``[[allow]]`` with that
+reason, and structure then passed 7 of 7.
+
+=================================================  ============================================
+figure                                             ``kite_fe`` base (sign-off)
+=================================================  ============================================
+setup WNS, func, SS / TT / FF                      -25.9 ps (141 of 13,501 endpoints; u_read.pick_slot_q[0]
+                                                   to u_read.u_address.lookup_x_q[10]) / +52.7 / +90.1 ps
+output setup, func, SS                             -35.8 ps (11 of 1,411 endpoints, u_deliver.g_link[3]
+                                                   .data_q[38] to s3_fd_data[38])
+hold WNS, func, SS / TT / FF                       +11.5 / -1.3 (1 endpoint) / -13.0 ps (262 endpoints,
+                                                   worst u_read.buffer_data[112] to a fill-buffer register
+                                                   file's wdata_in[48])
+setup, shift, SS                                   +2.45 ns; hold as in func
+pins over 150 ps transition, SS / TT / FF          138 / 21 / 16, worst ENA of the clock gate
+                                                   u_deliver.g_link[2].u_gate, 425 ps at SS
+clock-pin slew at TT, limit 60 ps                  34.5 ps
+clock skew, insertion at SS; port skew             118.0 ps, 380.5 ps; 40.7 ps (limit 47.2 ps)
+router markers, DRC, LVS, equivalence              0, 0, pass, pass
+bench, gatesim, coverage, mutants, power           pass, 20 of 20, pass, pass, pass (second run)
+IR drop VDD / VSS (limit 1%)                       1.37% / 1.35%, at the fill and evict buffers' register files
+cells placed, cell area, utilization               58,646, 9,066.8 um2, 61.1%
+wire length, vias                                  529,413 um, 608,240
+synthesis cells (logic cells, registers)           40,769 (38,108, 12,713)
+verdict                                            ``SIGNOFF FAIL`` (first run: slack, electrical, structure,
+                                                   and the bench's checks that could not build; second run:
+                                                   ir); slack, electrical and ir now stand on pending rows
+=================================================  ============================================
+
+The project's own checks on the same database:
+
+- ``make -f mk/flow.mk check-final-kite_fe`` fails on utilization, 61.1% without fill against 56 +- 2%; pin sides
+  (3,049 pins on their planned edges, none above M6), SLVT share (0.68%, 396 of 58,646 cells) and hold buffers
+  (5.69% of 9,066.8 um2, 7,078 buffers) pass. Clock arrival with the final parasitics: at SS 324.4 to 456.6 ps at
+  the 12,713 registers and 299.9 to 470.6 ps at the 16 register-file clock pins (skew 170.7 ps); at FF 193.8 to
+  265.8 ps (107.5 ps). The check names 1,180 drivers without parasitics.
+- ``make scan-sim-kite_fe SCAN_STAGE=final`` (the final netlist, 58,654 instances) passes: 4 chains of 3,178 and
+  3,179 flops, each returning its pattern after 6,424 shift cycles, 97.4 s.
+
+The ECO stage's transition steps were tried on this database in trial mode (``make -f mk/flow.mk -f mk/eco.mk
+eco-kite_fe ECO_TRIAL=1``): its timing of the routed database came close to sign-off's (setup -37.4 ps against
+-35.8 ps, hold -13.0 ps at FF, 138 slew misses at SS, as sign-off). The first
+trial stopped with signal 11 in the timer's table of equivalent cells after six buffers were resized, at a driver
+that was not a buffer; the weak-driver step now takes buffers, delay cells and inverters only and leaves other
+drivers to the repeater step. The trial then ran through (commit of this record): 32 drivers resized (buffers
+and inverters one to three sizes up, worst load then 110 to 134 ps), 25 repeaters added, and 10 data pins on 10
+nets still over 150 ps on the extracted wires, with the repeaters' new nets untimed. The full ECO round has not
+run on this partition.
+
 Slice at flow ``86fd932`` (earlier run)
 ---------------------------------------
 

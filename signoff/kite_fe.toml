@@ -43,6 +43,15 @@ load_ff = 5
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The slices' register files, for the top's bench, in which this partition is tested where it stands.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -106,7 +106,8 @@ proc kite_eco_clock_leaves {} {
 }
 
 # Input pins of data nets over the transition limit at the slow corner, timed with the routed level's
-# extracted parasitics, as a dictionary from each pin's net to its pins (clock nets have their own step). The resizer's own repair estimates a net from its global route,
+# extracted parasitics, as a dictionary from each pin's net (the timer's object) to its pins (clock nets have
+# their own step). The resizer's own repair estimates a net from its global route,
 # and on the slice's ECO variant (685e4c5) it found 41 of the 64 pins that the extracted parasitics put over
 # the limit.
 proc kite_eco_slew_pins {limit} {
@@ -122,14 +123,14 @@ proc kite_eco_slew_pins {limit} {
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       continue
     }
-    dict lappend pins [get_full_name $net] $pin
+    dict lappend pins $net $pin
   }
   return $pins
 }
 
 proc kite_eco_net_slew {net} {
   set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
@@ -137,27 +138,29 @@ proc kite_eco_net_slew {net} {
 
 # Weak drivers of long nets. On the slice (flows c0b647d and 685e4c5) most pins over the 150 ps limit are
 # the single loads of HB1xp67 delay cells that the hold repair put on the fd_data inputs' paths, each driving
-# 20 to 50 um of wire at 165 to 260 ps. Each such driver takes the smallest cell of its own function and
-# threshold whose loads then stay under 90% of the limit, timed on the same extracted wire. A net that no
-# size mends is left for the repeater step.
+# 20 to 50 um of wire at 165 to 260 ps. Each such driver, if a buffer, delay cell or inverter, takes the
+# smallest cell of its own function and threshold whose loads then stay under 90% of the limit, timed on the
+# same extracted wire. A net that no size mends, or with a driver of another kind, is left for the repeater
+# step.
 proc kite_eco_weak_drivers {limit} {
   set target [expr {0.9 * $limit}]
   set count 0
   set left {}
   dict for {net pins} [kite_eco_slew_pins $limit] {
-    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} {
       dict set left $net $pins
       continue
     }
     set inst [get_cells -of_objects $driver]
-    set db_master [[sta::sta_to_db_inst $inst] getMaster]
-    if {[$db_master isSequential] || [$db_master isBlock]} {
+    set cell [get_lib_cells -of_objects $inst]
+    set name [get_name $cell]
+    # buffers, delay cells and inverters only: the timer's table of equivalent cells stopped the session
+    # (signal 11) on a driver of another kind on the fill/evict partition
+    if {![regexp {^(BUFx|HB[0-9]|INVx)} $name]} {
       dict set left $net $pins
       continue
     }
-    set cell [get_lib_cells -of_objects $inst]
-    set name [get_name $cell]
     regexp {_ASAP7_75t_[A-Z]+$} $name vt
     set area [get_property $cell area]
     set sizes {}
@@ -178,7 +181,7 @@ proc kite_eco_weak_drivers {limit} {
       }
     }
     if {$mended} {
-      puts [format "eco: %s drives %s: %s for %s, worst load %.1f ps" [get_full_name $inst] $net [lindex $size 1] \
+      puts [format "eco: %s drives %s: %s for %s, worst load %.1f ps" [get_full_name $inst] [get_full_name $net] [lindex $size 1] \
         $name [kite_eco_net_slew $net]]
       incr count
     } else {
@@ -200,13 +203,13 @@ proc kite_eco_far_loads {nets limit} {
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
   set count 0
   dict for {net pins} $nets {
-    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} {
-      puts "eco: $net has [llength $driver] drivers and keeps its loads"
+      puts "eco: [get_full_name $net] has [llength $driver] drivers and keeps its loads"
       continue
     }
     set far {}
-    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
       if {[get_property $pin slew_max] > $far_limit} {
         lappend far $pin
       }
@@ -222,7 +225,7 @@ proc kite_eco_far_loads {nets limit} {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
     set x [expr {(([$box xMin] + [$box xMax]) / 2 + $x / $n) / 2}]
     set y [expr {(([$box yMin] + [$box yMax]) / 2 + $y / $n) / 2}]
-    set db_net [$block findNet $net]
+    set db_net [sta::sta_to_db_net $net]
     set repeater [odb::dbInst_create $block $master kite_eco_repeater_$count]
     set branch [odb::dbNet_create $block kite_eco_repeater_net_$count]
     foreach pin $far {
@@ -234,7 +237,7 @@ proc kite_eco_far_loads {nets limit} {
     [$repeater findITerm Y] connect $branch
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
-    puts [format "eco: %d loads of %s over %.0f ps get the repeater kite_eco_repeater_%d at (%.1f, %.1f) um" $n $net \
+    puts [format "eco: %d loads of %s over %.0f ps get the repeater kite_eco_repeater_%d at (%.1f, %.1f) um" $n [get_full_name $net] \
       $far_limit $count [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr count
   }

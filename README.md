@@ -21,7 +21,7 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 
 Figures come from the runs named, each at the commits its record in `runs/` gives. Routed figures of the slice
 come from a clean build of every stage at commit c0b647d, its two ECO rounds (commits 685e4c5 and 2826ee8, the
-second the variant `eco2`) and `signoff run` on each (runs/signoff_partitions.rst); the fill/evict partition's from its run at commit f29d99d (runs/flow_partitions.rst);
+second the variant `eco2`) and `signoff run` on each (runs/signoff_partitions.rst); the fill/evict partition's from its flow at commit f29d99d, routed and signed off at commit 3e62a81 (runs/flow_partitions.rst, runs/signoff_partitions.rst);
 the top's from its run at commit 32423ff on the partitions' clock-tree views (runs/flow_kite_zc_route.rst); the
 bench, coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants`
 at commit 231bf42 (the RTL as frozen at 4f84659). Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock
@@ -33,13 +33,13 @@ flow's own repair reports, not from sign-off.
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | `kite_zs` variant `eco2`, sign-off: +20.8 ps (the routed base -23.6 ps); `kite_fe` -14.4 ps after the tree, in detailed route; the top -43.3 ps after the tree on the partitions' clock-tree views, not routed | runs/signoff_partitions.rst, runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
-| hold at FF, 5 ps uncertainty | `kite_zs` variant `eco2`, sign-off: +9.99 ps (base +6.7 ps); `kite_fe` +2.80 ps after the tree; the top +9.98 ps after the tree | same |
+| core clock 1.06 GHz (0.943 ns) | `kite_zs` variant `eco2`, sign-off: +20.8 ps (the routed base -23.6 ps); `kite_fe` routed, sign-off: -25.9 ps (output setup -35.8 ps), ECO not yet run; the top -43.3 ps after the tree on the partitions' clock-tree views, not routed | runs/signoff_partitions.rst, runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
+| hold at FF, 5 ps uncertainty | `kite_zs` variant `eco2`, sign-off: +9.99 ps (base +6.7 ps); `kite_fe` routed, sign-off: -13.0 ps (262 endpoints); the top +9.98 ps after the tree | same |
 | about 19,000 cells per slice | 25,315 at synthesis (`LANES` = 8) | signoff of `kite_zs`, runs/cell_counts.rst |
 | about 19,000 cells in the fill/evict partition | 40,777 at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
-| utilization 56% in both partitions | `kite_zs` 62.7% routed, `eco2` (check-final fails it, 56 +- 2); `kite_fe` 55.6% placed | runs/signoff_partitions.rst |
-| SLVT at most 28% of cells | `kite_zs` 0.99% routed (362 of 36,444 cells, `eco2`); `kite_fe` not measured routed | check-final |
+| utilization 56% in both partitions | `kite_zs` 62.7% routed, `eco2` (check-final fails it, 56 +- 2); `kite_fe` 61.1% routed (fails) | runs/signoff_partitions.rst |
+| SLVT at most 28% of cells | `kite_zs` 0.99% routed (362 of 36,444 cells, `eco2`); `kite_fe` 0.68% routed (396 of 58,646 cells) | check-final |
 | die outline about 1.6:1 | 417.1 x 263.5 um (1.58:1) | runs/flow_kite_zc_place.rst |
 | channels between partitions at most 10 um | 9.342, 5.130 and 5.0 um | flow/kite_zc/outline.mk |
 | 68 macros: per slice 8 + 2 + 5, fill/evict 8 | 68, placed R0/MY | placement checks |
@@ -47,8 +47,8 @@ flow's own repair reports, not from sign-off.
 | mutants 26 of 30 (all), 14 of 20 (control) | 26 of 30, 18 of 20 (passed) | signoff mutants of `kite_zc` |
 | coverage 90% of lines and branches | 99.2% of lines, 99.1% of branches (passed) | signoff coverage of `kite_zc` |
 | global route without overflow | `kite_zs` 0 (c0b647d), `kite_fe` 0 (f29d99d), the top 0 (32423ff) | runs/ |
-| hold buffers under 10% of cell area | `kite_zs` routed 7.65% (5,342 buffers, `eco2`); `kite_fe` 7,078 hold buffers after the tree (share not measured) | check-final |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` variant `eco2`, `SIGNOFF OPEN`: setup and hold as above in both modes, no pin over 150 ps transition (worst 149.7 ps at SS), clock-pin slew 44.8 ps at TT (limit 60), DRC 0, LVS and equivalence pass, IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power); `kite_fe` in detailed route (19,456, 2,722, 1,906 and 116 violations after passes 1 to 4); the top not routed | runs/signoff_partitions.rst |
+| hold buffers under 10% of cell area | `kite_zs` routed 7.65% (5,342 buffers, `eco2`); `kite_fe` routed 5.69% (7,078 buffers) | check-final |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` variant `eco2`, `SIGNOFF OPEN`: setup and hold as above in both modes, no pin over 150 ps transition (worst 149.7 ps at SS), clock-pin slew 44.8 ps at TT (limit 60), DRC 0, LVS and equivalence pass, IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power); `kite_fe` base, `SIGNOFF FAIL`: 0 router markers, DRC 0, LVS and equivalence pass, bench, gatesim 20 of 20, coverage, mutants and power pass, 138 pins over 150 ps at SS (worst 425 ps), clock-pin slew 34.5 ps, IR drop 1.37% VDD and 1.35% VSS (pending rows for slack, transition and IR); the top not routed | runs/signoff_partitions.rst |
 
 ## Status
 
@@ -89,19 +89,23 @@ Open:
 - The IR limit: sign-off adds the limit's macro figure to each register file's own Liberty power (5.84 mW), so it
   draws 6.4 to 7.3 mW a macro where the requirements give 0.6 to 1.5 mW; with the requirements' figures the same
   analysis reads 0.82% and 0.91%. The item stays pending with the limit taken to misstate the requirements.
-- The fill/evict partition is in detailed route (commit f29d99d: 19,456 violations after the first pass in 50
-  minutes on 10 threads, then 2,722, 1,906 and 116 after passes 2 to 4), so it has no GDS and no sign-off yet. Deeper derating of M2 and
-  M3 moved wire to M4 to M6 but did not shorten the router's passes. Its worst path after the tree is the W ready
-  input's load select into the AXI W output register, a repair item (the specification, section RTL freeze).
-- The top is not routed: its detailed route on the 0-overflow global route reached 10% of its first pass in 12.6
-  minutes on 3 threads (13 GB) and was stopped, since it could not end this session beside the fill/evict
-  partition's route. So the top has no GDS and no sign-off, and flat timing has not run; its views are the
-  partitions' clock-tree views.
+- The fill/evict partition is routed (0 router violations after 3 h 51 min on 10 threads), with its GDS, and
+  signed off in both modes: DRC, LVS, equivalence, bench, gatesim, coverage, mutants, power, clocks and routing
+  pass; setup misses by 25.9 ps (output setup 35.8 ps), hold by 13.0 ps at FF (262 endpoints, most into register
+  files' write-data pins), 138 pins are over 150 ps at SS, and the IR drop reads 1.37% and 1.35% against 1% with
+  sign-off's macro power (each on a pending row). Its ECO round (`make eco-kite_fe`), with the transition steps
+  that closed the slice, is next; utilization is 61.1% against 56 +- 2%. Its 4 scan chains shift on the final
+  netlist. Its worst path after the tree had been the W ready input's load select into the AXI W output
+  register, a repair item (the specification, section RTL freeze).
+- The top is not routed: its detailed route on the 0-overflow global route took about 85 minutes a pass on 5
+  threads beside the partitions' runs (three attempts, each stopped), so it needs the machine alone. The top
+  has no GDS and no sign-off, and flat timing has not run; its views are the partitions' clock-tree views, and
+  the top's tree was balanced to them, so its hold is to be read again on the routed partitions' views.
 - The fill/evict partition's repair at global route (flow 69422dc) turned setup from -65.2 ps into -449.4 ps; the
   cause is not found, and it skips that repair.
 - Every level is above its cell estimate: the slice by 33%, the fill/evict partition by 115% and the top by 95%.
   The extra cells are storage and timing copies, not padding (runs/cell_counts.rst).
-- DR-11, DR-12 and DR-18 wait for the routed top.
+- DR-11 and DR-18 wait for the routed top (DR-12 passed at global route).
 - The protocol models' counterexamples are written out as step sequences, and the bench drives the same
   collisions at full size, but no bench case follows a counterexample trace step by step yet.
 - The flow's stage inputs: `mk/flow.mk` and each level's configuration are inputs of the floorplan stage, so a
