@@ -101,6 +101,8 @@
  "spec": "doc/specification.rst",
  "model": "model/kite_model.py",
  "macros": [
+  "fakeregfile_128x64",
+  "fakeregfile_32x46",
   "fakeregfile_64x64"
  ],
  "platform": "asap7",
