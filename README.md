@@ -21,8 +21,9 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 
 Figures come from the runs named, each at the commits its record in `runs/` gives. Routed figures of the slice
 come from a clean build of every stage at commit c0b647d, its two ECO rounds (commits 685e4c5 and 2826ee8, the
-second the variant `eco2`) and `signoff run` on each (runs/signoff_partitions.rst); the fill/evict partition's from its flow at commit f29d99d, routed and signed off at commit 3e62a81 (runs/flow_partitions.rst, runs/signoff_partitions.rst);
-the top's from its run at commit 32423ff on the partitions' clock-tree views (runs/flow_kite_zc_route.rst); the
+second the variant `eco2`) and `signoff run` on each (runs/signoff_partitions.rst); the fill/evict partition's
+from its flow at commit f29d99d, routed and signed off at commit 3e62a81 with the configuration fixes of d8f8d47
+(runs/flow_partitions.rst, runs/signoff_partitions.rst); the top's from its run at commit 32423ff on the partitions' clock-tree views (runs/flow_kite_zc_route.rst); the
 bench, coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants`
 at commit 231bf42 (the RTL as frozen at 4f84659). Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock
 gates, 5% derates (10% on the register files) and 30 ps setup uncertainty. Figures after the clock tree come from the
@@ -133,10 +134,10 @@ level off), OpenROAD-flow-scripts at `$FLOW_HOME` with the asap7 platform, OpenR
 | `make model` | the two Murphi protocol models and their seeded faults (outside CI) |
 | `make -f mk/flow.mk place-all` | synthesis, floorplan, scan and global placement of every level, partitions first |
 | `make -f mk/flow.mk grt-LEVEL` | a level through global route alone, to judge a run before detailed routing |
-| `make -f mk/flow.mk final-LEVEL` | a level through clock tree, routing and GDS (the top on its partitions' routed views) |
+| `make -f mk/flow.mk final-LEVEL` | a level through clock tree, routing and GDS (the top on its partitions' routed views; give the top `ADDITIONAL_GDS` with the partitions' GDS files, as `make signoff` does) |
 | `make signoff` | every level to GDS, `signoff run` of each level (both modes) and the project's own checks (hours) |
 | `make scan-sim`, `make reset-sim`, `make reset-sim-registers` | the scan shift simulation of every chain, the four-state reset simulation, and the same with every register file starting random or all-ones |
 | `make -f mk/flow.mk check-final-LEVEL`, `flat-timing` | the final checks of a routed level, and flat timing of the assembled block |
-| `make eco-LEVEL` | the timing and transition ECO of a routed level into the `eco` variant, with its report and GDS; `signoff run signoff/LEVEL.toml -D variant=eco` signs that variant off |
-| `make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=base` or `eco` | a partition's timing and layout views for the top's sign-off, from its final database (`signoff run signoff/kite_zc.toml -D zs_variant=eco` takes the slice's ECO layout) |
+| `make eco-LEVEL` | the timing and transition ECO of a routed level into the `eco` variant, with its report and GDS; `ECO_FROM=eco ECO_VARIANT=eco2` runs a second round from the first, `ECO_TRIAL=1` runs the transition steps alone and writes nothing; `signoff run signoff/LEVEL.toml -D variant=eco2` signs a variant off |
+| `make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=base`, `eco` or `eco2` | a partition's timing and layout views for the top's sign-off, from its final database (`signoff run signoff/kite_zc.toml -D zs_variant=eco2` takes the slice's second ECO layout) |
 | `make -f mk/flow.mk picture-LEVEL` | the picture of a routed level (routing and supply grid, macro outlines) |
