@@ -216,7 +216,9 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
      - ``signoff run`` ir of ``kite_zs`` and ``kite_fe`` with the crossing feed points.
      - open: the routed slice (flow 86fd932) drops 2.02% (VDD) and 3.00% (VSS) at tag bank 1 against 1%, where
        sign-off adds the limit's macro powers to the register files' own Liberty power (5.84 mW each); with the
-       requirements' macro powers in their place the same analysis reads 0.82% and 0.91% (signoff/pending)
+       requirements' macro powers in their place the same analysis reads 0.82% and 0.91% (signoff/pending). The
+       routed fill/evict partition (flow f29d99d) drops 1.37% (VDD) and 1.35% (VSS) at its buffers' register
+       files with the same addition; it has not been analysed with the requirements' figure alone
 
 The review also recomputed the tag cycle, the hit latency, the data read to write-back latency, the AXI4 path, the
 partition outlines and the hold buffers at the macro pins, and found that they close. The KITE-ZC specification
