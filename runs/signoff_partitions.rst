@@ -230,6 +230,10 @@ reads ``SIGNOFF OPEN``. ``make -f mk/flow.mk check-final-kite_zs FLOW_VARIANT=ec
                                    401.8 ps, ..., latest at u_fill.fill_data[52]$_DFF_P_/CLK, 689 drivers without parasitics
     check clk FF           REPORT  skew 134.0 ps, insertion of 6384 registers 152.6 to 252.6 ps, ...
 
+The scan shift simulation on the variant's final netlist (``python3 tests/scan_shift.py --level kite_zs --netlist
+build/flow/kite_zs/results/asap7/kite_zs/eco2/6_final.v``, 36,459 instances) passes: 4 chains of 1,596 flops, each
+returning its pattern after 1,596 shift cycles, 37.3 s.
+
 The slice's layout is now this variant. Left open: the utilization (62.7% against 56 +- 2%, which needs a larger
 slice outline) and the IR drop (its pending row).
 
