@@ -95,8 +95,8 @@ Open:
   pass; setup misses by 25.9 ps (output setup 35.8 ps), hold by 13.0 ps at FF (262 endpoints, most into register
   files' write-data pins), 138 pins are over 150 ps at SS, and the IR drop reads 1.37% and 1.35% against 1% with
   sign-off's macro power (each on a pending row). Its ECO round (`make eco-kite_fe`), with the transition steps
-  that cleared the slice's transition misses, is next; utilization is 61.1% against 56 +- 2%. Its 4 scan chains shift on the final
-  netlist. Its worst path after the tree had been the W ready input's load select into the AXI W output
+  that cleared the slice's transition misses, is next; utilization is 61.1% against 56 +- 2%. Its 4 scan chains
+  shift on the final netlist. Its worst path after the tree had been the W ready input's load select into the AXI W output
   register, a repair item (the specification, section RTL freeze).
 - The top is not routed: its detailed route on the 0-overflow global route reached 50% of its first pass in 41.9
   minutes on 5 threads beside the partitions' runs (three attempts, each stopped), so it needs the machine alone. The top
