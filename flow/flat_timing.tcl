@@ -14,15 +14,24 @@ foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
   }
 }
 
-# Each level's final database: the ECO variant's where the level has one, since the ECO stage comes last,
-# else the flow's own (base).
+# Each level's final database: for a partition the variant whose views the top's sign-off reads (the
+# variant file that `make signoff-views-LEVEL` writes), for the top its ECO variant where it has one, since
+# the ECO stage comes last, else the flow's own (base).
 foreach level {kite_zs kite_fe kite_zc} {
   set variant base
-  if {[file exists $results/$level/results/asap7/$level/eco/6_final.v]} {
+  set chosen $results/$level/signoff_views/variant
+  if {$level ne "kite_zc" && [file exists $chosen]} {
+    set file [open $chosen]
+    set variant [string trim [read $file]]
+    close $file
+  } elseif {[file exists $results/$level/results/asap7/$level/eco/6_final.v]} {
     set variant eco
   }
   set final($level) $results/$level/results/asap7/$level/$variant
-  puts "flat_timing: $level from its $variant variant"
+  if {![file exists $final($level)/6_final.v] || ![file exists $final($level)/6_final.spef]} {
+    error "flat timing: $level has no final netlist and parasitics in its $variant variant"
+  }
+  puts "flat timing: $level from its $variant variant"
 }
 
 # netlists of the partitions first, then the top that instantiates them
@@ -45,7 +54,7 @@ read_sdc $::env(SDC_FILE)
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
 
-# report
+# report; the line that starts "flat_timing: " comes last, and `make flat-timing` takes it as the run finished
 set out [open $report w]
 puts $out "flat timing of kite_zc, $corner corner"
 close $out
