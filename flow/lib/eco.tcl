@@ -250,6 +250,12 @@ set out $::env(RESULTS_DIR)
 log_cmd read_db $source/6_final.odb
 set block [ord::get_db_block]
 
+# Load the level's global routes from the database's route guides before any change: once a net is added
+# or its pins change, the router no longer takes them from the database. On the routed fill/evict partition
+# (flow f29d99d) the check after the transition steps found none, and the route of the level then laid
+# only the 25 new nets, since the others keep their detailed wires.
+set have_global_routes [grt::have_routes]
+
 # Time the routed level with the parasitics that its final report extracted. An extraction in this session
 # would reorder the routed wires, which the detailed router then no longer reads as connected.
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -306,7 +312,16 @@ foreach net [$block getNets] {
 }
 
 # Transition repairs on the extracted wires, ahead of the resizer's own repair: the specification's limit,
-# 150 ps, as the constraints set it.
+# 150 ps, as the constraints set it. The nets that they change are routed globally again from the loaded
+# routes.
+set congestion_args {}
+if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+  set congestion_args -allow_congestion
+  grt::set_allow_congestion 1
+}
+if {$have_global_routes} {
+  log_cmd global_route -start_incremental {*}$congestion_args
+}
 set max_slew 150.0
 kite_eco_far_loads [kite_eco_weak_drivers $max_slew] $max_slew
 
@@ -322,12 +337,17 @@ if {[env_var_equals KITE_ECO_TRIAL 1]} {
   exit
 }
 
+if {$have_global_routes} {
+  log_cmd global_route -end_incremental {*}$congestion_args
+}
+
 # Repair with the flow's margins. A changed net's parasitics are estimated from its new global route, which
 # starts from the level's saved routes; that route may leave the overflow that the flow allows.
 # The flow's final database keeps its global routes; an ECO variant's holds its detailed wires alone. A second
 # round so routes the level globally first, with the flow's layer derating and arguments, so that the repairs
-# can estimate the nets they change and the incremental route can start. The detailed wires stay.
-if {![grt::have_routes]} {
+# can estimate the nets they change and the incremental route can start. The detailed wires stay, and the
+# router lays only the nets without them, so most nets still have no global route then.
+if {!$have_global_routes} {
   puts "eco: $source/6_final.odb holds no global routes, so the level is routed globally first"
   source_step_tcl PRE GLOBAL_ROUTE
   log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/eco_grt_congestion.rpt
@@ -337,11 +357,6 @@ if {![grt::have_routes]} {
   error "eco: $source/6_final.odb holds no global routes"
 }
 est::set_parasitics_src detailed_routing
-set congestion_args {}
-if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
-  set congestion_args -allow_congestion
-  grt::set_allow_congestion 1
-}
 kite_eco_clock_leaves
 # On a level routed globally again from its detailed wires (a second round), the resizer stopped once with
 # RSZ-0074, a net whose global route reached one of its two pins. The transition steps above have repaired the
