@@ -218,7 +218,8 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
        sign-off adds the limit's macro powers to the register files' own Liberty power (5.84 mW each); with the
        requirements' macro powers in their place the same analysis reads 0.82% and 0.91% (signoff/pending). The
        routed fill/evict partition (flow f29d99d) drops 1.37% (VDD) and 1.35% (VSS) at its buffers' register
-       files with the same addition; it has not been analysed with the requirements' figure alone
+       files with the same addition, and 0.60% and 0.58% with the requirements' 1.0 mW a macro in place of the
+       sum (signoff/pending)
 
 The review also recomputed the tag cycle, the hit latency, the data read to write-back latency, the AXI4 path, the
 partition outlines and the hold buffers at the macro pins, and found that they close. The KITE-ZC specification

@@ -282,6 +282,21 @@ verdict                                            ``SIGNOFF FAIL`` (first run: 
                                                    ir); slack, electrical and ir now stand on pending rows
 =================================================  ============================================
 
+The IR drop is set by the eight register files. Sign-off's power analysis gives each its own Liberty power at
+the workload (5.85 to 5.91 mW) and adds the limit's macro figure (1.0 mW) to it, so each draws 6.85 to 6.91 mW,
+where the requirements state 1.0 mW per 64x64 macro. Sign-off's IR script for this database was run again by hand,
+outside the project's checks, with those eight figures set to 1.0 mW and every other instance's power unchanged:
+
+=================================================  ============================================
+IR drop, routed ``kite_fe`` (flow ``f29d99d``)     VDD / VSS
+=================================================  ============================================
+sign-off (Liberty power plus 1.0 mW a macro)       1.37% / 1.35% (8.63 mV / 8.51 mV)
+requirements' 1.0 mW a macro                       0.60% / 0.58% (3.77 mV / 3.69 mV)
+=================================================  ============================================
+
+So the partition's grid holds the 1% share with the requirements' macro power, and the ``kite_fe:ir`` row now
+takes the limit to misstate the requirements, as ``kite_zs:ir`` does.
+
 The project's own checks on the same database:
 
 - ``make -f mk/flow.mk check-final-kite_fe`` fails on utilization, 61.1% without fill against 56 +- 2%; pin sides
