@@ -25,23 +25,34 @@ test-early: test-flow
 	done
 	$(MAKE) --no-print-directory early-kite_zs early-kite_fe early-kite_zc
 
-# Every level from a clean checkout to GDS, then the sign-off run of each level (partitions first) and the
-# project's own checks. It takes hours and runs outside CI. Every step runs even when an earlier one fails,
-# and the target fails if any did.
+# Every level from a clean checkout to GDS with the ECO rounds that its sign-off reads, then the sign-off run of
+# each level (partitions first) and the project's own checks. The slice is signed off after two ECO rounds
+# (variant eco2), the fill/evict partition after one (eco), and the top on their views and with their GDS. It
+# takes hours and runs outside CI. Every step runs even when an earlier one fails, and the target fails if any
+# did.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ZS_VARIANT := eco2
+SIGNOFF_FE_VARIANT := eco
+signoff_gds = $(abspath build/flow/$(1)/results/asap7/$(1)/$(2)/6_final.gds)
 # The top's GDS holds each partition's GDS (ORFS merges ADDITIONAL_GDS into it), from the variant that the
 # top's sign-off reads; without them the merge stops on the partitions' empty cells.
-TOP_BLOCK_GDS ?= $(abspath build/flow/kite_zs/results/asap7/kite_zs/base/6_final.gds \
-  build/flow/kite_fe/results/asap7/kite_fe/base/6_final.gds)
+TOP_BLOCK_GDS ?= $(call signoff_gds,kite_zs,$(SIGNOFF_ZS_VARIANT)) $(call signoff_gds,kite_fe,$(SIGNOFF_FE_VARIANT))
 signoff:
 	$(MAKE) --no-print-directory final-kite_zs final-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-kite_zs FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco ECO_VARIANT=eco2 FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS) ADDITIONAL_GDS="$(TOP_BLOCK_GDS)"
-	$(MAKE) --no-print-directory signoff-views-kite_zs signoff-views-kite_fe
+	$(MAKE) --no-print-directory signoff-views-kite_zs SIGNOFF_VIEW_VARIANT=$(SIGNOFF_ZS_VARIANT)
+	$(MAKE) --no-print-directory signoff-views-kite_fe SIGNOFF_VIEW_VARIANT=$(SIGNOFF_FE_VARIANT)
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_THREADS) || status=1; \
-	done; \
-	for check in $(addprefix check-final-,$(SIGNOFF_LEVELS)) flat-timing scan-sim reset-sim reset-sim-registers; do \
+	signoff run signoff/kite_zs.toml -D variant=$(SIGNOFF_ZS_VARIANT) --record -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/kite_fe.toml -D variant=$(SIGNOFF_FE_VARIANT) --record -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/kite_zc.toml -D zs_variant=$(SIGNOFF_ZS_VARIANT) -D fe_variant=$(SIGNOFF_FE_VARIANT) \
+	  --record -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-final-kite_zs FLOW_VARIANT=$(SIGNOFF_ZS_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-final-kite_fe FLOW_VARIANT=$(SIGNOFF_FE_VARIANT) || status=1; \
+	for check in check-final-kite_zc flat-timing scan-sim reset-sim reset-sim-registers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -342,12 +342,23 @@ def flow_split(design, module):
 
 
 def results_folder(level):
-    return ROOT / "build" / "flow" / level / "results" / "asap7" / level / "base"
+    """A level's final results: a partition's from the variant that its sign-off views came from (the variant
+    file of make signoff-views-LEVEL) where that variant has a final database, else the flow's own."""
+    flow = ROOT / "build" / "flow" / level
+    results = flow / "results" / "asap7" / level
+    chosen = flow / "signoff_views" / "variant"
+    if chosen.exists():
+        variant = chosen.read_text().strip()
+        if variant and (results / variant / "6_final.odb").exists():
+            return results / variant
+    return results / "base"
 
 
 def level_netlist(level, stage, build):
     """Netlist of a level: the flow's final netlist, or one written from its database."""
     results = results_folder(level)
+    if stage != "final":
+        results = results.parent / "base"
     if stage == "final" and (results / "6_final.v").exists():
         return results / "6_final.v"
     database = results / ("6_final.odb" if stage == "final" else "3_place.odb")
