@@ -29,7 +29,7 @@ test-early: test-flow
 # each level (partitions first) and the project's own checks. The slice is signed off after two ECO rounds
 # (variant eco2), the fill/evict partition after one (eco), and the top on their views and with their GDS. It
 # takes hours and runs outside CI. Every step runs even when an earlier one fails, and the target fails if any
-# did.
+# did. A partition's run goes to build/signoff/LEVEL_VARIANT, where the top's levels check reads it.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ZS_VARIANT := eco2
 SIGNOFF_FE_VARIANT := eco
@@ -46,8 +46,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-views-kite_zs SIGNOFF_VIEW_VARIANT=$(SIGNOFF_ZS_VARIANT)
 	$(MAKE) --no-print-directory signoff-views-kite_fe SIGNOFF_VIEW_VARIANT=$(SIGNOFF_FE_VARIANT)
 	status=0; \
-	signoff run signoff/kite_zs.toml -D variant=$(SIGNOFF_ZS_VARIANT) --record -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/kite_fe.toml -D variant=$(SIGNOFF_FE_VARIANT) --record -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/kite_zs.toml -D variant=$(SIGNOFF_ZS_VARIANT) --record -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/kite_zs_$(SIGNOFF_ZS_VARIANT) || status=1; \
+	signoff run signoff/kite_fe.toml -D variant=$(SIGNOFF_FE_VARIANT) --record -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/kite_fe_$(SIGNOFF_FE_VARIANT) || status=1; \
 	signoff run signoff/kite_zc.toml -D zs_variant=$(SIGNOFF_ZS_VARIANT) -D fe_variant=$(SIGNOFF_FE_VARIANT) \
 	  --record -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-final-kite_zs FLOW_VARIANT=$(SIGNOFF_ZS_VARIANT) || status=1; \

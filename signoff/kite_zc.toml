@@ -4,7 +4,8 @@ include = ["signoff/kite_zc.limits.toml", "signoff/kite_zc.power.toml"]
 design = "design.json"
 
 # each partition's layout comes from its flow (variant "base") or from its ECO stage (-D zs_variant=eco,
-# -D fe_variant=eco); make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=... writes its views from the same variant
+# -D fe_variant=eco); make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=... writes its views from the same variant,
+# and the levels check reads the partition's own sign-off run of that variant in build/signoff/LEVEL_VARIANT
 [vars]
 zs_variant = "base"
 fe_variant = "base"
@@ -27,12 +28,14 @@ sdc = ["constraints/kite_zc_shift.sdc"]
 name = "kite_zs"
 lef = "build/flow/kite_zs/signoff_views/kite_zs.lef"
 gds = "build/flow/kite_zs/results/asap7/kite_zs/$zs_variant/6_final.gds"
+report = "build/signoff/kite_zs_$zs_variant/report.json"
 lib = { slow = "build/flow/kite_zs/signoff_views/kite_zs_slow.lib", typical = "build/flow/kite_zs/signoff_views/kite_zs_typ.lib", fast = "build/flow/kite_zs/signoff_views/kite_zs_fast.lib" }
 
 [[macro]]
 name = "kite_fe"
 lef = "build/flow/kite_fe/signoff_views/kite_fe.lef"
 gds = "build/flow/kite_fe/results/asap7/kite_fe/$fe_variant/6_final.gds"
+report = "build/signoff/kite_fe_$fe_variant/report.json"
 lib = { slow = "build/flow/kite_fe/signoff_views/kite_fe_slow.lib", typical = "build/flow/kite_fe/signoff_views/kite_fe_typ.lib", fast = "build/flow/kite_fe/signoff_views/kite_fe_fast.lib" }
 
 # Register files inside the partitions.
