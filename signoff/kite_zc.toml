@@ -2,6 +2,8 @@
 # the IR run is fed where the chip's assumed M8 straps cross the M7 supply pins (generated feed points)
 include = ["signoff/kite_zc.limits.toml", "signoff/kite_zc.power.toml"]
 design = "design.json"
+# the assembled block holds about 107,000 cells and 68 macros, so every tool gets three times its time-out
+patience = 3
 
 # each partition's layout comes from its flow (variant "base") or from its ECO stage (-D zs_variant=eco,
 # -D fe_variant=eco); make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=... writes its views from the same variant,
