@@ -51,11 +51,30 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan
-set scan_inputs [get_ports {scan_en scan_in*}]
+# chain 23 holds the APB clock's flops and shifts on pclk, so its ports are timed against pclk
+set apb_chain 23
+set scan_inputs [get_ports scan_en]
+set scan_outputs {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[$apb_chain\]"} {
+    lappend scan_inputs $port
+  }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[$apb_chain\]"} {
+    lappend scan_outputs $port
+  }
+}
 set_input_delay {*}$core -max 380 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 380 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 380 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set apb_scan_in [get_ports "scan_in\[$apb_chain\]"]
+set apb_scan_out [get_ports "scan_out\[$apb_chain\]"]
+set_input_delay {*}$apb -max 380 $apb_scan_in
+set_input_delay {*}$apb -min 0 $apb_scan_in
+set_output_delay {*}$apb -max 380 $apb_scan_out
+set_output_delay {*}$apb -min 0 $apb_scan_out
 
 # A chain captures only with scan_en high, which this mode holds low, so a path into a scan input has no setup
 # check here; the shift mode times it at 5 ns. Its hold check stays, because the flow repairs in this mode

@@ -53,11 +53,30 @@ set_output_delay {*}$apb -max 2000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan
-set scan_inputs [get_ports {scan_en scan_in*}]
+# chain 23 holds the APB clock's flops and shifts on pclk, so its ports are timed against pclk
+set apb_chain 23
+set scan_inputs [get_ports scan_en]
+set scan_outputs {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[$apb_chain\]"} {
+    lappend scan_inputs $port
+  }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[$apb_chain\]"} {
+    lappend scan_outputs $port
+  }
+}
 set_input_delay {*}$core -max 2000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 2000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 2000 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set apb_scan_in [get_ports "scan_in\[$apb_chain\]"]
+set apb_scan_out [get_ports "scan_out\[$apb_chain\]"]
+set_input_delay {*}$apb -max 2000 $apb_scan_in
+set_input_delay {*}$apb -min 0 $apb_scan_in
+set_output_delay {*}$apb -max 2000 $apb_scan_out
+set_output_delay {*}$apb -min 0 $apb_scan_out
 
 # asynchronous resets
 # rst_n and presetn only reach reset synchronizers: bound their wire, and leave hold to the synchronizers

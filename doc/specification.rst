@@ -616,7 +616,9 @@ In ``func`` every level drops the setup check on paths into a scan flop's SI pin
 The ``shift`` mode times those paths at 5 ns, and their hold checks stay in ``func`` so that the flow repairs the
 chains' hold. The exception rests on ``scan_en`` reaching every scan flop's SE pin, and each partition's
 ``scan_en`` pin at the top, through buffers alone; ``flow/check_place.py`` checks that on every placed level, and
-fails on a copy of the top with one partition's ``scan_en`` cut.
+fails on a copy of the top with one partition's ``scan_en`` cut. The top's chain 23 holds the APB clock's flops
+and shifts on ``pclk``, so ``scan_in[23]`` and ``scan_out[23]`` are timed against ``pclk`` in both modes; against
+``clk`` the shift mode's crossing bound of 0.943 ns missed them by 1.96 ns at SS.
 
 Paths between ``clk`` and ``pclk`` pass the four-phase handshake, whose data is held while the request and
 acknowledge cross two-stage synchronizers. Each crossing path is bounded by one core period (0.943 ns) without

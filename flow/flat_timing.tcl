@@ -34,11 +34,19 @@ foreach level {kite_zs kite_fe kite_zc} {
   puts "flat timing: $level from its $variant variant"
 }
 
+# technology and cell layouts, without the partitions' abstracts, so that the top links through their netlists
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS) $::env(MACRO_LEFS)] {
+  if {![string match *kite_* [file tail $lef]]} {
+    read_lef $lef
+  }
+}
+
 # netlists of the partitions first, then the top that instantiates them
 foreach level {kite_zs kite_fe kite_zc} {
   read_verilog $final($level)/6_final.v
 }
-link_design kite_zc
+link_design -hier kite_zc
 
 # parasitics: the top's own nets, then each partition copy under its instance
 set partitions {u_zs0 kite_zs u_zs1 kite_zs u_zs2 kite_zs u_zs3 kite_zs u_fe kite_fe}

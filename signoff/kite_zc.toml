@@ -59,25 +59,28 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "asynchronous core and APB resets, asserted at once and released through two-stage reset synchronizers"
 
-# APB crossing: a four-phase request and acknowledge handshake with the data held on each side.
+# APB crossing: a four-phase request and acknowledge handshake with the data held on each side. The final
+# netlist names each crossing by its source register: the APB side's u_apb, the core side's u_regs and the APB
+# reset synchronizer. Synthesis kept three of the read-data registers under numbered names (_39962_ to
+# _39964_, read data bits 31, 29 and 28).
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_request", "apb_reset_n"]
+from = ["u_apb.request", "u_apb_reset_sync.rst_sync_n"]
 reason = "request of the four-phase handshake and the APB domain's reset state, into the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_acknowledge", "core_in_reset"]
+from = ["u_regs.acknowledge", "core_in_reset"]
 reason = "acknowledge of the four-phase handshake and the core's reset state, into the APB clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb_address", "apb_write", "apb_wdata"]
+from = ["u_apb.address", "u_apb.write", "u_apb.wdata"]
 reason = "held by the APB side from the request until the acknowledge falls; the core takes them after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb_read_data", "apb_error"]
+from = ["u_regs.read_data", "u_regs.error", "_39962_", "_39963_", "_39964_"]
 reason = "held by the core from the acknowledge until the request falls; the APB side takes them after the synchronized acknowledge"
 
 [[inserted]]
@@ -94,9 +97,17 @@ names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[
          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
 reason = "every line address is 64-byte aligned, one burst of two 32-byte beats a line"
 
-# The fill/evict partition counts each read ID's two R beats itself, since read data may interleave across IDs;
-# RLAST would repeat that count.
+# Each line is one INCR burst of two full 32-byte beats (the interface, section AXI4 transactions), so the burst
+# length, size and type and the write strobes are fixed at the top.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[*]", "m_axi_arsize[*]", "m_axi_arburst[*]", "m_axi_awlen[*]", "m_axi_awsize[*]", "m_axi_awburst[*]",
+         "m_axi_wstrb[*]"]
+reason = "every line is one INCR burst of two full 32-byte beats, so length 1, size 5, type INCR and all strobes set"
+
+# The APB slave starts a transfer on PSEL in the setup phase and holds PREADY low until the core answers, so
+# the access phase's PENABLE adds nothing.
 [[allow]]
 what = "unread_input"
-names = ["m_axi_rlast"]
-reason = "the fill path counts the two beats of each read ID itself, so the last-beat flag is not needed"
+names = ["apb_penable"]
+reason = "the slave starts each transfer on PSEL and completes it with PREADY, which the master samples only in the access phase"

@@ -1,6 +1,19 @@
 # Timing and transition ECO on a routed level
 
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# The top is repaired against its partitions' sign-off views, written from their final databases, in place of
+# the views that its flow stages took (KITE_ECO_VIEW_FOLDER=signoff_views).
+if {[env_var_exists_and_non_empty KITE_ECO_VIEW_FOLDER]} {
+  foreach key {SLOW_LIB_FILES FAST_LIB_FILES} {
+    set ::env($key) [string map [list /views/ /$::env(KITE_ECO_VIEW_FOLDER)/] $::env($key)]
+    foreach lib $::env($key) {
+      if {![file exists $lib]} {
+        error "eco: no view $lib"
+      }
+    }
+  }
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # Read a parasitics file at every corner. The kit has one set of extraction rules, so the slow and the fast
