@@ -214,3 +214,30 @@ FLOW_THREADS=5``, beside the fill/evict partition's detailed route on 10 threads
 on 5 threads, and the whole route several hours more, longer than the session had left for the final stage and
 sign-off after it. It was stopped after 57 minutes and its 5 threads went to the slice's second ECO round. The
 top's detailed route is to run alone on the machine, on 14 threads.
+
+Detailed route and final stage (run 5)
+--------------------------------------
+
+The fourth attempt ran on the same global route with the machine nearly alone (``make -f mk/flow.mk
+route-kite_zc FLOW_VIEW_SOURCE=4_cts FLOW_THREADS=11``, beside the fill/evict partition's ECO round on 4
+threads). The database of this run is the top's routed database; its GDS holds the slice's ``eco2`` and the
+fill/evict partition's ``base`` layouts::
+
+    make -f mk/flow.mk final-kite_zc FLOW_VIEW_SOURCE=4_cts FLOW_THREADS=11 \
+      ADDITIONAL_GDS="build/flow/kite_zs/results/asap7/kite_zs/eco2/6_final.gds build/flow/kite_fe/results/asap7/kite_fe/base/6_final.gds"
+
+================================================  ====================================================
+figure                                            value
+================================================  ====================================================
+detailed route, violations after each pass        12,538, 2,323, 1,720, 29, 11, 9, 9, then 0 after a
+                                                  stubborn-tiles pass
+detailed route time, memory                       1 h 47 min on 11 threads, 22.4 GB peak
+wire length                                       636,177 um (M2 195,126, M3 129,678, M4 195,039, M5
+                                                  19,504, M6 41,477, M7 55,350 um), 453,936 vias
+antenna check after routing                       0 net and 0 pin violations
+final stage (fill, report, GDS merge)             8 minutes; GDS 201 MB with the partitions' GDS
+================================================  ====================================================
+
+The picture (``make -f mk/flow.mk picture-kite_zc``) is ``runs/kite_zc_routed.png``: the strip's crossbar wiring
+on M2 to M4 over the north edge, the channels' buses beside the fill/evict partition, and the M7 straps over
+every partition.
