@@ -210,6 +210,26 @@ proc kite_eco_weak_drivers {limit} {
 # test-enable net of a BUFx10 reads 51 ps at the driver and 263 ps at two clock-gate SE pins 45 um away. The
 # loads over 80% of the limit get a repeater (BUFx4f) half-way from the driver to their centre, which then
 # drives them alone.
+# Whether a point (database units) lies on a block or macro, where no cell can stand.
+proc kite_eco_over_block {x y} {
+  if {![info exists ::kite_eco_block_boxes]} {
+    set ::kite_eco_block_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::kite_eco_block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box $::kite_eco_block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc kite_eco_far_loads {nets limit} {
   set far_limit [expr {0.8 * $limit}]
   set block [ord::get_db_block]
@@ -227,17 +247,29 @@ proc kite_eco_far_loads {nets limit} {
         lappend far $pin
       }
     }
+    # pin positions, not cell centres, since a load or driver may be a block's pin
     set x 0
     set y 0
     foreach pin $far {
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
     }
     set n [llength $far]
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+    set box [[sta::sta_to_db_pin $driver] getBBox]
     set x [expr {(([$box xMin] + [$box xMax]) / 2 + $x / $n) / 2}]
     set y [expr {(([$box yMin] + [$box yMax]) / 2 + $y / $n) / 2}]
+    # keep the repeater off the blocks: from halfway, step towards the driver until no block covers it
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set step 0} {$step < 50 && [kite_eco_over_block $x $y]} {incr step} {
+      set x [expr {$x + ($driver_x - $x) / 8}]
+      set y [expr {$y + ($driver_y - $y) / 8}]
+    }
+    if {[kite_eco_over_block $x $y]} {
+      set x $driver_x
+      set y $driver_y
+    }
     set db_net [sta::sta_to_db_net $net]
     set repeater [odb::dbInst_create $block $master kite_eco_repeater_$count]
     set branch [odb::dbNet_create $block kite_eco_repeater_net_$count]
@@ -257,16 +289,64 @@ proc kite_eco_far_loads {nets limit} {
   puts "eco: $count repeaters added"
 }
 
+# Add a block's obstructions from its layout view (LEF) to its master in the database. The database's master
+# is frozen, so its own obstructions stay and the new ones cover them.
+proc kite_eco_block_obstructions {name lef} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || ![$master isBlock]} {
+    return
+  }
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set start [string first "\n  OBS" $text]
+  if {$start < 0} {
+    error "eco: $lef has no obstructions"
+  }
+  set text [string range $text $start end]
+  set text [string range $text 0 [string first "\n  END" $text]]
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set layer NULL
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {LAYER (\S+) ;} $line -> layer_name]} {
+      set layer [$tech findLayer $layer_name]
+    } elseif {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      odb::dbBox_create $master $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      incr count
+    }
+  }
+  puts "eco: $name takes $count obstructions of $lef"
+}
+
 set started [clock seconds]
 set source $::env(KITE_ECO_SOURCE)
 set out $::env(RESULTS_DIR)
 log_cmd read_db $source/6_final.odb
 set block [ord::get_db_block]
 
+# The top's flow stages took its partitions' layout views from an earlier stage of theirs. A routed partition's
+# obstructions reach further: the routed slice's reach 1.0 um further south, where its own wires run to its
+# south pins, and the top's wires there shorted with them. Each partition's master takes the obstructions of
+# its sign-off view as well, and the detailed route below moves the top's wires out of them.
+if {[env_var_exists_and_non_empty KITE_ECO_VIEW_FOLDER]} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[string first /$::env(KITE_ECO_VIEW_FOLDER)/ $lib] >= 0} {
+      set name [regsub {_slow\.lib$} [file tail $lib] ""]
+      kite_eco_block_obstructions $name [file dirname $lib]/$name.lef
+    }
+  }
+}
+
 # Load the level's global routes from the database's route guides before any change: once a net is added
 # or its pins change, the router no longer takes them from the database. On the routed fill/evict partition
 # (flow f29d99d) the check after the transition steps found none, and the route of the level then laid
-# only the 25 new nets, since the others keep their detailed wires.
+# only the 25 new nets, since the others keep their detailed wires. The level's own layer derating and range
+# come first, since the routes were made with them: without the top's range to M8, its routes over the
+# partitions on M7 overflowed, and the first incremental route ran for over 30 minutes on one thread.
+source_step_tcl PRE GLOBAL_ROUTE
 set have_global_routes [grt::have_routes]
 
 # Time the routed level with the parasitics that its final report extracted. An extraction in this session
@@ -362,9 +442,7 @@ if {$have_global_routes} {
 # router lays only the nets without them, so most nets still have no global route then.
 if {!$have_global_routes} {
   puts "eco: $source/6_final.odb holds no global routes, so the level is routed globally first"
-  source_step_tcl PRE GLOBAL_ROUTE
   log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/eco_grt_congestion.rpt
-  source_step_tcl POST GLOBAL_ROUTE
 }
 if {![grt::have_routes]} {
   error "eco: $source/6_final.odb holds no global routes"
@@ -458,6 +536,7 @@ dict for {name old} $terminals {
 }
 puts "eco: $unrouted nets to route again"
 log_cmd global_route -end_incremental {*}$congestion_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+source_step_tcl POST GLOBAL_ROUTE
 
 # detailed route with the flow's settings
 set route_args {}
