@@ -72,4 +72,18 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
-puts "flat_timing: $corner: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+# Register to register alone: the ports' delays follow the mean clock arrival of all registers, which the
+# partitions' deeper trees raise here, so the port paths are read in the top's own view-based timing.
+set registers_from [all_registers -clock_pins]
+set registers_to [all_registers -data_pins]
+set out [open $report a]
+puts $out "\nregister to register"
+close $out
+report_checks -path_delay max -from $registers_from -to $registers_to -group_path_count 5 -endpoint_path_count 1 >> $report
+report_checks -path_delay min -from $registers_from -to $registers_to -group_path_count 5 -endpoint_path_count 1 >> $report
+set paths [find_timing_paths -path_delay max -from $registers_from -to $registers_to]
+set setup_internal [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : "none"}]
+set paths [find_timing_paths -path_delay min -from $registers_from -to $registers_to]
+set hold_internal [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : "none"}]
+puts "flat_timing: $corner: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps;\
+ register to register setup $setup_internal ps, hold $hold_internal ps"
