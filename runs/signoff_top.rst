@@ -1,0 +1,94 @@
+Sign-off of the routed top
+==========================
+
+Routed top at flow ``32423ff`` (variant ``base``)
+-------------------------------------------------
+
+The top was routed with no violation and went through its final stage on the partitions' clock-tree views (the
+record of the top's route, run 5). Its sign-off read the slice's ``eco2`` views and GDS and the fill/evict
+partition's ``base`` views and GDS (commit ``5b47cc8``)::
+
+    signoff run signoff/kite_zc.toml -D zs_variant=eco2 --record -j 11
+
+It took 82 minutes (the DRC deck 4,912 s on 227 of 1,134 windows) and read ``SIGNOFF FAIL``: 18 checks passed,
+11 failed.
+
+==================================================  ============================================================
+figure                                              ``kite_zc`` base (sign-off)
+==================================================  ============================================================
+setup WNS, func, SS                                 -23.1 ps (16 of 8,365 endpoints; ``rp3_valid`` to the clock
+                                                    gate of ``gen_input[3]`` entry 1)
+hold WNS, func, SS / TT / FF                        -22.4 / -12.3 / -18.1 ps (23, 16 and 88 endpoints, worst
+                                                    ``rp2_qp[22]`` into its input entry)
+shift mode                                          -1.96 ns at ``scan_in[23]``, -1.27 ns at ``scan_out[23]``
+pins over 150 ps transition, SS / TT / FF           410 / 217 / 188, worst ``u_zs3/cfg_wdata[22]`` at 534 ps
+port skew at SS, limit 47.2 ps                      49.2 ps (5 of 2,162 port registers over)
+IR drop VDD / VSS (limit 2%)                        11.07% / 13.73%, at the centres of ``u_zs0`` and ``u_zs2``
+LVS                                                 3 shorts (below)
+DRC (sign-off deck, 227 windows)                    27 M6.AUX.3, 48 M6.S.1 and 1 V2.S.1 markers, all between
+                                                    y = 106.75 and 107.18 um, the north slices' south edge
+macros                                              ``lef/kite_zs``: 12 obstruction layers differ from the LEF
+                                                    that the layout was made with
+structure, crossings, constrained                   fail (below)
+levels                                              ``kite_zs`` reads OPEN, ``kite_fe`` FAIL
+passed                                              lock, placement, size, grid, equivalence, design,
+                                                    parasitics, corners, bench (16), coverage, gatesim (24),
+                                                    power (457.7 mW), routing, rtl, mutants, exceptions, sdc,
+                                                    goals
+==================================================  ============================================================
+
+Causes, each read from the reports:
+
+- LVS shorts, DRC markers and the LEF difference have one cause. The top's stages took the partitions' views of
+  their clock-tree databases, whose obstructions start 1.057 um above a slice's south edge; the routed slice's
+  view starts them at 0.043 um, since its own wires run to its south pins there. The top's router used that
+  1 um band: ``net28344`` runs on M6 at y = 106.704 and 107.152 um, inside ``u_zs1`` (which starts at
+  106.626 um), and the DRC markers all lie in the same band of the north slices. The ECO stage now gives each
+  partition's master the obstructions of its sign-off view, and its detailed route moves the top's wires out
+  of them. The third short joins the top's VSS to wires inside ``u_zs2`` and ``u_zs3``.
+- Shift mode: chain 23 holds the APB clock's flops and shifts on ``pclk``, but its ports were timed against
+  ``clk``, so the crossing bound of 0.943 ns applied. Both modes' constraints now time ``scan_in[23]`` and
+  ``scan_out[23]`` against ``pclk``; the same change removes ``constrained``'s unbounded crossing into
+  ``u_apb.write``'s SI pin.
+- Structure: the AXI burst length, size, type and write strobes are constants at the top (58 outputs), and the
+  APB slave does not read ``apb_penable``; both are listed under ``[[allow]]`` with their reasons, and the
+  partition's ``m_axi_rlast`` entry, which the top does not see, is removed.
+- Crossings: the entries named the RTL nets (``apb_request`` and so on), and the final netlist names each
+  crossing by its source register (``u_apb.request``, ``u_regs.acknowledge``, three read-data registers under
+  numbered names); the entries now name those.
+- Transition: the worst pins are the slices' configuration and quad-pair inputs at the end of the top's long
+  nets, which the ECO stage's transition steps repair.
+- IR: sign-off puts each partition's whole current on one node at its centre (``u_zs0`` at (77.409, 154.503)
+  um on M1 in its voltage file), and a slice's current is 112.5 mW, with the limit's macro figure added to the
+  register files' own Liberty power (``kite_zs:ir``). The project's own check of the top's M7 straps with each
+  partition's current spread over its area (``make ir-strap-share``, ``flow/ir_strap_share.py``) reads:
+
+  ======================================================  ==============  ==============
+  top's M7 straps, partitions' current spread             VDD             VSS
+  ======================================================  ==============  ==============
+  sign-off's powers (slice 112.5 mW, fill/evict 67.2 mW)  3.59% (fails)   9.41% (fails)
+  requirements' macro powers (slice 23.7, f/e 20.2 mW)    0.76%           1.98%
+  ======================================================  ==============  ==============
+
+  The VSS figure is set by the die's south 40 um, which the assumed chip M8 VSS straps (first at 40 um) feed
+  from one end only. The check fails with the sign-off's powers, as it must, and on a partition of zero size.
+
+Flat timing of the assembled block
+----------------------------------
+
+``make -f mk/flow.mk flat-timing`` reads the top's final netlist and parasitics and each partition's (the slice's
+``eco2``, the fill/evict partition's ``base``) in one hierarchy, with the top's functional constraints, one
+corner a session. The first runs stopped on a missing technology and on the flattened hierarchy (the partitions'
+parasitics need their instances), and now link the hierarchy (``link_design -hier``).
+
+===========================  =================  =================  ==============================
+corner                       setup WNS          hold WNS           sign-off on views (same run)
+===========================  =================  =================  ==============================
+SS                           -79.4 ps           -129.6 ps          setup -23.1 ps, hold -22.4 ps
+FF                           +167.7 ps          -87.6 ps           hold -18.1 ps
+===========================  =================  =================  ==============================
+
+The worst flat paths are port paths. The constraints place each port's delay at the clock arrival of the
+register nearest the mean of all registers' arrivals; with the partitions flattened in, that register is a
+slice's (``u_zs0/u_fill.beat_q[84]``, 727 ps at SS), so the top's own port registers, whose tree is 757 to 865 ps
+deep, see different budgets than on views. The flat run now also reports register-to-register paths alone.
