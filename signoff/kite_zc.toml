@@ -7,15 +7,17 @@ patience = 3
 
 # each partition's layout comes from its flow (variant "base") or from its ECO stage (-D zs_variant=eco,
 # -D fe_variant=eco); make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=... writes its views from the same variant,
-# and the levels check reads the partition's own sign-off run of that variant in build/signoff/LEVEL_VARIANT
+# and the levels check reads the partition's own sign-off run of that variant in build/signoff/LEVEL_VARIANT;
+# the top's own layout comes from its flow or from its ECO stage (-D top_variant=eco)
 [vars]
 zs_variant = "base"
 fe_variant = "base"
+top_variant = "base"
 
 [files]
 synth = "build/flow/kite_zc/results/asap7/kite_zc/base/1_2_yosys.v"
-odb = "build/flow/kite_zc/results/asap7/kite_zc/base/6_final.odb"
-gds = "build/flow/kite_zc/results/asap7/kite_zc/base/6_final.gds"
+odb = "build/flow/kite_zc/results/asap7/kite_zc/$top_variant/6_final.odb"
+gds = "build/flow/kite_zc/results/asap7/kite_zc/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"
