@@ -27,8 +27,8 @@ test-early: test-flow
 
 # Every level from a clean checkout to GDS with the ECO rounds that its sign-off reads, then the sign-off run of
 # each level (partitions first) and the project's own checks. The slice is signed off after two ECO rounds
-# (variant eco2), the fill/evict partition after one (eco), and the top on their views and with their GDS. It
-# takes hours and runs outside CI. Every step runs even when an earlier one fails, and the target fails if any
+# (variant eco2), the fill/evict partition after one (eco), and the top after one (eco), timed on their views and
+# holding their GDS. It takes hours and runs outside CI. Every step runs even when an earlier one fails, and the target fails if any
 # did. A partition's run goes to build/signoff/LEVEL_VARIANT, where the top's levels check reads it.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ZS_VARIANT := eco2
@@ -45,16 +45,18 @@ signoff:
 	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS) ADDITIONAL_GDS="$(TOP_BLOCK_GDS)"
 	$(MAKE) --no-print-directory signoff-views-kite_zs SIGNOFF_VIEW_VARIANT=$(SIGNOFF_ZS_VARIANT)
 	$(MAKE) --no-print-directory signoff-views-kite_fe SIGNOFF_VIEW_VARIANT=$(SIGNOFF_FE_VARIANT)
+	$(MAKE) --no-print-directory eco-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS) ADDITIONAL_GDS="$(TOP_BLOCK_GDS)"
 	status=0; \
 	signoff run signoff/kite_zs.toml -D variant=$(SIGNOFF_ZS_VARIANT) --record -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/kite_zs_$(SIGNOFF_ZS_VARIANT) || status=1; \
 	signoff run signoff/kite_fe.toml -D variant=$(SIGNOFF_FE_VARIANT) --record -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/kite_fe_$(SIGNOFF_FE_VARIANT) || status=1; \
-	signoff run signoff/kite_zc.toml -D zs_variant=$(SIGNOFF_ZS_VARIANT) -D fe_variant=$(SIGNOFF_FE_VARIANT) \
+	signoff run signoff/kite_zc.toml -D zs_variant=$(SIGNOFF_ZS_VARIANT) -D fe_variant=$(SIGNOFF_FE_VARIANT) -D top_variant=eco \
 	  --record -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-final-kite_zs FLOW_VARIANT=$(SIGNOFF_ZS_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-final-kite_fe FLOW_VARIANT=$(SIGNOFF_FE_VARIANT) || status=1; \
-	for check in check-final-kite_zc flat-timing scan-sim reset-sim reset-sim-registers; do \
+	$(MAKE) --no-print-directory check-final-kite_zc FLOW_VARIANT=eco || status=1; \
+	for check in flat-timing scan-sim reset-sim reset-sim-registers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

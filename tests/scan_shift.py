@@ -343,10 +343,13 @@ def flow_split(design, module):
 
 def results_folder(level):
     """A level's final results: a partition's from the variant that its sign-off views came from (the variant
-    file of make signoff-views-LEVEL) where that variant has a final database, else the flow's own."""
+    file of make signoff-views-LEVEL) where that variant has a final database, the top's from its ECO stage
+    where that has run, else the flow's own."""
     flow = ROOT / "build" / "flow" / level
     results = flow / "results" / "asap7" / level
     chosen = flow / "signoff_views" / "variant"
+    if level == "kite_zc" and (results / "eco" / "6_final.odb").exists():
+        return results / "eco"
     if chosen.exists():
         variant = chosen.read_text().strip()
         if variant and (results / variant / "6_final.odb").exists():
