@@ -314,8 +314,35 @@ trial stopped with signal 11 in the timer's table of equivalent cells after six 
 that was not a buffer; the weak-driver step now takes buffers, delay cells and inverters only and leaves other
 drivers to the repeater step. The trial then ran through (commit of this record): 32 drivers resized (buffers
 and inverters one to three sizes up, worst load then 110 to 134 ps), 25 repeaters added, and 10 data pins on 10
-nets still over 150 ps on the extracted wires, with the repeaters' new nets untimed. The full ECO round has not
-run on this partition.
+nets still over 150 ps on the extracted wires, with the repeaters' new nets untimed.
+
+The full round (``make -f mk/flow.mk -f mk/eco.mk eco-kite_fe FLOW_THREADS=4``) first stopped in the resizer:
+the routed database's global routes were looked for only after the transition steps had added nets, the
+router then laid the 25 new nets alone, and the resizer failed to build trees from routes (RSZ-0074, RSZ-0075)
+and stopped with signal 11 in its buffer-removal move. The ECO stage now loads the level's routes from the
+database before any change and routes the changed nets incrementally (commit ``d0f15ef``). The second start
+ran the repair on full routes:
+
+==================================================  ============================================
+ECO round of ``kite_fe`` (commit ``d0f15ef``)        value
+==================================================  ============================================
+before, SS                                          setup -37.4 ps (TNS -1,140 ps), 138 slew misses
+before, FF                                          hold -13.0 ps (TNS -869 ps), 16 slew misses
+transition steps                                    32 drivers resized, 25 repeaters
+repair_design                                       16 nets repaired, 1 cell resized
+setup repair (20 ps margin)                         351 resized, 40 buffers, 5 clones; estimate -9.1 ps
+                                                    against the margin
+hold repair (10 ps margin)                          236 buffers; estimate +0.27 ps against the margin
+changes                                             966 cells added (1.56%), 322 resized (0.52%), none moved
+detailed route                                      4,399 and 1,100 violations after its first two passes
+                                                    (about 50 minutes a pass on 4 threads)
+==================================================  ============================================
+
+In its third pass the router stopped at a pin without an access point (DRT-1231, the SE pin of
+``u_surface.g_surface[0].low_q[0]``); the stage removed that net's wires and started the detailed route again,
+from its first pass, after 3 hours. That restart could not end in this session, and the run was stopped to give
+its memory to the top's ECO round. The ``eco`` variant of this partition has no database yet, and its sign-off
+stays on the ``base`` variant.
 
 Slice at flow ``86fd932`` (earlier run)
 ---------------------------------------
