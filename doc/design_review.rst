@@ -132,7 +132,11 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
        crossings of an assumed chip M8 pitch of 40 um, stated in the specification. The top level's supply layer
        is locked at M7.
      - Sign-off power and IR drop at every level.
-     - open: needs routed levels
+     - open: the routed top's sign-off run drops 11.07% (VDD) and 13.73% (VSS) against 2%, with each partition's
+       current on one node at its centre and a slice at 112.5 mW (the limit's macro figure added to Liberty
+       power). The project's strap check (``make ir-strap-share``) with each partition's current spread over its
+       area reads 0.76% (VDD) and 1.98% (VSS) with the requirements' macro powers, and 3.59% and 9.41% with
+       sign-off's. VSS is set by the die's south 40 um, fed from one end by the assumed M8 VSS straps
    * - DR-12
      - The middle of the strip carries about 1,130 bits. At 40 um that is 78% of the M4 and M6 tracks, and the
        1.6:1 outline held only if the strip did not grow.
@@ -219,7 +223,8 @@ described in the KITE-ZC protocol models, the message model (slices, fill/evict 
        requirements' macro powers in their place the same analysis reads 0.82% and 0.91% (signoff/pending). The
        routed fill/evict partition (flow f29d99d) drops 1.37% (VDD) and 1.35% (VSS) at its buffers' register
        files with the same addition, and 0.60% and 0.58% with the requirements' 1.0 mW a macro in place of the
-       sum (signoff/pending)
+       sum (signoff/pending). With the requirements' figures, a slice's 0.91% (VSS) and the top's strap share of
+       1.98% (DR-11) add to 2.89% of the requirements' 3% a rail
 
 The review also recomputed the tag cycle, the hit latency, the data read to write-back latency, the AXI4 path, the
 partition outlines and the hold buffers at the macro pins, and found that they close. The KITE-ZC specification

@@ -11,7 +11,7 @@ to L2 and writes back dirty victims, with up to 32 fills and 32 evictions outsta
 The hierarchy is the top `kite_zc` with four `kite_zs` slice partitions (15 register-file macros each) and
 one `kite_fe` fill/evict partition (8 macros), 68 macros in all.
 
-![kite_zc placed](runs/kite_zc_place.png)
+![kite_zc routed](runs/kite_zc_routed.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface at the ports and
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
@@ -23,7 +23,9 @@ Figures come from the runs named, each at the commits its record in `runs/` give
 come from a clean build of every stage at commit c0b647d, its two ECO rounds (commits 685e4c5 and 2826ee8, the
 second the variant `eco2`) and `signoff run` on each (runs/signoff_partitions.rst); the fill/evict partition's
 from its flow at commit f29d99d, routed and signed off at commit 3e62a81 with the configuration fixes of d8f8d47
-(runs/flow_partitions.rst, runs/signoff_partitions.rst); the top's from its run at commit 32423ff on the partitions' clock-tree views (runs/flow_kite_zc_route.rst); the
+(runs/flow_partitions.rst, runs/signoff_partitions.rst); the top's from its flow at commit 32423ff on the
+partitions' clock-tree views, routed and finished at commit 17bd3d1 and signed off at commit 5b47cc8 with the
+slice's `eco2` and the fill/evict partition's `base` layouts (runs/flow_kite_zc_route.rst, runs/signoff_top.rst); the
 bench, coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants`
 at commit 231bf42 (the RTL as frozen at 4f84659). Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock
 gates, 5% derates (10% on the register files) and 30 ps setup uncertainty. Figures after the clock tree come from the
@@ -34,22 +36,22 @@ flow's own repair reports, not from sign-off.
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | `kite_zs` variant `eco2`, sign-off: +20.8 ps (the routed base -23.6 ps); `kite_fe` routed, sign-off: -25.9 ps (output setup -35.8 ps), ECO not yet run; the top -43.3 ps after the tree on the partitions' clock-tree views, not routed | runs/signoff_partitions.rst, runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
-| hold at FF, 5 ps uncertainty | `kite_zs` variant `eco2`, sign-off: +9.99 ps (base +6.7 ps); `kite_fe` routed, sign-off: -13.0 ps (262 endpoints); the top +9.98 ps after the tree | same |
+| core clock 1.06 GHz (0.943 ns) | `kite_zs` variant `eco2`, sign-off: +20.8 ps (the routed base -23.6 ps); `kite_fe` routed, sign-off: -25.9 ps (output setup -35.8 ps), its ECO round unfinished; the top routed, sign-off on views: -23.1 ps (16 endpoints, `rp3_valid` into a clock gate); flat: -79.4 ps at a port | runs/signoff_partitions.rst, runs/flow_partitions.rst, runs/flow_kite_zc_route.rst |
+| hold at FF, 5 ps uncertainty | `kite_zs` variant `eco2`, sign-off: +9.99 ps (base +6.7 ps); `kite_fe` routed, sign-off: -13.0 ps (262 endpoints); the top routed, sign-off on views: -18.1 ps at FF and -22.4 ps at SS (port inputs); flat: -87.6 ps at FF, -129.6 ps at SS | same, runs/signoff_top.rst |
 | about 19,000 cells per slice | 25,315 at synthesis (`LANES` = 8) | signoff of `kite_zs`, runs/cell_counts.rst |
 | about 19,000 cells in the fill/evict partition | 40,777 at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
 | utilization 56% in both partitions | `kite_zs` 62.7% routed, `eco2` (check-final fails it, 56 +- 2); `kite_fe` 61.1% routed (fails) | runs/signoff_partitions.rst |
-| SLVT at most 28% of cells | `kite_zs` 0.99% routed (362 of 36,444 cells, `eco2`); `kite_fe` 0.68% routed (396 of 58,646 cells) | check-final |
-| die outline about 1.6:1 | 417.1 x 263.5 um (1.58:1) | runs/flow_kite_zc_place.rst |
-| channels between partitions at most 10 um | 9.342, 5.130 and 5.0 um | flow/kite_zc/outline.mk |
+| SLVT at most 28% of cells | `kite_zs` 0.99% routed (362 of 36,444 cells, `eco2`); `kite_fe` 0.68% routed (396 of 58,646 cells); the top 3.44% (1,212 of 35,219) | check-final |
+| die outline about 1.6:1 | 417.096 x 263.520 um (1.583:1) | check-final of the routed top |
+| channels between partitions at most 10 um | 9 gaps, widest 9.34 um | check-final of the routed top |
 | 68 macros: per slice 8 + 2 + 5, fill/evict 8 | 68, placed R0/MY | placement checks |
 | protocol models pass | 19 runs, 16 seeded faults each caught | `make model` |
 | mutants 26 of 30 (all), 14 of 20 (control) | 26 of 30, 18 of 20 (passed) | signoff mutants of `kite_zc` |
 | coverage 90% of lines and branches | 99.2% of lines, 99.1% of branches (passed) | signoff coverage of `kite_zc` |
 | global route without overflow | `kite_zs` 0 (c0b647d), `kite_fe` 0 (f29d99d), the top 0 (32423ff) | runs/ |
-| hold buffers under 10% of cell area | `kite_zs` routed 7.65% (5,342 buffers, `eco2`); `kite_fe` routed 5.69% (7,078 buffers) | check-final |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` variant `eco2`, `SIGNOFF OPEN`: setup and hold as above in both modes, no pin over 150 ps transition (worst 149.7 ps at SS), clock-pin slew 44.8 ps at TT (limit 60), DRC 0, LVS and equivalence pass, IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power); `kite_fe` base, `SIGNOFF FAIL`: 0 router markers, DRC 0, LVS and equivalence pass, bench, gatesim 20 of 20, coverage, mutants and power pass, 138 pins over 150 ps at SS (worst 425 ps), clock-pin slew 34.5 ps, IR drop 1.37% VDD and 1.35% VSS (pending rows for slack, transition and IR); the top not routed | runs/signoff_partitions.rst |
+| hold buffers under 10% of cell area | `kite_zs` routed 7.65% (5,342 buffers, `eco2`); `kite_fe` routed 5.69% (7,078 buffers); the top 2.80% (1,852 buffers) | check-final |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | `kite_zs` variant `eco2`, `SIGNOFF OPEN`: setup and hold as above in both modes, no pin over 150 ps transition (worst 149.7 ps at SS), clock-pin slew 44.8 ps at TT (limit 60), DRC 0, LVS and equivalence pass, IR drop 2.02% VDD and 3.00% VSS (limit 1%; pending: the limit adds the macro figure to the register files' Liberty power); `kite_fe` base, `SIGNOFF FAIL`: 0 router markers, DRC 0, LVS and equivalence pass, bench, gatesim 20 of 20, coverage, mutants and power pass, 138 pins over 150 ps at SS (worst 425 ps), clock-pin slew 34.5 ps, IR drop 1.37% VDD and 1.35% VSS (0.60% and 0.58% with the requirements' macro figure; pending rows for slack, transition and IR); the top routed with 0 violations, `SIGNOFF FAIL` (18 checks pass): 410 pins over 150 ps at SS, port skew 49.2 ps (limit 47.2), IR drop 11.07% and 13.73% (limit 2%; the project's strap check reads 0.76% and 1.98% with the requirements' macro powers), 3 LVS shorts and 76 DRC markers in the north slices' south band, where the top was routed to the slices' clock-tree views | runs/signoff_partitions.rst, runs/signoff_top.rst |
 
 ## Status
 
