@@ -79,6 +79,12 @@ Closed:
 - The top's global route: FastRoute took the top routing layer M7 as blocked over every partition; global
   routing now runs to M8 at zero capacity, and the top routes globally with no overflow (runs/flow_kite_zc_route.rst
   run 4).
+- Issue 3, the first full pass: every level has a routed database with no router violation and a GDS, `signoff
+  run` has run in both modes at every level (records in runs/signoff_partitions.rst and runs/signoff_top.rst,
+  figures in runs/signoff.csv), flat timing of the assembled block has run at SS and FF, every level's scan
+  chains shift on its final netlist (the top's 24 chains with the partitions' final netlists), check-final passes
+  at the top, and the RTL freeze stands. The top routed in 1 h 47 min on 11 threads (0 violations after 8
+  passes), and its GDS holds the slice's `eco2` and the fill/evict partition's `base` layouts.
 - Mutants 26 of 30 and 18 of 20, lines 99.2%, branches 99.1%; scan in the partitions' functional mode.
 - The specification's flush-walk rate and credit round trips now state what the RTL does, traced edge by edge
   and measured by bench probes (not committed): the flush walk 6 cycles a set and 4.5 cycles a dirty line; `in`
@@ -96,19 +102,30 @@ Open:
   signed off in both modes: DRC, LVS, equivalence, bench, gatesim, coverage, mutants, power, clocks and routing
   pass; setup misses by 25.9 ps (output setup 35.8 ps), hold by 13.0 ps at FF (262 endpoints, most into register
   files' write-data pins), 138 pins are over 150 ps at SS, and the IR drop reads 1.37% and 1.35% against 1% with
-  sign-off's macro power (each on a pending row). Its ECO round (`make eco-kite_fe`), with the transition steps
-  that cleared the slice's transition misses, is next; utilization is 61.1% against 56 +- 2%. Its 4 scan chains
-  shift on the final netlist. Its worst path after the tree had been the W ready input's load select into the AXI W output
-  register, a repair item (the specification, section RTL freeze).
-- The top is not routed: its detailed route on the 0-overflow global route reached 50% of its first pass in 41.9
-  minutes on 5 threads beside the partitions' runs (three attempts, each stopped), so it needs the machine alone. The top
-  has no GDS and no sign-off, and flat timing has not run; its views are the partitions' clock-tree views, and
-  the top's tree was balanced to them, so its hold is to be read again on the routed partitions' views.
+  sign-off's macro power, 0.60% and 0.58% with the requirements' (each on a pending row). Its ECO round (`make
+  eco-kite_fe`) now repairs on full routes (966 cells added, 1.56%), but its detailed route stopped at a pin
+  without an access point (DRT-1231) in its third pass after 3 hours and had to start again, which did not fit
+  this session; the `eco` variant does not exist yet. Utilization is 61.1% against 56 +- 2%. Its worst path after
+  the tree had been the W ready input's load select into the AXI W output register, a repair item (the
+  specification, section RTL freeze).
+- The top's sign-off (`SIGNOFF FAIL`, 18 of 29 checks pass; runs/signoff_top.rst). Its layout was made with the
+  partitions' clock-tree views, whose obstructions start 1 um inside a slice's south edge, where the routed slice
+  has its own wires: the top's wires there give 3 LVS shorts, 76 DRC markers and 12 LEF differences. The ECO
+  stage now gives each partition's master its sign-off view's obstructions, and its detailed route clears them;
+  rebuilding the top on the routed views is the lasting fix. Setup misses by 23.1 ps and hold by 22.4 ps at port
+  paths, 410 pins are over 150 ps, the port skew is 49.2 ps against 47.2 ps, and the IR drop reads 11.07% and
+  13.73% against 2% (the project's strap check: 0.76% and 1.98% with the requirements' macro powers). The
+  structure, crossing and shift-mode misses of that run were in the configuration and the constraints and are
+  fixed (runs/signoff_top.rst).
+- Flat timing reads worse than the views: hold -129.6 ps at SS and -87.6 ps at FF at ports (their budgets follow
+  all registers' mean clock arrival, which the partitions change), and -94.1 ps at SS on a slice's result register
+  into the top's result queue, where the views' worst hold miss is -22.4 ps; the top's tree was balanced to the
+  partitions' clock-tree views.
 - The fill/evict partition's repair at global route (flow 69422dc) turned setup from -65.2 ps into -449.4 ps; the
   cause is not found, and it skips that repair.
 - Every level is above its cell estimate: the slice by 33%, the fill/evict partition by 115% and the top by 95%.
   The extra cells are storage and timing copies, not padding (runs/cell_counts.rst).
-- DR-11 and DR-18 wait for the routed top (DR-12 passed at global route).
+- DR-11 and DR-18 stay open on the IR figures above (DR-12 passed at global route).
 - The protocol models' counterexamples are written out as step sequences, and the bench drives the same
   collisions at full size, but no bench case follows a counterexample trace step by step yet.
 - The flow's stage inputs: `mk/flow.mk` and each level's configuration are inputs of the floorplan stage, so a
