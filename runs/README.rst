@@ -55,6 +55,7 @@ record                      level     stage      WNS ps      TNS ps       WNS at
 ``signoff_partitions`` eco  kite_zs   routed     +9.8        0            --        --         -6.8    0       -- / 5,093.1      --
 ``signoff_partitions`` eco2 kite_zs   routed     +20.8       0            --        --         +9.99   0       36,444 / 5,095.2  62.7%
 ``signoff_partitions`` fe   kite_fe   routed     -35.8       --           --        0          -13.0   0       58,646 / 9,066.8  61.1%
+``signoff_top`` base        kite_zc   routed     -23.1       -138         --        0          -18.1   76      35,219 / 4,823.0  --
 ==========================  ========  =========  ==========  ===========  ========  =========  ======  ======  ================  ======
 
 The top's utilization is not a target: its core holds the partitions, and its own cells sit in the strip
