@@ -154,9 +154,10 @@ level off), OpenROAD-flow-scripts at `$FLOW_HOME` with the asap7 platform, OpenR
 | `make -f mk/flow.mk place-all` | synthesis, floorplan, scan and global placement of every level, partitions first |
 | `make -f mk/flow.mk grt-LEVEL` | a level through global route alone, to judge a run before detailed routing |
 | `make -f mk/flow.mk final-LEVEL` | a level through clock tree, routing and GDS (the top on its partitions' routed views; give the top `ADDITIONAL_GDS` with the partitions' GDS files, as `make signoff` does) |
-| `make signoff` | every level to GDS, `signoff run` of each level (both modes) and the project's own checks (hours) |
+| `make signoff` | every level to GDS with the ECO rounds that sign-off reads (slice `eco2`, fill/evict `eco`, top `eco`), `signoff run` of each level (both modes) and the project's own checks (hours) |
+| `make ir-strap-share` | the project's check of the top's M7 strap drop with each partition's current spread over its area (requirements' macro powers) |
 | `make scan-sim`, `make reset-sim`, `make reset-sim-registers` | the scan shift simulation of every chain, the four-state reset simulation, and the same with every register file starting random or all-ones |
 | `make -f mk/flow.mk check-final-LEVEL`, `flat-timing` | the final checks of a routed level, and flat timing of the assembled block |
-| `make eco-LEVEL` | the timing and transition ECO of a routed level into the `eco` variant, with its report and GDS; `ECO_FROM=eco ECO_VARIANT=eco2` runs a second round from the first, `ECO_TRIAL=1` runs the transition steps alone and writes nothing; `signoff run signoff/LEVEL.toml -D variant=eco2` signs a variant off |
+| `make eco-LEVEL` | the timing and transition ECO of a routed level into the `eco` variant, with its report and GDS; `ECO_FROM=eco ECO_VARIANT=eco2` runs a second round from the first, `ECO_TRIAL=1` runs the transition steps alone and writes nothing; `signoff run signoff/LEVEL.toml -D variant=eco2` signs a variant off; the top's round is timed on its partitions' sign-off views and takes their obstructions (`signoff run signoff/kite_zc.toml -D top_variant=eco`) |
 | `make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=base`, `eco` or `eco2` | a partition's timing and layout views for the top's sign-off, from its final database (`signoff run signoff/kite_zc.toml -D zs_variant=eco2` takes the slice's second ECO layout) |
 | `make -f mk/flow.mk picture-LEVEL` | the picture of a routed level (routing and supply grid, macro outlines) |
