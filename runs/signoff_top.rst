@@ -81,14 +81,28 @@ Flat timing of the assembled block
 corner a session. The first runs stopped on a missing technology and on the flattened hierarchy (the partitions'
 parasitics need their instances), and now link the hierarchy (``link_design -hier``).
 
-===========================  =================  =================  ==============================
-corner                       setup WNS          hold WNS           sign-off on views (same run)
-===========================  =================  =================  ==============================
-SS                           -79.4 ps           -129.6 ps          setup -23.1 ps, hold -22.4 ps
-FF                           +167.7 ps          -87.6 ps           hold -18.1 ps
-===========================  =================  =================  ==============================
+===========  ==============  ==============  ====================  ====================  ==========================
+corner       setup WNS       hold WNS        setup, register to    hold, register to     sign-off on views (same
+                                             register              register              run)
+===========  ==============  ==============  ====================  ====================  ==========================
+SS           -79.4 ps        -129.6 ps       -25.9 ps              -94.1 ps              setup -23.1, hold -22.4 ps
+FF           +167.7 ps       -87.6 ps        +328.5 ps             -87.6 ps              hold -18.1 ps
+===========  ==============  ==============  ====================  ====================  ==========================
 
 The worst flat paths are port paths. The constraints place each port's delay at the clock arrival of the
 register nearest the mean of all registers' arrivals; with the partitions flattened in, that register is a
 slice's (``u_zs0/u_fill.beat_q[84]``, 727 ps at SS), so the top's own port registers, whose tree is 757 to 865 ps
-deep, see different budgets than on views. The flat run now also reports register-to-register paths alone.
+deep, see other budgets than on views. Register to register, the worst setup path is the fill/evict partition's
+own (``u_read.pick_slot_q[0]`` to ``u_read.u_address.lookup_x_q[10]``, -25.9 ps, as in that partition's own
+sign-off), and the worst hold paths run from a slice's result registers into the top's result queue::
+
+    slow  max    -25.86 ps  u_fe/u_read.pick_slot_q[0] -> u_fe/u_read.u_address.lookup_x_q[10]
+    slow  max    -13.61 ps  gen_input[1].u_input.entry_valid[0] -> gen_crossbar[2].u_port.in_qp[32]
+    slow  min    -94.07 ps  u_zs0/u_result.res_mask[6] -> gen_result[0].u_queue.arrival[6]
+    slow  min    -82.53 ps  u_zs0/u_result.res_qid[4] -> gen_result[0].u_queue.arrival[12]
+    fast  min    -87.55 ps  u_zs0/u_result.res_mask[6] -> gen_result[0].u_queue.arrival[6]
+
+On that path the slice's register sees its clock at 607 ps and the top's queue register at 873 ps (SS). The top's
+tree was balanced to the slices' clock-tree views, and the views' worst hold miss is -22.4 ps, so the
+views do not carry this skew; the cause is not yet found. The flat run's first figures picked the first path
+group's path, not the worst; the script now sorts by slack.
