@@ -81,9 +81,9 @@ puts $out "\nregister to register"
 close $out
 report_checks -path_delay max -from $registers_from -to $registers_to -group_path_count 5 -endpoint_path_count 1 >> $report
 report_checks -path_delay min -from $registers_from -to $registers_to -group_path_count 5 -endpoint_path_count 1 >> $report
-set paths [find_timing_paths -path_delay max -from $registers_from -to $registers_to]
+set paths [find_timing_paths -path_delay max -from $registers_from -to $registers_to -sort_by_slack]
 set setup_internal [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : "none"}]
-set paths [find_timing_paths -path_delay min -from $registers_from -to $registers_to]
+set paths [find_timing_paths -path_delay min -from $registers_from -to $registers_to -sort_by_slack]
 set hold_internal [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : "none"}]
 puts "flat_timing: $corner: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps;\
  register to register setup $setup_internal ps, hold $hold_internal ps"

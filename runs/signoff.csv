@@ -15,6 +15,23 @@ kite_fe,setup_slack_ns,-0.035771
 kite_fe,synth_cells,40769
 kite_fe,timed_endpoints,42541
 kite_fe,wire_length_um,529413
+kite_zc,bench_cycles,3445
+kite_zc,bench_hit_latency_cycles,9
+kite_zc,bench_hit_pixels_per_cycle,32
+kite_zc,bench_random_pixels_per_cycle,20.92
+kite_zc,cell_area_um2,4823.02
+kite_zc,core_area_um2,108448
+kite_zc,die_area_um2,109913
+kite_zc,excepted_endpoints,4879
+kite_zc,exceptions,17
+kite_zc,hold_slack_ns,-0.022392
+kite_zc,max_delays_ns,0.943
+kite_zc,period_ns,0.943
+kite_zc,power_mw,457.731
+kite_zc,setup_slack_ns,-1.96355
+kite_zc,synth_cells,23424
+kite_zc,timed_endpoints,22139
+kite_zc,wire_length_um,636177
 kite_zs,bench_cycles,3445
 kite_zs,bench_hit_latency_cycles,9
 kite_zs,bench_hit_pixels_per_cycle,32
