@@ -73,6 +73,16 @@ Causes, each read from the reports:
   The VSS figure is set by the die's south 40 um, which the assumed chip M8 VSS straps (first at 40 um) feed
   from one end only. The check fails with the sign-off's powers, as it must, and on a partition of zero size.
 
+The fixes were checked on the same layout (commit ``217068f``)::
+
+    signoff run signoff/kite_zc.toml -D zs_variant=eco2 --only structure,crossings -j 2 --out build/signoff/kite_zc_cfg
+    signoff run signoff/kite_zc.toml -D zs_variant=eco2 --only slack,constrained -j 4 --out build/signoff/kite_zc_sdc
+
+Structure and crossings pass 7 of 7 each, and constrained 19 of 19. Slack passes 35 of 42 items: the shift mode's
+setup misses are gone, and the func setup miss and the six hold misses (both modes, three corners) stand on the
+``kite_zc:slack`` row, so the check reads open. An early run of the top (``--early`` on its synthesized netlist)
+with the new constraints passes its constraint checks.
+
 Flat timing of the assembled block
 ----------------------------------
 
