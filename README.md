@@ -133,8 +133,9 @@ Open:
   view files by date.
 
 Nothing is signed off: no level has a SIGNOFF PASS. The slice (variant `eco2`) reads SIGNOFF OPEN, open only on
-its IR pending row; the fill/evict partition (`base`) and the top (`base`) read SIGNOFF FAIL, with every failed
-check on a pending row. The top's ECO round (`make eco-kite_zc`, variant `eco`) was in its detailed route at this
+its IR pending row; the fill/evict partition (`base`) and the top (`base`) read SIGNOFF FAIL. Every check that still
+fails on them stands on a pending row; the top's structure, crossing and constraint misses were fixed after its
+run and pass on its layout. The top's ECO round (`make eco-kite_zc`, variant `eco`) was in its detailed route at this
 landing and has no sign-off yet.
 
 
