@@ -116,3 +116,37 @@ On that path the slice's register sees its clock at 607 ps and the top's queue r
 tree was balanced to the slices' clock-tree views, and the views' worst hold miss is -22.4 ps, so the
 views do not carry this skew; the cause is not yet found. The flat run's first figures picked the first path
 group's path, not the worst; the script now sorts by slack.
+
+The top's ECO round (variant ``eco``)
+-------------------------------------
+
+The round ran on the routed top with the partitions' sign-off views (commit ``afd6b6a``)::
+
+    make -f mk/flow.mk -f mk/eco.mk eco-kite_zc FLOW_THREADS=10 \
+      ADDITIONAL_GDS="build/flow/kite_zs/results/asap7/kite_zs/eco2/6_final.gds build/flow/kite_fe/results/asap7/kite_fe/base/6_final.gds"
+
+Its timing before the repair matched the sign-off run (setup -23.6 ps, hold -22.1 ps at SS and -20.1 ps at FF,
+410 and 188 slew misses). Two earlier starts were stopped: the first routed the changed nets without the top's
+global-route range to M8, so its routes over the partitions on M7 overflowed and the incremental route ran for
+over 30 minutes on one thread; the second placed repeaters at the centre of a partition, since a block's pin was
+taken at its cell's centre. Both are fixed.
+
+==================================================  ============================================
+step                                                result
+==================================================  ============================================
+partitions' obstructions                            12 a partition added from the sign-off views
+transition steps                                    113 drivers resized, 175 repeaters
+clock leaves                                        2 leaves over 75 ps at SS split
+repair_design                                       28 resized, 4 buffers, 71 nets
+setup repair (20 ps margin)                         95 resized, 2 buffers; estimate -25.1 ps against the
+                                                    margin, at the clock gate of ``gen_input[3]`` entry 1
+hold repair (10 ps margin)                          421 buffers; estimate +10.0 ps
+changes                                             604 cells added (1.49%), 235 resized (0.58%), none
+                                                    moved
+detailed route, violations after each pass          6,387, 1,460, 935, 529, and 524 at half of the fifth
+                                                    (about 10 to 30 minutes a pass on 10 threads)
+==================================================  ============================================
+
+The first pass's 6,387 violations include the top's wires inside the slices' south band, now under the added
+obstructions. The route was still running at this record and stops with the session; the ``eco`` variant has no
+database yet. The setup miss at the clock gate is a port path (``rp3_valid``) that the repair could not close.
