@@ -134,7 +134,7 @@ taken at its cell's centre. Both are fixed.
 ==================================================  ============================================
 step                                                result
 ==================================================  ============================================
-partitions' obstructions                            12 a partition added from the sign-off views
+partitions' obstructions                            12 rectangles each, from the sign-off views
 transition steps                                    113 drivers resized, 175 repeaters
 clock leaves                                        2 leaves over 75 ps at SS split
 repair_design                                       28 resized, 4 buffers, 71 nets
