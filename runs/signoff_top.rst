@@ -143,12 +143,12 @@ setup repair (20 ps margin)                         95 resized, 2 buffers; estim
 hold repair (10 ps margin)                          421 buffers; estimate +10.0 ps
 changes                                             604 cells added (1.49%), 235 resized (0.58%), none
                                                     moved
-detailed route, violations after each pass          6,387, 1,460, 935, 529 and 510 (35 to 6 minutes a
-                                                    pass on 10 threads)
+detailed route, violations after each pass          6,387, 1,460, 935, 529, 510, 505 and 503 (35 to 6
+                                                    minutes a pass on 10 threads)
 ==================================================  ============================================
 
 The first pass's 6,387 violations include the top's wires inside the slices' south band, now under the added
-obstructions. From the fourth pass on the count stayed near 500 (529, then 510); no slice pin lies in the band, so
+obstructions. From the fourth pass on the count stayed near 500 (529, 510, 505, 503); no slice pin lies in the band, so
 the likely cause is the 4.8 um channel between the slice rows, whose wires the band's obstructions push out, and
-the router's marker report, written at the end of the route, is to confirm it. The route was in its sixth pass at
-this record and stops with the session; the ``eco`` variant has no database yet. The setup miss at the clock gate is a port path (``rp3_valid``) that the repair could not close.
+the router's marker report, written at the end of the route, is to confirm it. The route was stopped in its eighth
+pass, since it no longer converged, and the ``eco`` variant has no database. The setup miss at the clock gate is a port path (``rp3_valid``) that the repair could not close.

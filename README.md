@@ -135,8 +135,9 @@ Open:
 Nothing is signed off: no level has a SIGNOFF PASS. The slice (variant `eco2`) reads SIGNOFF OPEN, open only on
 its IR pending row; the fill/evict partition (`base`) and the top (`base`) read SIGNOFF FAIL. Every check that still
 fails on them stands on a pending row; the top's structure, crossing and constraint misses were fixed after its
-run and pass on its layout. The top's ECO round (`make eco-kite_zc`, variant `eco`) was in its detailed route at this
-landing and has no sign-off yet.
+run and pass on its layout. The top's ECO round (`make eco-kite_zc`, variant `eco`) repaired hold and transition on its
+estimates, but its detailed route stalled near 500 violations after its fourth pass and was stopped, so it has
+no database or sign-off.
 
 
 ## Tools
