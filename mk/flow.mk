@@ -151,15 +151,22 @@ $(addprefix power-sources-,$(FLOW_LEVELS)): power-sources-%: floorplan-%
 # Views of a partition for the top, one corner a session, so that no view takes another's delays. They
 # come from the routed database; FLOW_VIEW_SOURCE=4_cts or 3_place lets the top start on the clock-tree or
 # placed partitions.
+# A routed partition enters the top as the variant that its sign-off reads (its last repair round), so that the
+# top's flow, its ECO stage and its sign-off time the same partition.
 FLOW_VIEW_SOURCE ?= 6_final
+FLOW_VIEW_VARIANT_kite_zs ?= eco2
+FLOW_VIEW_VARIANT_kite_fe ?= eco
+flow_view_variant = $(if $(filter 6_final,$(FLOW_VIEW_SOURCE)),$(FLOW_VIEW_VARIANT_$(1)),base)
 FLOW_VIEW_CORNERS := WC:slow BC:fast TC:typ
 flow_views = $(FLOW_BUILD)/$(1)/views/$(1).lef $(foreach view,$(FLOW_VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(lastword $(subst :, ,$(view))).lib)
-flow_view = $(call orfs,$(1),run CORNERS= CORNER=$(firstword $(subst :, ,$(2))) \
+flow_view = $(call orfs,$(1),run FLOW_VARIANT=$(call flow_view_variant,$(1)) CORNERS= CORNER=$(firstword $(subst :, ,$(2))) \
   KITE_VIEW_CORNER=$(lastword $(subst :, ,$(2))) KITE_VIEW_DIR=$(abspath $(FLOW_BUILD)/$(1)/views) \
   KITE_ABSTRACT_SOURCE=$(FLOW_VIEW_SOURCE) RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(lastword $(subst :, ,$(2))))
 
 define flow_abstract
-$(call flow_views,$(1)) &: $(call flow_results,$(1))/$(FLOW_VIEW_SOURCE).odb
+$(call flow_views,$(1)) &: $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_view_variant,$(1))/$(FLOW_VIEW_SOURCE).odb
+	mkdir -p $(FLOW_BUILD)/$(1)/views
+	echo $(call flow_view_variant,$(1)) $(FLOW_VIEW_SOURCE) > $(FLOW_BUILD)/$(1)/views/variant
 	$(foreach view,$(FLOW_VIEW_CORNERS),$(call flow_view,$(1),$(view)) && ) true
 
 abstract-$(1): $(call flow_views,$(1))

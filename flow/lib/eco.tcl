@@ -119,6 +119,198 @@ proc kite_eco_clock_leaves {} {
   puts "eco: $count clock leaves split"
 }
 
+# Port registers whose clock arrives far from the mean at the slow corner. The specification holds the
+# registers on port paths within 5% of the period of the mean clock arrival at every corner (47.15 ps at
+# 943 ps), and the slow corner spreads most. Two causes were read on the repaired partitions (flow ab5c1e3):
+# - late: in the slice the 16-leaf branch net of one register-tree buffer spans 35 um, its far leaf's input
+#   slew is 131 ps and the net adds 42 ps of wire delay and 16 ps of leaf delay, so 17 fd_data input
+#   registers are clocked 52 ps after the mean. The buffer whose output net adds the most wire delay to a late
+#   register moves to the centre of that net's loads, where the same net spans less than half as far.
+# - early: in the fill/evict partition one clock gate's subtree (the 63 link registers of slice 0) has fewer
+#   buffers than the rest and is clocked 52 ps before the mean. The gate's output gets tree buffers in series,
+#   one per 30 ps that the subtree is early (a BUFx8 between two tree buffers takes 30 to 33 ps at the slow
+#   corner on these trees), rounded to the nearest count.
+# A trunk net of two or three loads feeds whole halves of the tree, and moving its driver would shift one half
+# against the other, so only branch nets of four loads or more are shortened. Registers within 40 ps of the
+# mean are left as they are. The repair and the route after this step time the
+# new wires; sign-off reads the result.
+proc kite_eco_clock_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return $driver
+}
+
+proc kite_eco_port_registers {} {
+  set registers [dict create]
+  foreach reg [all_registers -cells] {
+    dict set registers [get_full_name $reg] 1
+  }
+  set found [dict create]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1} {
+      continue
+    }
+    set cell [get_full_name $cell]
+    if {[dict exists $registers $cell] && [get_property $pin lib_pin_name] ni {SE SI}} {
+      dict set found $cell 1
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1} {
+      continue
+    }
+    set cell [get_full_name $cell]
+    if {[dict exists $registers $cell]} {
+      dict set found $cell 1
+    }
+  }
+  return [dict keys $found]
+}
+
+proc kite_eco_port_skew {} {
+  set target 40.0
+  set per_buffer 30.0
+  set corner [lindex $::env(CORNERS) 0]
+  set mean [mean_clock_arrival clk $corner]
+  set latencies [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set time [expr {[sta::time_sta_ui [dict get $corners $corner]]}]
+    dict set latencies [sta::get_full_name [$pin instance]] $time
+  }
+  set block [ord::get_db_block]
+  set late_drivers [dict create]
+  set early_gates [dict create]
+  set late 0
+  set early 0
+  set registers [kite_eco_port_registers]
+  foreach name $registers {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    # the register's latency midway between its early and late arrival at the slow corner, as the port
+    # budgets take it
+    if {![dict exists $latencies $name]} {
+      continue
+    }
+    set offset [expr {[dict get $latencies $name] - $mean}]
+    if {$offset > $target} {
+      incr late
+      # walk up the tree and take the net with the most wire delay
+      set load $clock_pin
+      set worst_wire 0.0
+      set worst_driver ""
+      for {set depth 0} {$depth < 30} {incr depth} {
+        set driver [kite_eco_clock_driver $load]
+        if {$driver eq ""} {
+          break
+        }
+        set wire [expr {[get_property $load arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+        set cell [get_cells -of_objects $driver]
+        set function [get_name [get_lib_cells -of_objects $cell]]
+        if {$wire > $worst_wire && [string match BUF* $function]} {
+          set worst_wire $wire
+          set worst_driver [[sta::sta_to_db_inst $cell] getName]
+        }
+        set load [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+      }
+      if {$worst_driver ne "" && $worst_wire > 15.0 &&
+          [llength [[[[[ord::get_db_block] findInst $worst_driver] findITerm Y] getNet] getITerms]] > 4} {
+        dict set late_drivers $worst_driver $worst_wire
+      }
+    } elseif {$offset < -$target} {
+      incr early
+      # the nearest clock gate above the register
+      set load $clock_pin
+      for {set depth 0} {$depth < 30} {incr depth} {
+        set driver [kite_eco_clock_driver $load]
+        if {$driver eq ""} {
+          break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_name [get_lib_cells -of_objects $cell]]]} {
+          set gate [[sta::sta_to_db_inst $cell] getName]
+          if {![dict exists $early_gates $gate] || [dict get $early_gates $gate] > $offset} {
+            dict set early_gates $gate $offset
+          }
+          break
+        }
+        set load [get_pins -of_objects $cell -filter "direction==input"]
+        set load [lindex $load 0]
+      }
+    }
+  }
+  puts [format "eco: port skew: %d port registers, mean clock arrival %.1f ps at the %s corner, %d over %.0f ps late and %d over %.0f ps early" \
+    [llength $registers] $mean $corner $late $target $early $target]
+  dict for {name wire} $late_drivers {
+    set inst [$block findInst $name]
+    set x 0
+    set y 0
+    set n 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      incr n
+    }
+    set old [$inst getLocation]
+    set x [expr {$x / $n}]
+    set y [expr {$y / $n}]
+    # off the blocks: from the centre, step back towards the old place until no block covers it
+    for {set step 0} {$step < 50 && [kite_eco_over_block $x $y]} {incr step} {
+      set x [expr {$x + ([lindex $old 0] - $x) / 8}]
+      set y [expr {$y + ([lindex $old 1] - $y) / 8}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "eco: port skew: %s adds %.1f ps of wire delay to a late register; moved from (%.1f, %.1f) towards the centre of its %d loads, to (%.1f, %.1f) um" \
+      $name $wire [expr {[lindex $old 0] / 1000.0}] [expr {[lindex $old 1] / 1000.0}] $n \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  set master [[ord::get_db] findMaster $::env(KITE_MACRO_CLOCK_BUFFER)]
+  dict for {name offset} $early_gates {
+    set gate [$block findInst $name]
+    set count [expr {round(-$offset / $per_buffer)}]
+    set gclk [$gate findITerm GCLK]
+    set location [$gate getLocation]
+    for {set i 0} {$i < $count} {incr i} {
+      set net [$gclk getNet]
+      set index [kite_eco_free_index kite_eco_clock_delay]
+      set buffer [odb::dbInst_create $block $master kite_eco_clock_delay_$index]
+      set feed [odb::dbNet_create $block kite_eco_clock_delay_net_$index]
+      $feed setSigType CLOCK
+      $gclk disconnect
+      $gclk connect $feed
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "eco: port skew: the registers under %s are clocked up to %.1f ps before the mean; %d clock buffers follow the gate" \
+      $name [expr {-$offset}] $count]
+  }
+}
+
 # Input pins of data nets over the transition limit at the slow corner, timed with the routed level's
 # extracted parasitics, as a dictionary from each pin's net (the timer's object) to its pins (clock nets have
 # their own step). The resizer's own repair estimates a net from its global route,
@@ -583,6 +775,7 @@ if {![grt::have_routes]} {
 est::set_parasitics_src detailed_routing
 if {!$revision} {
   kite_eco_clock_leaves
+  kite_eco_port_skew
 }
 # On a level routed globally again from its detailed wires (a second round), the resizer stopped once with
 # RSZ-0074, a net whose global route reached one of its two pins. The transition steps above have repaired the
