@@ -65,14 +65,16 @@ signoff:
 # puts each partition's current at one node). Powers at the workload with the requirements' macro figures: a
 # slice 6.7 mW of logic (its sign-off: 112.5 mW, register files 105.8 mW) and 18.2 mW of register files (8 x 1.5,
 # 5 x 1.0, 2 x 0.6 mW); the fill/evict partition 12.2 mW of logic (67.2 mW less 8 register files at 6.85 to 6.91
-# mW) and 8 x 1.0 mW; the top's strip 8.0 mW (the top's sign-off: 458 mW less 4 x 112.5 mW). Outline, partition
-# boxes and straps from flow/kite_zc and flow/power.mk; M7 0.401 ohm per square and V6 8.2 ohm a cut as the
-# sign-off's IR run takes them. The first VDD strap lies at x = 3.348 um, VSS half a pitch east of it.
-IR_SHARE := --die 417.096:263.5 --strap-pitch $(KITE_M7_PITCH) --width $(KITE_M7_WIDTH) --feed-pitch $(KITE_M8_PITCH) \
+# mW) and 8 x 1.0 mW; the top's strip 8.0 mW (the top's sign-off: 458 mW less 4 x 112.5 mW). Outline and
+# partition boxes of the top's floorplan at 56% (its 2_floorplan.odb, flow 791c422), straps and the M8 feed
+# offsets from flow/power.mk; M7 0.401 ohm per square and V6 8.2 ohm a cut as the sign-off's IR run takes them.
+# On that floorplan it reads 0.68% on VDD and 0.73% on VSS against 2.0%. The first VDD strap lies at x = 3.348
+# um, VSS half a pitch east of it.
+IR_SHARE := --die 449.496:272.430 --strap-pitch $(KITE_M7_PITCH) --width $(KITE_M7_WIDTH) --feed-pitch $(KITE_M8_PITCH) \
   --ohms 0.401 --via-ohms 8.2 --cuts 2 --m6-pitch 5.4 --volts 0.63 --limit 2.0 \
-  --load u_zs0:1.080:153.738:106.626:202.206:24.9 --load u_zs1:263.358:416.016:106.626:202.206:24.9 \
-  --load u_zs2:1.080:153.738:6.210:101.790:24.9 --load u_zs3:263.358:416.016:6.210:101.790:24.9 \
-  --load u_fe:163.080:258.228:6.210:202.500:20.2 --load strip:0.5:416.5:202.5:263.0:8.0
+  --load u_zs0:1.080:168.102:113.682:211.422:24.9 --load u_zs1:281.394:448.416:113.682:211.422:24.9 \
+  --load u_zs2:1.080:168.102:6.210:103.950:24.9 --load u_zs3:281.394:448.416:6.210:103.950:24.9 \
+  --load u_fe:173.880:273.132:6.210:211.410:20.2 --load strip:0.5:449.0:211.422:271.930:8.0
 .PHONY: ir-strap-share
 ir-strap-share:
 	python3 flow/ir_strap_share.py --net VDD --strap-offset 3.348 --feed-offset $(KITE_M8_VDD_OFFSET) $(IR_SHARE)
