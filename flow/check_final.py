@@ -96,6 +96,10 @@ class FinalChecker(place.Checker):
                 candidates.append((gap, other, low, high))
         candidates.sort(key=lambda item: item[0])
 
+        # A partition further off faces this side only along a stretch that no nearer one covers. Where that
+        # stretch is shorter than a channel's mouth (the top's upper slices end 12 nm above the fill/evict
+        # partition, since each is snapped to its own rows), it is no channel of its own.
+        mouth = CHANNEL_LIMIT * self.dbu
         open_stretches = [(start, end)]
         found = []
         for gap, other, low, high in candidates:
@@ -103,7 +107,8 @@ class FinalChecker(place.Checker):
             covered = False
             for first, last in open_stretches:
                 if low < last and high > first:
-                    covered = True
+                    if not found or min(last, high) - max(first, low) > mouth:
+                        covered = True
                     if first < low:
                         remaining.append((first, low))
                     if high < last:
@@ -116,7 +121,6 @@ class FinalChecker(place.Checker):
 
         # A stretch between two neighbours, or one shorter than the limit, is the mouth of a channel that
         # crosses; that channel is measured between its own partitions.
-        mouth = CHANNEL_LIMIT * self.dbu
         facing_core = [(first, last) for first, last in open_stretches
                        if last - first > mouth and (first == start or last == end)]
         if facing_core and to_core != 0:

@@ -75,9 +75,10 @@ proc kite_eco_unroute {net} {
 # 100.7 ps) read 78.3 to 112.0 ps at SS, and the next pin read 54.6 ps at TT and 71.3 ps at SS, so a pin over
 # 75 ps at the slow corner is taken as over the limit. They sit at the far ends of long leaf nets (a BUFx8
 # driving 5 to 7 pins), so each such net gets a clock buffer at the centre of its slow pins, which then
-# drives those pins alone. The repair after this step times the new leaf's delay.
+# drives those pins alone. The repair after this step times the new leaf's delay. On the slice's third round
+# (eco3) one pin read 62.0 ps at TT with less than 75 ps at the slow corner, so the limit is 70 ps.
 proc kite_eco_clock_leaves {} {
-  set limit 75.0
+  set limit 70.0
   set slow_pins {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -309,6 +310,94 @@ proc kite_eco_port_skew {} {
     puts [format "eco: port skew: the registers under %s are clocked up to %.1f ps before the mean; %d clock buffers follow the gate" \
       $name [expr {-$offset}] $count]
   }
+}
+
+# Hold buffers on paths that miss setup. On the slice's third round (eco3) the port-skew step clocked 44
+# fd_data input registers 30 to 40 ps earlier: their setup at the slow corner fell to -12.3 ps while their hold
+# at the fast corner gained about 20 ps, and each of those input paths still carries the three hold buffers
+# (BUFx2, 26 to 32 ps each at the slow corner) that the first rounds gave it against the later clock. Along the
+# worst path of each setup miss, hold buffers (the resizer names them hold*) are taken out one at a time, each
+# joining its loads to its input net, while the endpoint's hold slack at the fast corner, less the buffer's
+# own fast delay, stays at the flow's hold margin or above, and until the buffers' slow delays cover the miss.
+proc kite_eco_hold_room {margin} {
+  set block [ord::get_db_block]
+  set removed 0
+  set paths 0
+  # The misses are read in full before any change. The hold buffers are found by tracing back from the
+  # endpoint through the chain of buffers that feeds it.
+  # Any further query frees the timer's path objects (a second one stopped the session), so the endpoints
+  # and their slacks are read first.
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  set misses {}
+  foreach end $ends {
+    lassign $end endpoint slack
+    set hold [get_property [get_pins $endpoint] slack_min]
+    if {![string is double -strict $hold]} {
+      continue
+    }
+    set candidates {}
+    set load [get_pins $endpoint]
+    for {set depth 0} {$depth < 20} {incr depth} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if {![string match BUF* [get_name [get_lib_cells -of_objects $cell]]]} {
+        break
+      }
+      set input [get_pins -of_objects $cell -filter "direction==input"]
+      set name [get_full_name $cell]
+      if {[string match hold* $name]} {
+        lappend candidates [list $name \
+          [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}] \
+          [expr {[get_property $driver arrival_min_rise] - [get_property $input arrival_min_rise]}]]
+      }
+      set load $input
+    }
+    lappend misses [list $endpoint $slack $hold $candidates]
+  }
+  foreach miss $misses {
+    lassign $miss endpoint slack hold candidates
+    set gained 0.0
+    set taken 0
+    foreach candidate $candidates {
+      lassign $candidate name slow fast
+      if {$slack + $gained >= 0 || $hold - $fast < $margin} {
+        break
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+        continue
+      }
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      set gained [expr {$gained + $slow}]
+      set hold [expr {$hold - $fast}]
+      incr taken
+    }
+    if {$taken > 0} {
+      incr removed $taken
+      incr paths
+      puts [format "eco: hold room: %s misses setup by %.1f ps; %d hold buffers out, %.1f ps back, hold %.1f ps left" \
+        $endpoint [expr {-$slack}] $taken $gained $hold]
+    }
+  }
+  puts "eco: hold room: $removed hold buffers taken out of $paths setup paths"
 }
 
 # Input pins of data nets over the transition limit at the slow corner, timed with the routed level's
@@ -774,6 +863,7 @@ if {![grt::have_routes]} {
 }
 est::set_parasitics_src detailed_routing
 if {!$revision} {
+  kite_eco_hold_room $::env(HOLD_SLACK_MARGIN)
   kite_eco_clock_leaves
   kite_eco_port_skew
 }
