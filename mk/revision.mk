@@ -10,7 +10,8 @@ revb_sdc = $(abspath constraints/$(1)_revb_$(2).sdc)
 revb_view_dir = $(FLOW_BUILD)/$(1)/revb_views
 revb_views = $(call revb_view_dir,$(1))/$(1).lef \
   $(foreach view,$(FLOW_VIEW_CORNERS),$(call revb_view_dir,$(1))/$(1)_$(lastword $(subst :, ,$(view))).lib)
-REVB_BLOCK_GDS = $(abspath $(call revb_results,kite_zs)/6_final.gds $(call revb_results,kite_fe)/6_final.gds)
+# the partitions' GDS enter the top's merge as copies with their via cells renamed (flow/partition_gds.py)
+REVB_BLOCK_GDS = $(abspath $(call revb_results,kite_zs)/6_final_merge.gds $(call revb_results,kite_fe)/6_final_merge.gds)
 
 .PHONY: $(addprefix revb-,$(FLOW_LEVELS)) $(addprefix revb-views-,kite_zs kite_fe)
 
@@ -23,6 +24,7 @@ revb-$(1): $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(REVB_FROM)/6_final.odb $(if $
 	$(if $(REVB_TRIAL),@grep -q '^eco: trial: ' $(call revb_log,$(1)) || { echo "revb-$(1): the revision's trial did not finish"; exit 1; },
 	@grep -q '^eco: wrote ' $(call revb_log,$(1)) || { echo "revb-$(1): the revision's ECO script did not finish"; exit 1; }
 	cp $(call revb_results,$(1))/6_1_fill.sdc $(call revb_results,$(1))/6_final.sdc
+	$(if $(filter kite_zc,$(1)),$(MAKE) --no-print-directory $(REVB_BLOCK_GDS))
 	$(call orfs,$(1),FLOW_VARIANT=revb $(if $(filter kite_zc,$(1)),ADDITIONAL_GDS="$(REVB_BLOCK_GDS)") do-6_report do-gds))
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call revb_level,$(level))))

@@ -33,15 +33,21 @@ test-early: test-flow
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ZS_VARIANT := $(FLOW_VIEW_VARIANT_kite_zs)
 SIGNOFF_FE_VARIANT := $(FLOW_VIEW_VARIANT_kite_fe)
-signoff_gds = $(abspath build/flow/$(1)/results/asap7/$(1)/$(2)/6_final.gds)
+signoff_gds = $(abspath build/flow/$(1)/results/asap7/$(1)/$(2)/6_final_merge.gds)
 # The top's GDS holds each partition's GDS (ORFS merges ADDITIONAL_GDS into it), from the variant that the
-# top's sign-off reads; without them the merge stops on the partitions' empty cells.
+# top's sign-off reads; without them the merge stops on the partitions' empty cells. Each enters as a copy whose
+# via cells carry the partition's name (flow/partition_gds.py), since the merge joins cells of one name and
+# the partitions' via cells of one name differ.
+$(abspath build/flow)/%/6_final_merge.gds: $(abspath build/flow)/%/6_final.gds
+	klayout -zz -r flow/partition_gds.py -rd input=$< -rd output=$@ -rd top=$(firstword $(subst /, ,$*))
+
 TOP_BLOCK_GDS ?= $(call signoff_gds,kite_zs,$(SIGNOFF_ZS_VARIANT)) $(call signoff_gds,kite_fe,$(SIGNOFF_FE_VARIANT))
 signoff:
 	$(MAKE) --no-print-directory final-kite_zs final-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_zs FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco ECO_VARIANT=eco2 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory $(TOP_BLOCK_GDS)
 	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS) ADDITIONAL_GDS="$(TOP_BLOCK_GDS)"
 	$(MAKE) --no-print-directory signoff-views-kite_zs SIGNOFF_VIEW_VARIANT=$(SIGNOFF_ZS_VARIANT)
 	$(MAKE) --no-print-directory signoff-views-kite_fe SIGNOFF_VIEW_VARIANT=$(SIGNOFF_FE_VARIANT)
