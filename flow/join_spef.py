@@ -289,7 +289,12 @@ def node_ids(net, net_token, spef):
 
 
 class Joiner:
-    def __init__(self, top_path, instances):
+    def __init__(self, top_path, instances, connected=None):
+        # connected: the (instance, pin) pairs that the top's layout wires, or None. With it, a partition port
+        # that the top leaves unconnected keeps its net inside the partition instead of stopping the join.
+        self.connected = connected
+        self.open_ports = set()
+        self.open_nets = {}
         self.top = Spef(top_path)
         self.files = {}
         self.instances = []
@@ -385,10 +390,16 @@ class Joiner:
         if missing:
             raise SpefError(f"{top.path}: no top net reaches {', '.join(missing)}")
         for instance, partition in self.instances:
+            self.open_nets[instance] = {}
             for port, inner in partition.net_of_port.items():
-                if (instance, port) not in self.joins:
-                    raise SpefError(f"{partition.spef.path}: port {port} of {instance} has no matching top pin"
-                                    f" in {top.path}")
+                if (instance, port) in self.joins:
+                    continue
+                if self.connected is not None and (unescape(instance), port) not in self.connected:
+                    self.open_ports.add((instance, port))
+                    self.open_nets[instance][inner.name] = port
+                    continue
+                raise SpefError(f"{partition.spef.path}: port {port} of {instance} has no matching top pin"
+                                f" in {top.path}")
 
     # node names of the joined file
 
@@ -418,9 +429,14 @@ class Joiner:
     def partition_node(self, instance, partition, token, where):
         prefix, suffix = split_node(token, partition.spef.delimiter)
         if suffix is None:
-            return self.join_node((instance, unescape(partition.spef.resolve(token, where))), where)
+            port = unescape(partition.spef.resolve(token, where))
+            if (instance, port) in self.open_ports:
+                # an open port becomes one more node of its own net inside the partition
+                inner = partition.net_of_port[port]
+                return f"{self.partition_name(instance, inner.name)}{self.top.delimiter}{inner.node_ids + 1}"
+            return self.join_node((instance, port), where)
         inner = partition.port_nets.get(prefix)
-        if inner is not None and suffix.isdigit():
+        if inner is not None and suffix.isdigit() and prefix not in self.open_nets[instance]:
             if int(suffix) > inner.node_ids:
                 raise SpefError(f"{where}: node {token} lies beyond its net's own nodes")
             net, offset = self.attached[(instance, prefix)]
@@ -466,7 +482,7 @@ class Joiner:
                 for instance, partition in self.instances:
                     print(f"join_spef: writing {instance} ({partition.spef.design})", flush=True)
                     for net in partition.spef.nets():
-                        if net.name not in partition.port_nets:
+                        if net.name not in partition.port_nets or net.name in self.open_nets[instance]:
                             self.write_partition(out, instance, partition, net)
                             self.counts["partition"] += 1
         except BaseException:
@@ -495,7 +511,7 @@ class Joiner:
             out.write(f"*{index} {top.name_map[index]}\n")
         for instance, partition in self.instances:
             for index in sorted(partition.spef.name_map):
-                if f"*{index}" not in partition.port_nets:
+                if f"*{index}" not in partition.port_nets or f"*{index}" in self.open_nets[instance]:
                     out.write(f"*{index + self.offsets[instance]} "
                               f"{escape(instance)}{top.divider}{partition.spef.name_map[index]}\n")
         for tokens in top.power_lines:
@@ -603,10 +619,35 @@ class Joiner:
                         for tokens, number in net.resistors])
 
 
+def read_def_pins(path):
+    """The (instance, pin) pairs, unescaped, of the DEF's nets that join two connections or more (a net whose only
+    connection is one partition pin, as the top's netlist keeps for an unused output, joins nothing)."""
+    pairs = set()
+    in_nets = False
+    statement = ""
+    with open(path, encoding="ascii", errors="replace") as stream:
+        for line in stream:
+            if not in_nets:
+                in_nets = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                return pairs
+            statement += line
+            if ";" not in line:
+                continue
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0])
+            statement = ""
+            if len(connections) >= 2:
+                pairs.update((unescape(instance), unescape(pin)) for instance, pin in connections if instance != "PIN")
+    raise SpefError(f"{path}: no complete NETS section")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True, type=Path, help="the top's SPEF")
     parser.add_argument("--out", required=True, type=Path, help="joined SPEF")
+    parser.add_argument("--top-def", type=Path, help="the top's DEF: a partition pin that none of its nets"
+                        " reaches is taken as open, and its partition net is kept whole")
     parser.add_argument("instances", nargs="+", metavar="INSTANCE=SPEF", help="a partition instance and its SPEF")
     args = parser.parse_args()
 
@@ -622,7 +663,8 @@ def main():
     # drop an earlier result first, so that a failed run leaves none behind
     try:
         args.out.unlink(missing_ok=True)
-        joiner = Joiner(args.top, instances)
+        connected = read_def_pins(args.top_def) if args.top_def else None
+        joiner = Joiner(args.top, instances, connected)
         joiner.write(args.out)
     except (SpefError, OSError, UnicodeDecodeError) as error:
         sys.exit(f"join_spef: FAIL: {error}")
@@ -632,6 +674,10 @@ def main():
                  if pin not in dict(joiner.instances)[instance].net_of_port]
     if open_pins:
         print(f"join_spef: {len(open_pins)} partition pins have no partition net: {' '.join(open_pins[:10])}")
+    if joiner.open_ports:
+        names = sorted(f"{instance}/{port}" for instance, port in joiner.open_ports)
+        print(f"join_spef: {len(names)} partition ports that the top's DEF leaves unconnected keep their partition"
+              f" nets: {' '.join(names[:10])}")
     print(f"join_spef: {joiner.counts['joined']} top nets joined at {len(joiner.joins)} partition pins,"
           f" {joiner.counts['top']} top nets and {joiner.counts['partition']} partition nets kept; wrote {args.out}")
 

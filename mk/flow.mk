@@ -125,7 +125,8 @@ $(addprefix picture-,$(FLOW_LEVELS)): picture-%:
 # A partition enters as the variant whose views the top's sign-off reads (the variant file that `make
 # signoff-views-LEVEL` writes), the top as its ECO variant where it has one, else base. The parasitics of all
 # levels are joined into one file first, so that a net crossing a partition edge keeps the top's wire and the
-# partition's behind the pin.
+# partition's behind the pin; a partition pin that the top's DEF leaves unconnected (the AXI address's tied low
+# bits) keeps its partition net whole.
 FLAT_PARTITIONS := u_zs0:kite_zs u_zs1:kite_zs u_zs2:kite_zs u_zs3:kite_zs u_fe:kite_fe
 flat_top_variant = $(if $(wildcard $(FLOW_BUILD)/kite_zc/results/asap7/kite_zc/eco/6_final.v),eco,base)
 flat_chosen = $(wildcard $(FLOW_BUILD)/$(1)/signoff_views/variant)
@@ -133,7 +134,8 @@ flat_variant = $(if $(filter kite_zc,$(1)),$(flat_top_variant),$(or $(strip $(if
 flat_spef = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flat_variant,$(1))/6_final.spef
 flat-timing:
 	mkdir -p $(FLOW_BUILD)/flat
-	python3 flow/join_spef.py --top $(call flat_spef,kite_zc) --out $(FLOW_BUILD)/flat/kite_zc.spef \
+	python3 flow/join_spef.py --top $(call flat_spef,kite_zc) --top-def $(basename $(call flat_spef,kite_zc)).def \
+	  --out $(FLOW_BUILD)/flat/kite_zc.spef \
 	  $(foreach partition,$(FLAT_PARTITIONS),$(firstword $(subst :, ,$(partition)))=$(call flat_spef,$(lastword $(subst :, ,$(partition)))))
 	$(foreach corner,WC:slow BC:fast,$(call orfs,kite_zc,run CORNERS= CORNER=$(firstword $(subst :, ,$(corner))) \
 	  KITE_RESULTS=$(abspath $(FLOW_BUILD)) KITE_REPORT=$(abspath $(FLOW_BUILD)/flat/$(lastword $(subst :, ,$(corner))).rpt) \

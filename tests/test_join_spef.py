@@ -98,9 +98,10 @@ def chain(net, start, end):
     return paths.get(end, (None, []))
 
 
-def join(top, partition, out):
-    return subprocess.run([sys.executable, str(JOINER), "--top", str(top), "--out", str(out), f"u_zs0={partition}"],
-                          capture_output=True, text=True)
+def join(top, partition, out, top_def=None):
+    extra = ["--top-def", str(top_def)] if top_def else []
+    return subprocess.run([sys.executable, str(JOINER), "--top", str(top), "--out", str(out), *extra,
+                           f"u_zs0={partition}"], capture_output=True, text=True)
 
 
 def check_edge_net(nets, name, driver, load, total, ohms, join_ff, partition_port):
@@ -206,6 +207,45 @@ def run_refusals(case):
             check(not out.exists(), f"no joined file is left after {text}")
 
 
+def run_open_port(case):
+    """A partition port that the top's DEF leaves unconnected keeps its partition net; one that the DEF wires and
+    the top's parasitics lack still stops the join."""
+    top = (case / "kite_zc.spef").read_text()
+    partition = (case / "kite_zs.spef").read_text()
+    clock_net = re.search(r"\*D_NET \*2 .*?\*END\n", top, re.S).group(0)
+    top_open = top.replace(clock_net, "").replace("6 *3:2 *6:clk 1.0\n", "")
+    open_def = ("NETS 2 ;\n- zs0_res_mask[0] ( u_zs0 res_mask[0] ) ( res_q_reg D ) ;\n"
+                "- clk_zs0 ( u_zs0 clk ) ;\nEND NETS\n")
+    wired_def = ("NETS 2 ;\n- zs0_res_mask[0] ( u_zs0 res_mask[0] ) ( res_q_reg D ) ;\n"
+                 "- clk_zs0 ( u_clkroot Y )\n  ( u_zs0 clk ) + USE CLOCK ;\nEND NETS\n")
+    with tempfile.TemporaryDirectory() as scratch:
+        top_path = Path(scratch) / "kite_zc.spef"
+        partition_path = Path(scratch) / "kite_zs.spef"
+        def_path = Path(scratch) / "kite_zc.def"
+        out = Path(scratch) / "joined.spef"
+        top_path.write_text(top_open)
+        partition_path.write_text(partition)
+        def_path.write_text(open_def)
+        result = join(top_path, partition_path, out, def_path)
+        check(result.returncode == 0 and "u_zs0/clk" in result.stdout,
+              f"joiner keeps the partition net of a port that the DEF leaves open: exit {result.returncode},"
+              f" '{result.stderr.strip()}'")
+        if result.returncode == 0:
+            _, nets = read_spef(out)
+            inner = nets.get("u_zs0/clk", {"total": 0.0, "res": [], "conn": [], "ground": {}})
+            check(near(inner["total"], 1.2) and sorted(ohms for _, _, ohms in inner["res"]) == [10.0, 20.0],
+                  f"u_zs0/clk is the partition's clock net whole: {inner['total']:.4g} fF,"
+                  f" {sorted(ohms for _, _, ohms in inner['res'])} ohm")
+            check("u_zs0/clk:2" in inner["ground"] and not any(
+                node.startswith("u_zs0:") for net in nets.values() for node in net["ground"]),
+                "the open port is a node of its own net, and no u_zs0: pin is left")
+        def_path.write_text(wired_def)
+        out.unlink(missing_ok=True)
+        result = join(top_path, partition_path, out, def_path)
+        check(result.returncode != 0 and "port clk of u_zs0 has no matching top pin" in result.stderr,
+              f"joiner refuses a port that the DEF wires and the top's parasitics lack: exit {result.returncode}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--case", type=Path, default=CASE, help="folder with kite_zc.spef and kite_zs.spef")
@@ -213,6 +253,7 @@ def main():
 
     run_checks(args.case)
     run_refusals(args.case)
+    run_open_port(args.case)
     if failures:
         print(f"test_join_spef: FAIL, {len(failures)} checks failed")
         sys.exit(1)
