@@ -18,31 +18,31 @@ kite_zc,bench_cycles,3445
 kite_zc,bench_hit_latency_cycles,9
 kite_zc,bench_hit_pixels_per_cycle,32
 kite_zc,bench_random_pixels_per_cycle,20.92
-kite_zc,cell_area_um2,4823.02
-kite_zc,core_area_um2,108448
-kite_zc,die_area_um2,109913
-kite_zc,excepted_endpoints,4879
+kite_zc,cell_area_um2,5036.14
+kite_zc,core_area_um2,120902
+kite_zc,die_area_um2,122456
+kite_zc,excepted_endpoints,4871
 kite_zc,exceptions,17
-kite_zc,hold_slack_ns,-0.022392
+kite_zc,hold_slack_ns,-0.024233
 kite_zc,max_delays_ns,0.943
 kite_zc,period_ns,0.943
-kite_zc,power_mw,457.731
-kite_zc,setup_slack_ns,-1.96355
+kite_zc,power_mw,8.33868
+kite_zc,setup_slack_ns,-0.092925
 kite_zc,synth_cells,23424
 kite_zc,timed_endpoints,22139
-kite_zc,wire_length_um,636177
+kite_zc,wire_length_um,675629
 kite_zs,bench_cycles,3445
 kite_zs,bench_hit_latency_cycles,9
 kite_zs,bench_hit_pixels_per_cycle,32
 kite_zs,bench_random_pixels_per_cycle,20.92
-kite_zs,cell_area_um2,5176
+kite_zs,cell_area_um2,5177.34
 kite_zs,core_area_um2,15757.5
 kite_zs,die_area_um2,16324.7
 kite_zs,excepted_endpoints,6388
 kite_zs,exceptions,4
-kite_zs,hold_slack_ns,-0.002275
+kite_zs,hold_slack_ns,0.001139
 kite_zs,period_ns,0.943
-kite_zs,setup_slack_ns,0.015497
+kite_zs,setup_slack_ns,-0.012345
 kite_zs,synth_cells,25315
 kite_zs,timed_endpoints,23360
-kite_zs,wire_length_um,321088
+kite_zs,wire_length_um,321049

@@ -93,14 +93,14 @@ change). 78 of those open nets' names are not found by the timer (STA-1650, tied
 The 4,426 unannotated drivers are the tree builder's dummy loads, unused register-file outputs, tie cells and one
 input port, none with a load.
 
-==========================================  ==================  ==================  ==================
-figure                                      top sign-off (views) flat, SS          flat, FF
-==========================================  ==================  ==================  ==================
-setup WNS                                   -92.9 ps (SS)       -77.5 ps            +100.6 ps
-hold WNS, all paths                         -24.2 ps (SS),      -91.0 ps            -29.5 ps
+==========================================  ======================  ==================  ==================
+figure                                      top sign-off (views)    flat, SS            flat, FF
+==========================================  ======================  ==================  ==================
+setup WNS                                   -92.9 ps (SS)           -77.5 ps            +100.6 ps
+hold WNS, all paths                         -24.2 ps (SS),          -91.0 ps            -29.5 ps
                                             -10.6 ps (FF)
-hold WNS, register to register              (in the views)      +10.8 ps            -20.4 ps
-==========================================  ==================  ==================  ==================
+hold WNS, register to register              (in the views)          +10.8 ps            -20.4 ps
+==========================================  ======================  ==================  ==================
 
 - Register to register, the -94.1 ps of the 62.7% top (slices' result registers into the top's queue) is gone:
   the views now come from the routed partitions. The FF miss of -20.4 ps runs from the fill/evict partition's

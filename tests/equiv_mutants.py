@@ -20,6 +20,16 @@ PACKAGE = ["rtl/pkg/kite_pkg.sv"]
 CLOCK_GATE = ["tests/equiv_icg.sv", "rtl/common/kite_clock_gate.sv"]
 TIMEOUT_S = 300
 
+RELEASE_ORDER = ["rtl/zs/kite_zs_credit_count.sv", "rtl/fe/kite_fe_queue.sv", "rtl/fe/kite_fe_credit_return.sv",
+                 "rtl/fe/kite_fe_slice_link.sv", "rtl/fe/kite_fe_prefix_or.sv", "rtl/fe/kite_fe_encode.sv",
+                 "rtl/fe/kite_fe_first_set.sv", "rtl/fe/kite_fe_round_robin.sv", "rtl/fe/kite_fe_allocate.sv",
+                 "rtl/fe/kite_fe_release.sv", "tests/equiv_release_view.sv"]
+DEPTH_RELEASE = 16
+
+DELIVERY = ["rtl/zs/kite_zs_pkg.sv", "rtl/zs/kite_zs_credit_return.sv", "rtl/zs/kite_zs_fill.sv",
+            "rtl/fe/kite_fe_prefix_or.sv", "rtl/fe/kite_fe_encode.sv", "rtl/fe/kite_fe_first_set.sv",
+            "rtl/fe/kite_fe_round_robin.sv", "rtl/fe/kite_fe_deliver.sv", "tests/equiv_deliver_view.sv"]
+
 CHECKS = [
     {
         "name": "input_head",
@@ -34,6 +44,47 @@ CHECKS = [
                     "end else if (head ? remain[0] : remain[1]) begin\n      head_next = head;"),
         # every state of the two entries, head and ready is reached within 3 cycles of reset
         "depth": 8,
+    },
+    {
+        "name": "release_head_evict",
+        "mutant": "u_fe.u_release: 'head_evict[pick]' stuck at 1 in 'found && release_dirty[pick] && head_evict[pick]'",
+        "top": "release_view",
+        "files": PACKAGE + CLOCK_GATE + RELEASE_ORDER,
+        "changed": "rtl/fe/kite_fe_release.sv",
+        "equivalent": ("assign write = found && release_dirty[pick] && head_evict[pick];",
+                       "assign write = found && release_dirty[pick] && 1'b1;"),
+        # only eviction-only releases are written: a control that loses the data of a fill's dirty victim
+        "control": ("assign write = found && release_dirty[pick] && head_evict[pick];",
+                    "assign write = found && release_dirty[pick] && pick_id[SLOT_W];"),
+        "depth": DEPTH_RELEASE,
+        "engine": "abc",
+    },
+    {
+        "name": "release_dirty",
+        "mutant": "u_fe.u_release: 'release_dirty[pick]' stuck at 1 in 'found && release_dirty[pick] && head_evict[pick]'",
+        "top": "release_view",
+        "files": PACKAGE + CLOCK_GATE + RELEASE_ORDER,
+        "changed": "rtl/fe/kite_fe_release.sv",
+        "equivalent": ("assign write = found && release_dirty[pick] && head_evict[pick];",
+                       "assign write = found && 1'b1 && head_evict[pick];"),
+        # only fills' victims are written: a control that loses the data of a flush's eviction-only request
+        "control": ("assign write = found && release_dirty[pick] && head_evict[pick];",
+                    "assign write = found && !pick_id[SLOT_W] && head_evict[pick];"),
+        "depth": DEPTH_RELEASE,
+        "engine": "abc",
+    },
+    {
+        "name": "deliver_room",
+        "mutant": "u_fe.u_deliver: slice 2 compared with 0 in 'slot_slice == 2'(s)' of line_room",
+        "top": "deliver_view",
+        "files": PACKAGE + CLOCK_GATE + DELIVERY,
+        "changed": "rtl/fe/kite_fe_deliver.sv",
+        "equivalent": ("      if (first_q && slot_slice == 2'(s)) begin",
+                       "      if (first_q && slot_slice == ((s == 2) ? 2'd0 : 2'(s))) begin"),
+        # the line in delivery is a candidate again in its upper beat's cycle: a control that sends a line twice
+        "control": ("!((first_q || second_q) && slot_onehot_q[f])", "!(second_q && slot_onehot_q[f])"),
+        "depth": 22,
+        "engine": "abc",
     },
 ]
 
@@ -63,27 +114,7 @@ def read_block(files, top, name):
     ])
 
 
-def run_pair(check, kind, folder):
-    """Prove the design against one variant; return True when proved, False on a counterexample."""
-    gold = [os.path.join(ROOT, name) for name in check["files"]]
-    gate = write_variant(check, kind, folder)
-    script = "\n".join([
-        read_block(gold, check["top"], "gold"),
-        read_block(gate, check["top"], "gate"),
-        "design -reset",
-        "design -copy-from gold -as gold gold",
-        "design -copy-from gate -as gate gate",
-        "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter",
-        "hierarchy -top miter",
-        # gated clocks and the gate's latch are kept as logic of the sampled clock
-        "clk2fflogic",
-        "opt -fast",
-        "stat",
-        # the clock falls and rises in turn, two time steps a cycle; held in reset for the first cycle
-        f"sat -seq {2 * check['depth']} -prove-asserts -set-init-zero -verify-no-timeout -timeout {TIMEOUT_S} "
-        + " ".join(f"-set-at {step} in_clk {step % 2}" for step in range(1, 2 * check["depth"] + 1))
-        + f" -dump_vcd {kind}_trace.vcd",
-    ]) + "\n"
+def run_yosys(script, folder, kind):
     script_path = os.path.join(folder, f"{kind}.ys")
     with open(script_path, "w") as handle:
         handle.write(script)
@@ -91,12 +122,120 @@ def run_pair(check, kind, folder):
     with open(log_path, "w") as log:
         subprocess.run(["yosys", "-q", "-l", log_path + ".full", "-s", script_path], cwd=folder, stdout=log,
                        stderr=subprocess.STDOUT)
-    text = open(log_path + ".full").read()
+    return open(log_path + ".full").read()
+
+
+def miter_script(check, kind, folder, assertions):
+    gold = [os.path.join(ROOT, name) for name in check["files"]]
+    gate = write_variant(check, kind, folder)
+    return [
+        read_block(gold, check["top"], "gold"),
+        read_block(gate, check["top"], "gate"),
+        "design -reset",
+        "design -copy-from gold -as gold gold",
+        "design -copy-from gate -as gate gate",
+        "miter -equiv -flatten" + (" -make_assert" if assertions else "") + " -ignore_gold_x gold gate miter",
+        "hierarchy -top miter",
+        # gated clocks and the gate's latch are kept as logic of the sampled clock
+        "clk2fflogic",
+    ]
+
+
+def run_sat(check, kind, folder):
+    """Yosys's SAT solver over the miter; True when proved, False on a counterexample."""
+    script = "\n".join(miter_script(check, kind, folder, True) + [
+        "opt -fast",
+        "stat",
+        # the clock falls and rises in turn, two time steps a cycle; held in reset for the first cycle
+        f"sat -seq {2 * check['depth']} -prove-asserts -set-init-zero -verify-no-timeout -timeout {TIMEOUT_S} "
+        + " ".join(f"-set-at {step} in_clk {step % 2}" for step in range(1, 2 * check["depth"] + 1))
+        + f" -dump_vcd {kind}_trace.vcd",
+    ]) + "\n"
+    text = run_yosys(script, folder, kind)
     if "SAT proof finished - no model found: SUCCESS!" in text:
-        return True
+        return True, ""
     if "SAT proof finished - model found: FAIL!" in text:
-        return False
-    return None
+        return False, ""
+    return None, ""
+
+
+def clocked_wrapper(ports):
+    """Verilog top that drives the miter's clock from a register that toggles in every time step."""
+    lines = ["module equiv_clocked ("]
+    names = [name for name in ports if name != "in_clk"]
+    for index, name in enumerate(names):
+        direction, width = ports[name]
+        separator = "," if index + 1 < len(names) else ""
+        lines.append(f"  {direction} [{width - 1}:0] {name}{separator}")
+    lines += [
+        ");",
+        "  reg clock;",
+        "  initial clock = 1'b0;",
+        "  always @($global_clock) clock <= !clock;",
+        "  miter u_miter (",
+        "    .in_clk (clock)," if "in_clk" in ports else "",
+    ]
+    lines += [f"    .{name} ({name}){',' if index + 1 < len(names) else ''}" for index, name in enumerate(names)]
+    lines += ["  );", "endmodule", ""]
+    return "\n".join(line for line in lines if line)
+
+
+def run_abc(check, kind, folder):
+    """ABC over the miter as an AIG: signal correspondence, bounded model checking of the check's depth, then PDR
+    for every depth. The clock rises in every second time step from the first, as in the sat runs. Returns True
+    when the bound is proved and False on a counterexample, with a note of what PDR found."""
+    script = "\n".join(miter_script(check, kind, folder, False)[:-1] + [
+        f"write_rtlil {kind}_miter.il",
+        f"write_json {kind}_miter.json",
+    ]) + "\n"
+    run_yosys(script, folder, kind + "_miter")
+    import json
+    with open(os.path.join(folder, f"{kind}_miter.json")) as handle:
+        module = json.load(handle)["modules"]["miter"]
+    ports = {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
+    with open(os.path.join(folder, f"{kind}_clocked.v"), "w") as handle:
+        handle.write(clocked_wrapper(ports))
+    script = "\n".join([
+        f"read_rtlil {kind}_miter.il",
+        f"read_verilog -formal {kind}_clocked.v",
+        "hierarchy -top equiv_clocked",
+        "proc",
+        "flatten",
+        # gated clocks and the gate's latch are kept as logic of the sampled clock
+        "clk2fflogic",
+        # every register starts at zero, as in the sat runs; the views hold their blocks in reset in cycle 1
+        "setundef -zero -init",
+        "opt -fast",
+        "techmap",
+        "opt -fast",
+        "aigmap",
+        "opt_clean",
+        "stat",
+        f"write_aiger -zinit {kind}.aig",
+    ]) + "\n"
+    run_yosys(script, folder, kind)
+    frames = 2 * check["depth"] + 1
+    commands = (f"read_aiger {kind}.aig; print_stats; &get; &scorr; &put; print_stats; "
+                f"bmc3 -F {frames} -T {TIMEOUT_S}; read_aiger {kind}.aig; &get; &scorr; &put; pdr -T {TIMEOUT_S}")
+    log_path = os.path.join(folder, f"{kind}.abc.log")
+    with open(log_path, "w") as log:
+        subprocess.run(["yosys-abc", "-c", commands], cwd=folder, stdout=log, stderr=subprocess.STDOUT)
+    text = open(log_path).read()
+    asserted = re.search(r"was asserted in frame (\d+)", text)
+    if asserted:
+        return False, f"first difference at time step {asserted.group(1)}, cycle {(int(asserted.group(1)) + 1) // 2}"
+    if f"No output asserted in {frames} frames" not in text:
+        return None, "the bounded run did not finish"
+    if "Property proved" in text:
+        return True, "PDR also proves it for every depth"
+    return True, "PDR did not close, so it stays a bounded proof"
+
+
+def run_pair(check, kind, folder):
+    """Prove the design against one variant; return (True when proved, False on a counterexample, note)."""
+    if check.get("engine") == "abc":
+        return run_abc(check, kind, folder)
+    return run_sat(check, kind, folder)
 
 
 def main():
@@ -111,12 +250,12 @@ def main():
         folder = os.path.join(os.path.abspath(arguments.out), check["name"])
         os.makedirs(folder, exist_ok=True)
         print(f"{check['name']}: {check['mutant']}", flush=True)
-        proved = run_pair(check, "equivalent", folder)
-        print(f"  mutant: {'no difference' if proved else 'NOT proved'} within {check['depth']} cycles of reset "
-              f"({folder}/equivalent.log.full)", flush=True)
-        caught = run_pair(check, "control", folder)
-        print(f"  control change: {'counterexample found' if caught is False else 'NO counterexample'} "
-              f"({folder}/control.log.full)", flush=True)
+        proved, note = run_pair(check, "equivalent", folder)
+        print(f"  mutant: {'no difference' if proved else 'NOT proved'} within {check['depth']} cycles of reset"
+              f"{'; ' + note if note else ''} ({folder})", flush=True)
+        caught, note = run_pair(check, "control", folder)
+        print(f"  control change: {'counterexample found' if caught is False else 'NO counterexample'}"
+              f"{'; ' + note if note else ''} ({folder})", flush=True)
         if proved is not True or caught is not False:
             failed += 1
     if failed:
