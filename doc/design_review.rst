@@ -243,7 +243,9 @@ the top level was built on it.
        the integration notes change together, and the top level's IR run is fed at the new crossings.
      - ``make ir-strap-share`` on the outline at 56% (DR-20) and ``signoff run`` ir of ``kite_zc``, both fed at
        the new M8 offsets.
-     - fix made in flow/power.mk and the documents; open: not yet covered by a run
+     - fix made in flow/power.mk and the documents; covered: on the top's floorplan at 56% ``make ir-strap-share``
+       reads 0.68% (VDD) and 0.73% (VSS), and sign-off's IR run of the routed top (run ``kite_zc_base``, the top's
+       own current only) 0.48% and 0.53%; closed
    * - DR-20
      - ``make ir-strap-share`` still models the outline before 56%: a die of 417.096 x 263.5 um, slices 152.658
        um wide at x = 1.08 and 263.358 um, and the fill/evict partition at x = 163.08 um. With a slice's register
@@ -256,7 +258,10 @@ the top level was built on it.
        ``KITE_ZS_DIE``, ``KITE_FE_DIE`` and the channel widths) in the way that the top level's floorplan places
        the partitions, so the model follows every new outline.
      - ``make ir-strap-share`` on the outline at 56%.
-     - open: not yet covered by a run
+     - closed by another fix than the one planned: mk/signoff.mk now holds the die and the partition boxes as the
+       top's 2_floorplan.odb at 56% places them (read from the database, not derived from the settings, so a new
+       outline needs them written again), and ``make ir-strap-share`` reads 0.68% (VDD) and 0.73% (VSS) against
+       2.0%
    * - DR-21
      - Each north-edge signal pin of ``u_zs2`` and ``u_zs3`` is to be reached from its buffer in the strip by one
        vertical M7 wire at the pin's own x. The top level's M7 supply straps are 0.544 um wide every 5.4 um, at
@@ -272,7 +277,9 @@ the top level was built on it.
        congestion map of that channel is read after the top level's global route.
      - Global and detailed route of ``kite_zc`` on the partitions at 56%, with the congestion map of the channel
        between the slice rows.
-     - open: not yet covered by a run
+     - covered in part: the top at 56% routed globally with no overflow on any layer (M7 6.8% of its capacity) and
+       in detail with 0 violations (runs/top_56.rst); the per-gcell map of the channel between the slice rows was
+       not read; open
    * - DR-22
      - The plan gives the south channel as 5.0 um, the channel between the slice rows as 9.72 um and the core
        above the partitions as 60.07 um high. The top level's floorplan snaps each partition to whole rows from
@@ -285,7 +292,8 @@ the top level was built on it.
      - flow/size_outline.py takes the south channel in whole rows (5.13 um), and the specification gives the
        placed figures. No requirement fails, so the outline stays as it is.
      - ``make -f mk/flow.mk check-final-kite_zc``: the channel figures of the placed top level.
-     - open: not yet covered by a run
+     - closed: check-final of the routed top reads 9 gaps, widest 9.73 um (between the slice rows), and the strip at
+       59.93 to 59.94 um (runs/top_56.rst)
 
 The review also recomputed the tag cycle, the hit latency, the data read to write-back latency, the AXI4 path, the
 partition outlines and the hold buffers at the macro pins, and found that they close. The KITE-ZC specification
