@@ -47,6 +47,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-kite_zs FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco ECO_VARIANT=eco2 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-kite_fe ECO_FROM=eco ECO_VARIANT=eco2 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory $(TOP_BLOCK_GDS)
 	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS) ADDITIONAL_GDS="$(TOP_BLOCK_GDS)"
 	$(MAKE) --no-print-directory signoff-views-kite_zs SIGNOFF_VIEW_VARIANT=$(SIGNOFF_ZS_VARIANT)

@@ -112,3 +112,46 @@ the known ``m_axi_wready`` load-select path into ``u_write.u_w.out_data``.
 
 Not done here: sign-off views of these variants, the top on them, flat timing, and the revision B stage on
 signed-off databases (none of the partitions reads SIGNOFF PASS).
+
+Port-skew rounds
+----------------
+
+Both partitions' last misses in clock arrival had one cause each, read from the slow-corner clock paths of the
+repaired layouts (``eco2`` of the slice, ``eco`` of the fill/evict partition):
+
+- slice: the register-tree buffer ``clkbuf_4_10__f_clk_regs`` at (140.8, 39.4) um drove 16 leaf buffers 15 to 35
+  um away; its net carried 33.1 fF, the far leaf's input slew was 131 ps, the net added 42 ps of wire delay and
+  the leaf 16 ps more than its neighbours, so the ``fd_data`` input registers under it were clocked 52 ps after
+  the mean;
+- fill/evict partition: the clock gate of slice 0's link input registers (``g_slice[0].u_link.u_fr_gate``) sits
+  one level higher in the tree than the other links' gates, so its 63 registers were clocked 52 ps before the
+  mean.
+
+flow/lib/eco.tcl now has a port-skew step in the base revision's rounds (commit ``791c422``): it takes the port
+registers and the mean as sign-off does (896 and 3,035 registers, means 332.5 and 395.3 ps, equal to sign-off's),
+moves a tree buffer whose branch net of four loads or more adds over 15 ps of wire delay to a register more than
+40 ps late to the centre of its loads, and puts tree buffers after a clock gate whose registers are more than 40
+ps early, one per 30 ps. The slice's round then gave 44 ``fd_data`` registers their clock 30 to 40 ps earlier and
+their setup went negative while their hold at FF gained about 20 ps; the next round's hold-room step (commit
+``9aa820c``) takes hold buffers out of such setup paths while the fast corner keeps the flow's 10 ps hold margin,
+and splits clock leaves from 70 ps at the slow corner.
+
+==========================================  ==============  ==============  ==============  ==============
+figure                                      ``kite_zs``     ``kite_zs``     ``kite_fe``     ``kite_fe``
+                                            ``eco2``        ``eco3``        ``eco``         ``eco2``
+==========================================  ==============  ==============  ==============  ==============
+round, threads                              ``eco``, 5      ``eco2``, 3     ``base``, 5     ``eco``, 6
+cells added, resized, moved                 44, 108, 0      15, 51, 1       205, 239, 0     102, 109, 0
+round time (mostly detailed route)          52 min          87 min          116 min         124 min
+setup, SS                                   +15.5 ps        -12.3 ps, 44    -0.5 ps, 2      -2.4 ps, 5
+hold, FF                                    -2.3 ps, 3      +1.1 ps         +1.2 ps         +0.8 ps
+pins over 150 ps at SS                      5 (155.8 ps)    0               2 (154.5 ps)    9 (157.7 ps)
+port skew at SS (limit 47.15 ps)            52.4 ps, 17     35.0 ps         52.0 ps, 63     33.8 ps
+clock-pin slew at TT (limit 60 ps)          60.6 ps, 1      62.0 ps, 1      pass            pass
+DRC, LVS, equivalence, gatesim              pass            pass            pass            pass
+==========================================  ==============  ==============  ==============  ==============
+
+Sign-off runs: ``kite_zs_eco3`` (``signoff run signoff/kite_zs.toml -D variant=eco3 --record -j 4``) and
+``kite_fe_eco2`` (``-D variant=eco2 -j 5``). The fill/evict partition's ``eco2`` round lost its last step, its
+final report and GDS, because its script file was edited while it ran; they were made again from its written
+database with ORFS's ``do-6_report do-gds`` of that variant, as mk/eco.mk does after the script.
