@@ -156,7 +156,7 @@ $(addprefix power-sources-,$(FLOW_LEVELS)): power-sources-%: floorplan-%
 # A routed partition enters the top as the variant that its sign-off reads (its last repair round), so that the
 # top's flow, its ECO stage and its sign-off time the same partition.
 FLOW_VIEW_SOURCE ?= 6_final
-FLOW_VIEW_VARIANT_kite_zs ?= eco2
+FLOW_VIEW_VARIANT_kite_zs ?= eco4
 FLOW_VIEW_VARIANT_kite_fe ?= eco2
 flow_view_variant = $(if $(filter 6_final,$(FLOW_VIEW_SOURCE)),$(FLOW_VIEW_VARIANT_$(1)),base)
 FLOW_VIEW_CORNERS := WC:slow BC:fast TC:typ

@@ -151,6 +151,24 @@ clock-pin slew at TT (limit 60 ps)          60.6 ps, 1      62.0 ps, 1      pass
 DRC, LVS, equivalence, gatesim              pass            pass            pass            pass
 ==========================================  ==============  ==============  ==============  ==============
 
+The slice's fourth round, ``eco4`` from ``eco3`` (commit ``9aa820c``, 8 threads, 41 minutes), took 62 hold
+buffers out of the ``fd_data`` setup paths, split one clock leaf and found no port register beyond 40 ps of the
+mean; it added 19 cells, resized 142 and removed 62 of 40,874 (0.5%). Its sign-off (run ``kite_zs_eco4``):
+
+==========================================  ==============================================================
+figure                                      ``kite_zs`` ``eco4``
+==========================================  ==============================================================
+setup, SS                                   +13.7 ps (``fd_data[152]`` into ``u_fill.beat_q[152]``)
+hold, FF                                    +5.0 ps (SS +16.7 ps)
+pins over 150 ps at SS                      0 (worst 149.7 ps)
+port skew at SS (limit 47.15 ps)            35.1 ps, 0 of 896 port registers over
+clock-pin slew at TT (limit 60 ps)          53.5 ps
+utilization                                 56.5%
+DRC, LVS, equivalence, gatesim, bench       pass
+verdict                                     SIGNOFF OPEN: every check passes except power and IR, which
+                                            stand on their 'tool:' rows (sign-off stops on the locked negative macro figures)
+==========================================  ==============================================================
+
 Sign-off runs: ``kite_zs_eco3`` (``signoff run signoff/kite_zs.toml -D variant=eco3 --record -j 4``) and
 ``kite_fe_eco2`` (``-D variant=eco2 -j 5``). The fill/evict partition's ``eco2`` round lost its last step, its
 final report and GDS, because its script file was edited while it ran; they were made again from its written

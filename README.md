@@ -11,49 +11,45 @@ to L2 and writes back dirty victims, with up to 32 fills and 32 evictions outsta
 The hierarchy is the top `kite_zc` with four `kite_zs` slice partitions (15 register-file macros each) and
 one `kite_fe` fill/evict partition (8 macros), 68 macros in all.
 
-![kite_zc routed](runs/kite_zc_routed.png)
+![kite_zc routed at 56%](runs/kite_zc_routed_56.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface at the ports and
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (issue 14 in progress; the partitions' layouts from the flow at commit ab5c1e3 and repair rounds with the ECO script of f78bacd, signed off with signoff 1.6d; runs/partitions_56.rst):** both partitions were rebuilt from synthesis at 56% on a replaced machine and routed with 0 router violations; check-final passes on both (slice 56.4%, fill/evict partition 57.1%). The slice's best layout, variant `eco2`, misses only hold by 2.3 ps at FF (3 `fd_data` inputs), 5 pins over 150 ps (worst 155.8 ps), port skew (52.4 ps against 47.15 ps, 17 registers on one register-tree branch) and clock-pin slew at TT (60.6 ps against 60 ps, 1 pin), besides the power and IR 'tool:' rows. The fill/evict partition's best layout, variant `eco`, misses setup by 0.5 ps at 2 endpoints, 2 pins over 150 ps (worst 154.5 ps) and port skew (52.0 ps, 63 link input registers clocked early), besides the 'tool:' rows; its hold is met. The top has not been rebuilt on the 56% partitions, so its figures below are still those of the previous outline.
+**Status at this landing (issue 14 in progress; figures from the runs named in runs/partitions_56.rst and runs/top_56.rst, flows at commits ab5c1e3 and 791c422, ECO rounds with flow/lib/eco.tcl of 791c422 and 9aa820c, signed off with signoff 1.6d):** the slice's variant `eco4` passes every sign-off check except power and IR, which stand on their 'tool:' rows (setup +13.7 ps, hold +5.0 ps, no pin over 150 ps, port skew 35.1 ps, clock-pin slew 53.5 ps; run `kite_zs_eco4`, SIGNOFF OPEN). The fill/evict partition's variant `eco2` passes its clock checks now (port skew 33.8 ps) and misses setup by 2.4 ps at 5 endpoints and transition at 9 pins (worst 157.7 ps; run `kite_fe_eco2`). The top was rebuilt at 56% on the partitions' routed views (`eco2` and `eco`): routed with 0 violations, check-final passes, LVS and DRC pass once the partitions' via cells are renamed in the GDS merge, IR passes; it misses setup by 92.9 ps, hold by 24.2 ps, 395 pins over 150 ps and port skew (99.2 ps), and its ECO round has not run on it (run `kite_zc_base`). Flat timing ran on these layouts (runs/top_56.rst). No level reads SIGNOFF PASS.
 
 ## Targets and measured results
 
-Figures come from the runs named, each at the commits its record in `runs/` gives. Routed figures of the slice
-come from a clean build of every stage at commit c0b647d, its two ECO rounds (commits 685e4c5 and 2826ee8, the
-second the variant `eco2`) and `signoff run` on each (runs/signoff_partitions.rst); the fill/evict partition's
-from its flow at commit f29d99d, routed and signed off at commit 3e62a81 with the configuration fixes of d8f8d47
-(runs/flow_partitions.rst, runs/signoff_partitions.rst); the top's from its flow at commit 32423ff on the
-partitions' clock-tree views, routed and finished at commit 17bd3d1 and signed off at commit 5b47cc8 with the
-slice's `eco2` and the fill/evict partition's `base` layouts (runs/flow_kite_zc_route.rst, runs/signoff_top.rst); the
-bench, coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants`
-at commit 231bf42 (the RTL as frozen at 4f84659). Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock
-gates, 5% derates (10% on the register files) and 30 ps setup uncertainty. Figures after the clock tree come from the
-flow's own repair reports, not from sign-off.
+Figures come from the runs named, each at the commits its record in `runs/` gives: the partitions at 56% from
+their flows at commit ab5c1e3 and their ECO rounds (runs/partitions_56.rst), the top at 56% from its flow at
+commit 791c422 on the slice's `eco2` and the fill/evict partition's `eco` views (runs/top_56.rst), and the bench,
+coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants` at
+commit 231bf42 (the RTL as frozen at 4f84659); the top's run `kite_zc_base` passed those checks again. Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the register
+files) and 30 ps setup uncertainty. Figures after the clock tree come from the flow's own repair reports, not from
+sign-off.
 
 | target (requirements) | measured | run |
 |---|---|---|
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | at 56%: `kite_zs` variant `eco2`, sign-off: +15.5 ps (base -64.0 ps, `eco` +10.5 ps); `kite_fe` variant `eco`, sign-off: -0.5 ps (2 endpoints, `m_axi_wready` into the W output register; base -32.9 ps, the link outputs no longer miss); the top (previous outline) routed, sign-off on views: -23.1 ps; flat: -79.4 ps at a port | runs/partitions_56.rst; the top: runs/flow_kite_zc_route.rst |
-| hold at FF, 5 ps uncertainty | at 56%: `kite_zs` `eco2`, sign-off: -2.3 ps (3 endpoints, `fd_data` inputs into `u_fill.beat_q`; base +4.8 ps, `eco` -1.4 ps); `kite_fe` `eco`, sign-off: +1.2 ps (base -0.3 ps, 1 endpoint); the top (previous outline), sign-off on views: -18.1 ps at FF and -22.4 ps at SS | runs/partitions_56.rst, runs/signoff_top.rst |
+| core clock 1.06 GHz (0.943 ns) | at 56%, sign-off: `kite_zs` `eco4` +13.7 ps (`eco2` +15.5, `eco3` -12.3, base -64.0 ps); `kite_fe` `eco2` -2.4 ps (5 endpoints, `m_axi_wready` into the W output register; `eco` -0.5, base -32.9 ps); the top `base` on the views -92.9 ps (438 endpoints, reset and configuration enable into the lower slices); flat: -77.5 ps at SS | runs/partitions_56.rst, runs/top_56.rst |
+| hold at FF, 5 ps uncertainty | at 56%, sign-off: `kite_zs` `eco4` +5.0 ps; `kite_fe` `eco2` +0.8 ps; the top `base` -10.6 ps at FF and -24.2 ps at SS (`rp*_qp` inputs); flat: -29.5 ps at FF (-20.4 ps register to register, into the slice's late branch of `eco2`) | runs/partitions_56.rst, runs/top_56.rst |
 | about 19,000 cells per slice | 25,315 at synthesis (`LANES` = 8) | signoff of `kite_zs`, runs/cell_counts.rst |
 | about 19,000 cells in the fill/evict partition | 40,777 at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
 | utilization 56% in both partitions | `kite_zs` 56.4% routed, `kite_fe` 57.1% routed (check-final passes, 56 +- 2) | check-final, runs/partitions_56.rst |
-| SLVT at most 28% of cells | `kite_zs` 0.17% routed (62 of 37,185 cells, base); `kite_fe` 1.63% routed (1,004 of 61,537, base); the top (previous outline) 3.44% | check-final |
-| die outline about 1.6:1 | 417.096 x 263.520 um (1.583:1) | check-final of the routed top |
-| channels between partitions at most 10 um | 9 gaps, widest 9.34 um | check-final of the routed top |
+| SLVT at most 28% of cells | `kite_zs` 0.17% routed (base); `kite_fe` 1.63% routed (base); the top at 56% 7.85% | check-final |
+| die outline about 1.6:1 | 449.496 x 272.430 um (1.650:1, inside 1.6 +- 0.05) | check-final of the routed top at 56% |
+| channels between partitions at most 10 um | 9 gaps, widest 9.73 um (between the slice rows) | check-final of the routed top at 56% |
 | 68 macros: per slice 8 + 2 + 5, fill/evict 8 | 68, placed R0/MY | placement checks |
 | protocol models pass | 19 runs, 16 seeded faults each caught | `make model` |
 | mutants 26 of 30 (all), 14 of 20 (control) | 26 of 30, 18 of 20 (passed) | signoff mutants of `kite_zc` |
 | coverage 90% of lines and branches | 99.2% of lines, 99.1% of branches (passed) | signoff coverage of `kite_zc` |
-| global route without overflow | `kite_zs` and `kite_fe` at 56%: the repair at global route ran and detailed route ended at 0 violations (ab5c1e3); the top 0 (32423ff, previous outline) | runs/partitions_56.rst, runs/ |
-| hold buffers under 10% of cell area | `kite_zs` 8.43% routed (5,963 buffers, base); `kite_fe` 6.80% (8,662 buffers, base); the top (previous outline) 2.80% | check-final |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | at 56%: `kite_zs` `eco2`, `SIGNOFF FAIL`: DRC, LVS, equivalence, gatesim and bench pass; hold -2.3 ps at FF, 5 pins over 150 ps (worst 155.8 ps), port skew 52.4 ps (limit 47.15), clock-pin slew 60.6 ps at TT (limit 60), power and IR stopped by sign-off on the locked negative macro figures ('tool:' rows); `kite_fe` `eco`, `SIGNOFF FAIL`: DRC, LVS, equivalence, gatesim and bench pass, clock-pin slew passes; setup -0.5 ps, 2 pins over 150 ps (worst 154.5 ps), port skew 52.0 ps, power and IR 'tool:' rows; the top (previous outline) `SIGNOFF FAIL` as in runs/signoff_top.rst | runs/partitions_56.rst, runs/signoff_top.rst |
+| global route without overflow | `kite_zs` and `kite_fe` at 56%: detailed route ended at 0 violations (ab5c1e3); the top at 56%: no overflow, 0 violations after detailed route (791c422) | runs/partitions_56.rst, runs/top_56.rst |
+| hold buffers under 10% of cell area | `kite_zs` 8.43% routed (base); `kite_fe` 6.80% (base); the top at 56% 3.64% | check-final |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | at 56%: `kite_zs` `eco4` every check passes except power and IR ('tool:' rows: sign-off stops on the locked negative macro figures); `kite_fe` `eco2`: DRC, LVS, equivalence, gatesim, bench and clocks pass, setup -2.4 ps and 9 pins over 150 ps (157.7 ps) open, power and IR 'tool:' rows; the top `base`: LVS (with the via-cell fix), DRC (0 judged markers), IR (0.48% and 0.53%, the top's own current; `make ir-strap-share` 0.68% and 0.73% for the partitions' share) and macros pass, setup, hold, 395 pins over 150 ps and port skew 99.2 ps open | runs/partitions_56.rst, runs/top_56.rst |
 
 ## Status
 
@@ -62,6 +58,17 @@ build at c0b647d on comes from it. A later RTL change needs a reason from a repo
 stated in its commit.
 
 Closed:
+- The slice at 56% (variant `eco4`): setup, hold, transition, port skew and clock-pin slew all pass at sign-off
+  (run `kite_zs_eco4`); the port-skew miss came from one register-tree branch, whose buffer the ECO's port-skew
+  step moved to its loads' centre, and the hold buffers that the earlier rounds had put on the same `fd_data`
+  paths came out by the hold-room step (runs/partitions_56.rst).
+- The fill/evict partition's port skew (52.0 to 33.8 ps, two tree buffers after slice 0's link clock gate).
+- The top at 56% on the routed partitions: LVS passes and the three shorts, the 76 DRC markers and the 12 LEF
+  differences of the 62.7% top are gone; the shorts came from KLayout joining the partitions' like-named via
+  cells in the GDS merge (flow/partition_gds.py). check-final, macros and IR pass (runs/top_56.rst).
+- Flat timing reads one joined SPEF on routed layouts (a partition pin that the top leaves open keeps its
+  partition net); its register-to-register hold at SS is +10.8 ps where the 62.7% top read -94.1 ps.
+- DR-19, DR-20 and DR-22 closed by the runs above.
 - Utilization at 56% in both partitions: the outlines sized from the measured growth, both partitions rebuilt from
   synthesis and routed with 0 router violations, check-final passing at 56.4% and 57.1% (runs/partitions_56.rst).
   The fill/evict partition's output setup miss at the slice links (-35.8 ps) is gone with its output registers
@@ -99,53 +106,43 @@ Closed:
   transfer a cycle on `fr`, `ev` or `fd`.
 
 Open:
-- The partitions at 56% (runs/partitions_56.rst). The slice's best layout, `eco2`, misses hold by 2.3 ps at FF at
-  3 `fd_data` inputs, 5 pins over 150 ps, port skew by 5.2 ps and clock-pin slew at TT by 0.6 ps. Its hold and
-  port-skew misses come from one register-tree branch (`clkbuf_4_10__f_clk_regs`, 16 leaves spread over 30 um)
-  whose wire-dominated leaves clock the `u_fill.beat_q` input registers late. The fill/evict partition's best
-  layout, `eco`, misses setup by 0.5 ps (the W ready input into the AXI W output register), 2 pins over 150 ps
-  and port skew by 4.8 ps (the slice-0 link's `fr_q` input registers clocked 52 ps early); its `ev_data` input
-  registers are not yet placed at their pins. Each repair round's detailed route took 50 to 115 minutes, since
-  its first pass works over the whole partition.
+- The fill/evict partition at 56% (variant `eco2`): setup -2.4 ps at 5 endpoints (`m_axi_wready` into
+  `u_write.u_w.out_data`, a load select over the register's whole width) and 9 pins over 150 ps (worst 157.7 ps)
+  left by the round's route. Its `ev_data` input registers are not yet placed at their pins.
 - Power and IR of both partitions: sign-off 1.6d stops on the locked negative `macro_mw` figures ('must be a
-  macro of the layout, with a power above zero'), so the register files' power and the drop cannot be read. The
-  rows `kite_zs:power`, `kite_fe:power`, `kite_zs:ir` and `kite_fe:ir` start with 'tool:'. The last drop read, on
-  the previous outline with the older positive figures, was 0.82% and 0.91% (slice) and 0.60% and 0.58%
-  (fill/evict partition) with the requirements' macro powers, by sign-off's IR script run again by hand.
-- The top is not rebuilt on the 56% partitions. Its floorplan review (DR-19 to DR-22) found the assumed M8 VSS
-  feed 40 um from the south edge (fixed in flow/power.mk: VSS at 5 um, VDD at 25 um), `make ir-strap-share` still
-  on the previous outline's boxes, 45 lower-slice pins a slice under the top's M7 straps, and channel figures that
-  row snapping changes; the top's IR feed points (signoff/kite_zc.power.toml) are to be generated again from its
-  new floorplan.
-- The top's sign-off (`SIGNOFF FAIL`, 18 of 29 checks pass; runs/signoff_top.rst). Its layout was made with the
-  partitions' clock-tree views, whose obstructions start 1 um inside a slice's south edge, where the routed slice
-  has its own wires: the top's wires there give 3 LVS shorts, 76 DRC markers and 12 LEF differences. The ECO
-  stage now gives each partition's master its sign-off view's obstructions, and its detailed route clears them;
-  rebuilding the top on the routed views is the lasting fix. Setup misses by 23.1 ps and hold by 22.4 ps at port
-  paths, 410 pins are over 150 ps, the port skew is 49.2 ps against 47.2 ps, and the IR drop reads 11.07% and
-  13.73% against 2% (the project's strap check: 0.76% and 1.98% with the requirements' macro powers). The
-  structure, crossing and shift-mode misses of that run were in the configuration and the constraints and are
-  fixed (runs/signoff_top.rst).
-- Flat timing on the previous outline read worse than the views: hold -129.6 ps at SS and -87.6 ps at FF at
-  ports, and -94.1 ps on a slice's result register into the top's result queue. The -94.1 ps came from the script,
-  which let each partition's SPEF replace the top's part of every edge net (runs/flat_timing_gap.rst); flat timing
-  now reads one SPEF joined at the partition ports (flow/join_spef.py, tested on a hand-written case) and has not
-  yet run on routed layouts.
-- The fill/evict partition's swing at global route (-65.2 to -449.4 ps, flow 69422dc) was not seen again: on the
-  56% partition the repair there ran and ended at +0.61 ps.
+  macro of the layout, with a power above zero'), tried again in this session (run `probe_power_zs`), so the
+  register files' power and the drop cannot be read. The rows `kite_zs:power`, `kite_fe:power`, `kite_zs:ir` and
+  `kite_fe:ir` start with 'tool:'. The last drop read, on the previous outline with the older positive figures,
+  was 0.82% and 0.91% (slice) and 0.60% and 0.58% (fill/evict partition) with the requirements' macro powers.
+- The top at 56% (run `kite_zc_base`, runs/top_56.rst): setup -92.9 ps, hold -24.2 ps (SS) and -10.6 ps (FF),
+  395 pins over 150 ps, port skew 99.2 ps and one clock pin at 75.2 ps. The worst nets run from the strip's port
+  buffers (BUFx4) to the lower slices' north pins; 32 of them are routed globally through the 1.08 um core margin
+  at the die's edges on M2 and M3 instead of M7 over the upper slices. The entry clock gates of `gen_input[3]`
+  miss on the 5% derate of a 700 ps trunk. Its ECO round has not run on this layout, and its sign-off read the
+  partitions' `eco2` and `eco` views, not the newer `eco4` and `eco2`.
+- The top's IR figure from sign-off (0.48% and 0.53%) covers the top's own 8.34 mW alone: the locked limits no
+  longer give the partitions a power, and their views carry none. `make ir-strap-share` stands in for the
+  partitions' share (0.68% and 0.73%).
+- Flat timing at SS reads -91.0 ps of hold at the `rp*_qp` ports where the top's sign-off reads -24.2 ps: the
+  flat run's mean clock arrival, which the input budgets reference, takes in the partitions' registers too.
+  Register to register it reads +10.8 ps at SS and -20.4 ps at FF (into the slice's late branch of `eco2`, which
+  `eco4` moved earlier). Not yet run on `eco4` and `eco2`.
+- DR-21: the per-gcell congestion of the channel between the slice rows was not read (the top's global route had
+  no overflow on any layer).
 - Every level is above its cell estimate: the slice by 33%, the fill/evict partition by 115% and the top by 95%.
   The extra cells are storage and timing copies, not padding (runs/cell_counts.rst).
-- DR-11 and DR-18 stay open on the IR figures above (DR-12 passed at global route).
+- DR-11 and DR-18 stay open on the partitions' IR figures above.
 - Mutants 0, 22, 27, 107 and 110 survive with neither a test nor a proof; mutant 6 has a bounded equivalence run
   (8 cycles from reset, `make equiv-mutants`) whose induction did not close.
+- Reproducibility: `make signoff` runs the ECO rounds with the current flow/lib/eco.tcl, whose port-skew and
+  hold-room steps came after the slice's `eco` and `eco2` and the fill/evict partition's `eco` rounds were made;
+  a clean rebuild can therefore differ from the recorded rounds. The top's recorded layout was built on the
+  partitions' `eco2` and `eco` views, while the Makefile now takes `eco4` and `eco2`.
 - The flow's stage inputs: `mk/flow.mk` and each level's configuration are inputs of the floorplan stage, so a
   change to either runs the level again from its floorplan; ORFS's own stages of the top follow the partitions'
   view files by date.
 
-Nothing is signed off: no level has a SIGNOFF PASS. At 56% the slice (`eco2`) and the fill/evict partition (`eco`)
-read SIGNOFF FAIL in the recorded runs, which were made before their last misses got pending rows; every miss of
-those two layouts now stands on a pending row with its figure and cause. The top (previous outline, `base`) reads
-SIGNOFF FAIL.
+Nothing is signed off: no level has a SIGNOFF PASS. The slice's `eco4` has only its 'tool:' rows left.
 
 
 ## Tools
@@ -166,7 +163,7 @@ level off), OpenROAD-flow-scripts at `$FLOW_HOME` with the asap7 platform, OpenR
 | `make -f mk/flow.mk place-all` | synthesis, floorplan, scan and global placement of every level, partitions first |
 | `make -f mk/flow.mk grt-LEVEL` | a level through global route alone, to judge a run before detailed routing |
 | `make -f mk/flow.mk final-LEVEL` | a level through clock tree, routing and GDS (the top on its partitions' routed views; give the top `ADDITIONAL_GDS` with the partitions' GDS files, as `make signoff` does) |
-| `make signoff` | every level to GDS with the ECO rounds that sign-off reads (slice `eco2`, fill/evict `eco`, top `eco`), `signoff run` of each level (both modes) and the project's own checks (hours) |
+| `make signoff` | every level to GDS with the ECO rounds that sign-off reads (slice `eco4`, fill/evict `eco2`, top `eco`), `signoff run` of each level (both modes) and the project's own checks (hours) |
 | `make ir-strap-share` | the project's check of the top's M7 strap drop with each partition's current spread over its area (requirements' macro powers) |
 | `make scan-sim`, `make reset-sim`, `make reset-sim-registers` | the scan shift simulation of every chain, the four-state reset simulation, and the same with every register file starting random or all-ones |
 | `make -f mk/flow.mk check-final-LEVEL`, `flat-timing` | the final checks of a routed level, and flat timing of the assembled block |
