@@ -170,6 +170,7 @@ verdict                                     SIGNOFF OPEN: every check passes exc
 ==========================================  ==============================================================
 
 Sign-off runs: ``kite_zs_eco3`` (``signoff run signoff/kite_zs.toml -D variant=eco3 --record -j 4``) and
-``kite_fe_eco2`` (``-D variant=eco2 -j 5``). The fill/evict partition's ``eco2`` round lost its last step, its
+``kite_fe_eco2`` (``-D variant=eco2 -j 5``). Run again after its clock row was removed, ``kite_fe_eco2`` reads
+SIGNOFF OPEN: its setup and transition misses and the power and IR 'tool:' rows stand on pending rows. The fill/evict partition's ``eco2`` round lost its last step, its
 final report and GDS, because its script file was edited while it ran; they were made again from its written
 database with ORFS's ``do-6_report do-gds`` of that variant, as mk/eco.mk does after the script.

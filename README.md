@@ -17,7 +17,7 @@ The documents are in `doc/`: the specification (`specification.rst`), the interf
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (issue 14 in progress; figures from the runs named in runs/partitions_56.rst and runs/top_56.rst, flows at commits ab5c1e3 and 791c422, ECO rounds with flow/lib/eco.tcl of 791c422 and 9aa820c, signed off with signoff 1.6d):** the slice's variant `eco4` passes every sign-off check except power and IR, which stand on their 'tool:' rows (setup +13.7 ps, hold +5.0 ps, no pin over 150 ps, port skew 35.1 ps, clock-pin slew 53.5 ps; run `kite_zs_eco4`, SIGNOFF OPEN). The fill/evict partition's variant `eco2` passes its clock checks now (port skew 33.8 ps) and misses setup by 2.4 ps at 5 endpoints and transition at 9 pins (worst 157.7 ps; run `kite_fe_eco2`). The top was rebuilt at 56% on the partitions' routed views (`eco2` and `eco`): routed with 0 violations, check-final passes, LVS and DRC pass once the partitions' via cells are renamed in the GDS merge, IR passes; it misses setup by 92.9 ps, hold by 24.2 ps, 395 pins over 150 ps and port skew (99.2 ps), and its ECO round has not run on it (run `kite_zc_base`). Flat timing ran on these layouts (runs/top_56.rst). No level reads SIGNOFF PASS.
+**Status at this landing (issue 14 in progress; figures from the runs named in runs/partitions_56.rst and runs/top_56.rst, flows at commits ab5c1e3 and 791c422, ECO rounds with flow/lib/eco.tcl of 791c422 and 9aa820c, signed off with signoff 1.6d):** the slice's variant `eco4` passes every sign-off check except power and IR, which stand on their 'tool:' rows (setup +13.7 ps, hold +5.0 ps, no pin over 150 ps, port skew 35.1 ps, clock-pin slew 53.5 ps; run `kite_zs_eco4`, SIGNOFF OPEN). The fill/evict partition's variant `eco2` passes its clock checks now (port skew 33.8 ps) and misses setup by 2.4 ps at 5 endpoints and transition at 9 pins (worst 157.7 ps; run `kite_fe_eco2`, SIGNOFF OPEN on those pending rows and the 'tool:' rows). The top was rebuilt at 56% on the partitions' routed views (`eco2` and `eco`): routed with 0 violations, check-final passes, LVS and DRC pass once the partitions' via cells are renamed in the GDS merge, IR passes; it misses setup by 92.9 ps, hold by 24.2 ps, 395 pins over 150 ps and port skew (99.2 ps), and its ECO round has not run on it (run `kite_zc_base`). Flat timing ran on these layouts (runs/top_56.rst). No level reads SIGNOFF PASS.
 
 ## Targets and measured results
 
