@@ -5,9 +5,15 @@ Each check builds a view of one module twice, as written and with one change, an
 with Yosys. The proof is bounded: from the all-zero state, which is the reset state, every input sequence of the
 check's depth in clock cycles gives the same outputs. A check's control change, which alters what the view shows,
 must give a counterexample within the same bound, so a run that proves everything cannot pass.
+
+Checks marked with the engine "abc" hand the miter to ABC as an AIG instead of Yosys's SAT solver: signal
+correspondence first, then bounded model checking of the same depth, then PDR, which may prove the check for
+every depth. Their views hold the block in reset in the first cycle and model its neighbours by the interface
+rules that each view names.
 """
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -19,12 +25,16 @@ ROOT = os.path.dirname(HERE)
 PACKAGE = ["rtl/pkg/kite_pkg.sv"]
 CLOCK_GATE = ["tests/equiv_icg.sv", "rtl/common/kite_clock_gate.sv"]
 TIMEOUT_S = 300
+BMC_TIMEOUT_S = 1200
+PDR_TIMEOUT_S = 120
 
 RELEASE_ORDER = ["rtl/zs/kite_zs_credit_count.sv", "rtl/fe/kite_fe_queue.sv", "rtl/fe/kite_fe_credit_return.sv",
                  "rtl/fe/kite_fe_slice_link.sv", "rtl/fe/kite_fe_prefix_or.sv", "rtl/fe/kite_fe_encode.sv",
                  "rtl/fe/kite_fe_first_set.sv", "rtl/fe/kite_fe_round_robin.sv", "rtl/fe/kite_fe_allocate.sv",
                  "rtl/fe/kite_fe_release.sv", "tests/equiv_release_view.sv"]
-DEPTH_RELEASE = 16
+# The first eviction buffer write can come at cycle 8 (the controls' counterexamples), so 14 cycles cover only the
+# first few releases of each sending slice. PDR does not close, so these stay bounded proofs.
+DEPTH_RELEASE = 14
 
 DELIVERY = ["rtl/zs/kite_zs_pkg.sv", "rtl/zs/kite_zs_credit_return.sv", "rtl/zs/kite_zs_fill.sv",
             "rtl/fe/kite_fe_prefix_or.sv", "rtl/fe/kite_fe_encode.sv", "rtl/fe/kite_fe_first_set.sv",
@@ -47,7 +57,7 @@ CHECKS = [
     },
     {
         "name": "release_head_evict",
-        "mutant": "u_fe.u_release: 'head_evict[pick]' stuck at 1 in 'found && release_dirty[pick] && head_evict[pick]'",
+        "mutant": "u_fe.u_release: 'head_evict[pick]' stuck at 1 in the buffer write",
         "top": "release_view",
         "files": PACKAGE + CLOCK_GATE + RELEASE_ORDER,
         "changed": "rtl/fe/kite_fe_release.sv",
@@ -58,10 +68,12 @@ CHECKS = [
                     "assign write = found && release_dirty[pick] && pick_id[SLOT_W];"),
         "depth": DEPTH_RELEASE,
         "engine": "abc",
+        # rewriting the AIG once more shortens the release runs, and would lengthen the delivery one
+        "rewrite": "dc2",
     },
     {
         "name": "release_dirty",
-        "mutant": "u_fe.u_release: 'release_dirty[pick]' stuck at 1 in 'found && release_dirty[pick] && head_evict[pick]'",
+        "mutant": "u_fe.u_release: 'release_dirty[pick]' stuck at 1 in the buffer write",
         "top": "release_view",
         "files": PACKAGE + CLOCK_GATE + RELEASE_ORDER,
         "changed": "rtl/fe/kite_fe_release.sv",
@@ -72,6 +84,7 @@ CHECKS = [
                     "assign write = found && !pick_id[SLOT_W] && head_evict[pick];"),
         "depth": DEPTH_RELEASE,
         "engine": "abc",
+        "rewrite": "dc2",
     },
     {
         "name": "deliver_room",
@@ -82,8 +95,23 @@ CHECKS = [
         "equivalent": ("      if (first_q && slot_slice == 2'(s)) begin",
                        "      if (first_q && slot_slice == ((s == 2) ? 2'd0 : 2'(s))) begin"),
         # the line in delivery is a candidate again in its upper beat's cycle: a control that sends a line twice
+        # The bound reaches a slice's second line, picked at cycle 21 at the earliest, with every credit of its
+        # slice back; PDR does not close, so it stays a bounded proof.
         "control": ("!((first_q || second_q) && slot_onehot_q[f])", "!(second_q && slot_onehot_q[f])"),
-        "depth": 22,
+        "depth": 24,
+        "engine": "abc",
+    },
+    {
+        "name": "write_order",
+        "mutant": "u_fe.u_write.u_slot_arbiter: above[12] inverted in 'request & above'",
+        "top": "arbiter_view",
+        "files": PACKAGE + ["rtl/fe/kite_fe_prefix_or.sv", "rtl/fe/kite_fe_encode.sv", "rtl/fe/kite_fe_first_set.sv",
+                            "rtl/fe/kite_fe_round_robin.sv", "tests/equiv_arbiter_view.sv"],
+        "changed": "rtl/fe/kite_fe_round_robin.sv",
+        "equivalent": ("    .request (request & above),", "    .request (request & (above ^ (N'(1) << 12))),"),
+        # the first search leaves out the request: a control that can grant a slot with nothing to write
+        "control": ("    .request (request & above),", "    .request (above),"),
+        "depth": 8,
         "engine": "abc",
     },
 ]
@@ -134,7 +162,9 @@ def miter_script(check, kind, folder, assertions):
         "design -reset",
         "design -copy-from gold -as gold gold",
         "design -copy-from gate -as gate gate",
-        "miter -equiv -flatten" + (" -make_assert" if assertions else "") + " -ignore_gold_x gold gate miter",
+        # Every output bit is compared. The solvers are two-valued, so masking the design's unknown bits would read
+        # each 0 as unknown and hide every difference in which the design's output is 0.
+        "miter -equiv -flatten" + (" -make_assert" if assertions else "") + " gold gate miter",
         "hierarchy -top miter",
         # gated clocks and the gate's latch are kept as logic of the sampled clock
         "clk2fflogic",
@@ -189,8 +219,10 @@ def run_abc(check, kind, folder):
         f"write_json {kind}_miter.json",
     ]) + "\n"
     run_yosys(script, folder, kind + "_miter")
-    import json
-    with open(os.path.join(folder, f"{kind}_miter.json")) as handle:
+    ports_path = os.path.join(folder, f"{kind}_miter.json")
+    if not os.path.exists(ports_path):
+        return None, f"the miter did not build ({kind}_miter.log.full)"
+    with open(ports_path) as handle:
         module = json.load(handle)["modules"]["miter"]
     ports = {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
     with open(os.path.join(folder, f"{kind}_clocked.v"), "w") as handle:
@@ -215,20 +247,26 @@ def run_abc(check, kind, folder):
     ]) + "\n"
     run_yosys(script, folder, kind)
     frames = 2 * check["depth"] + 1
-    commands = (f"read_aiger {kind}.aig; print_stats; &get; &scorr; &put; print_stats; "
-                f"bmc3 -F {frames} -T {TIMEOUT_S}; read_aiger {kind}.aig; &get; &scorr; &put; pdr -T {TIMEOUT_S}")
-    log_path = os.path.join(folder, f"{kind}.abc.log")
-    with open(log_path, "w") as log:
-        subprocess.run(["yosys-abc", "-c", commands], cwd=folder, stdout=log, stderr=subprocess.STDOUT)
-    text = open(log_path).read()
+    prepare = f"read_aiger {kind}.aig; print_stats; &get; &scorr; &put; {check.get('rewrite', '')}; print_stats"
+    text = run_abc_commands(folder, f"{kind}.bmc", f"{prepare}; bmc3 -F {frames} -T {BMC_TIMEOUT_S}")
     asserted = re.search(r"was asserted in frame (\d+)", text)
     if asserted:
         return False, f"first difference at time step {asserted.group(1)}, cycle {(int(asserted.group(1)) + 1) // 2}"
     if f"No output asserted in {frames} frames" not in text:
         return None, "the bounded run did not finish"
+    text = run_abc_commands(folder, f"{kind}.pdr", f"{prepare}; pdr -T {PDR_TIMEOUT_S}")
     if "Property proved" in text:
         return True, "PDR also proves it for every depth"
+    if re.search(r"was asserted in frame (\d+)", text):
+        return False, "PDR finds a difference beyond the bound"
     return True, "PDR did not close, so it stays a bounded proof"
+
+
+def run_abc_commands(folder, name, commands):
+    log_path = os.path.join(folder, f"{name}.log")
+    with open(log_path, "w") as log:
+        subprocess.run(["yosys-abc", "-c", commands], cwd=folder, stdout=log, stderr=subprocess.STDOUT)
+    return open(log_path).read()
 
 
 def run_pair(check, kind, folder):
