@@ -132,8 +132,13 @@ Open:
 - Every level is above its cell estimate: the slice by 33%, the fill/evict partition by 115% and the top by 95%.
   The extra cells are storage and timing copies, not padding (runs/cell_counts.rst).
 - DR-11 and DR-18 stay open on the partitions' IR figures above.
-- Mutants 0, 22, 27, 107 and 110 survive with neither a test nor a proof; mutant 6 has a bounded equivalence run
-  (8 cycles from reset, `make equiv-mutants`) whose induction did not close.
+- Mutants: `make equiv-mutants` holds bounded equivalence checks, none of them a full proof: mutant 6 (8 cycles
+  from reset), 107 and 110 (14 cycles, under the interface's rules for releases and credits), 22 (24 cycles, one
+  line on `fd` at a time per slice) and 27 (8 cycles, grant timing only, since the write order it changes is
+  free under the interface's ordering rule). Each has a control change that fails within its bound. Mutant 0 (the
+  walk's credit check) has neither test nor proof: it changes only walk timing, and the design's walk stalls at
+  two credits, against the specification's Flush section ('adds no cycle to the walk while an fr credit is
+  free'), a listed weakness. The starvation-freedom of the write-slot arbiter is reasoned, not proved.
 - Reproducibility: `make signoff` runs the ECO rounds with the current flow/lib/eco.tcl, whose port-skew and
   hold-room steps came after the slice's `eco` and `eco2` and the fill/evict partition's `eco` rounds were made;
   a clean rebuild can therefore differ from the recorded rounds. The top's recorded layout was built on the
