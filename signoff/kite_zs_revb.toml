@@ -9,11 +9,14 @@ design = "designs/kite_zs.json"
 [vars]
 base_variant = "base"
 base_setup_slack_ns = "0.0"
+# the layout signed off: the revision itself; the base layout names its own variant here to be timed at the
+# revised margins for the ECO note's figures before the ECO (checks slack, electrical and clocks alone)
+revision_variant = "revb"
 
 [files]
 synth = "build/flow/kite_zs/results/asap7/kite_zs/base/1_2_yosys.v"
-odb = "build/flow/kite_zs/results/asap7/kite_zs/revb/6_final.odb"
-gds = "build/flow/kite_zs/results/asap7/kite_zs/revb/6_final.gds"
+odb = "build/flow/kite_zs/results/asap7/kite_zs/$revision_variant/6_final.odb"
+gds = "build/flow/kite_zs/results/asap7/kite_zs/$revision_variant/6_final.gds"
 
 [[mode]]
 name = "func"
