@@ -77,10 +77,17 @@ proc kite_eco_unroute {net} {
 # driving 5 to 7 pins), so each such net gets a clock buffer at the centre of its slow pins, which then
 # drives those pins alone. The repair after this step times the new leaf's delay. On the slice's third round
 # (eco3) one pin read 62.0 ps at TT with less than 75 ps at the slow corner, so the limit is 70 ps.
+# A partition's clock pin is no register leaf: the top's tree is balanced to the partition's own latency
+# behind that pin. On the top's first round (eco) this step gave u_fe/clk a buffer of its own, placed at the
+# partition's centre, and the pin's slew rose to 219 ps at TT and the hold at the partition's AXI inputs fell
+# to -65 ps at FF. So only registers' clock pins are split, each load placed by its pin.
 proc kite_eco_clock_leaves {} {
   set limit 70.0
   set slow_pins {}
   foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
     set slew [get_property $pin slew_max]
     if {$slew > $limit} {
       dict lappend slow_pins [get_nets -of_objects $pin] $pin
@@ -91,7 +98,7 @@ proc kite_eco_clock_leaves {} {
     set x 0
     set y 0
     foreach pin $pins {
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
     }
@@ -494,8 +501,13 @@ proc kite_eco_weak_drivers {limit} {
 
 # Long nets whose far loads stay over the limit with a strong driver: on the slice's ECO variant the
 # test-enable net of a BUFx10 reads 51 ps at the driver and 263 ps at two clock-gate SE pins 45 um away. The
-# loads over 80% of the limit get a repeater (BUFx4f) half-way from the driver to their centre, which then
-# drives them alone.
+# loads over 80% of the limit get a repeater half-way from the driver to their centre, which then drives them
+# alone.
+# Two faults of the slice's first revision (run kite_zs_revb) shape the repeater: a BUFx4f for every net left
+# 29 to 48 loads behind one BUFx4f at up to 136.5 ps, and a repeater on a setup path (kite_revb_repeater_98,
+# 54 ps) cost the revision 20.9 ps of setup. So a load whose setup slack is under 30 ps stays on its net, and
+# the repeater takes the smallest size whose loads stay at the 80% mark with the branch's wire estimated from
+# the loads' spread (the extracted parasitics do not cover a new net).
 # Whether a point (database units) lies on a block or macro, where no cell can stand.
 proc kite_eco_over_block {x y} {
   if {![info exists ::kite_eco_block_boxes]} {
@@ -527,6 +539,15 @@ proc kite_eco_reconnect {iterm net} {
   $inst setDoNotTouch $held
 }
 
+proc kite_eco_holds_blocks {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc kite_eco_has_signals {master} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -547,10 +568,32 @@ proc kite_eco_free_index {stem} {
   return $index
 }
 
+# Wire capacitance in fF of a branch from a point to its loads (database units), as the half perimeter of
+# their box times 1.2 for the branching, at the signal wires' 0.2063 fF/um of flow/lib/set_rc.tcl.
+proc kite_eco_branch_wire {x y pins} {
+  set x0 $x
+  set x1 $x
+  set y0 $y
+  set y1 $y
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {1.2 * 0.2063 * (($x1 - $x0) + ($y1 - $y0)) / double($dbu)}]
+}
+
+set kite_eco_repeater_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
 proc kite_eco_far_loads {nets limit} {
   set far_limit [expr {0.8 * $limit}]
+  set critical_ps 30.0
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster [lindex $::kite_eco_repeater_sizes 0]]
   set stem kite_eco_repeater
   if {[env_var_equals KITE_ECO_REVISION 1]} {
     set stem kite_revb_repeater
@@ -563,10 +606,20 @@ proc kite_eco_far_loads {nets limit} {
       continue
     }
     set far {}
+    set kept 0
     foreach pin [get_pins -of_objects $net -filter "direction==input"] {
       if {[get_property $pin slew_max] > $far_limit} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $critical_ps} {
+          incr kept
+          continue
+        }
         lappend far $pin
       }
+    }
+    if {[llength $far] == 0} {
+      puts "eco: [get_full_name $net]: its $kept far loads are on setup paths and stay on the net"
+      continue
     }
     # pin positions, not cell centres, since a load or driver may be a block's pin
     set x 0
@@ -603,8 +656,25 @@ proc kite_eco_far_loads {nets limit} {
     [$repeater findITerm Y] connect $branch
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
-    puts [format "eco: %d loads of %s over %.0f ps get the repeater %s at (%.1f, %.1f) um" $n [get_full_name $net] \
-      $far_limit $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    # size it on the branch's estimated wire, which the timer takes as the new net's load alone
+    set sta_branch [get_nets [$branch getName]]
+    set wire [kite_eco_branch_wire $x $y $far]
+    set_load $wire $sta_branch
+    set sta_repeater [get_cells $name]
+    foreach size $::kite_eco_repeater_sizes {
+      replace_cell $sta_repeater $size
+      set worst 0.0
+      foreach pin [get_pins -of_objects $sta_branch -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $far_limit} {
+        break
+      }
+    }
+    set_load 0 $sta_branch
+    puts [format "eco: %d loads of %s over %.0f ps get the repeater %s (%s, %.1f fF of wire, %.1f ps) at (%.1f, %.1f) um%s" \
+      $n [get_full_name $net] $far_limit $name $size $wire $worst [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+      [expr {$kept > 0 ? ", $kept loads on setup paths stay" : ""}]]
     incr count
   }
   puts "eco: $count repeaters added"
@@ -865,7 +935,15 @@ est::set_parasitics_src detailed_routing
 if {!$revision} {
   kite_eco_hold_room $::env(HOLD_SLACK_MARGIN)
   kite_eco_clock_leaves
-  kite_eco_port_skew
+  # At the top the register tree's branch nets span about 100 um: on its first round (eco) this step moved
+  # clkbuf_3_0_0_clk_regs 52 um and clkbuf_3_1_0_clk_regs 84 um, the late register came 64 ps later still and
+  # the port skew rose from 99.2 to 164.0 ps (run kite_zc_eco_t). The step stays with the partitions, where
+  # it was measured.
+  if {[kite_eco_holds_blocks]} {
+    puts "eco: port skew: the level holds partitions, so its register tree is left as built"
+  } else {
+    kite_eco_port_skew
+  }
 }
 # On a level routed globally again from its detailed wires (a second round), the resizer stopped once with
 # RSZ-0074, a net whose global route reached one of its two pins. The transition steps above have repaired the
@@ -1099,6 +1177,10 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
 lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The incremental global route may leave guides on the layer above MAX_ROUTING_LAYER, which the top's global
+# route takes in at zero capacity (flow/lib/pre_global_route.tcl); the top's first round laid 52 nets on M8
+# there (run kite_zc_eco_t). The detailed router keeps to the level's own layers.
+lappend route_args -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # A pin without an access point stops the router (DRT-1231), also on a net that kept its wires. Destroy that
 # net's wires as well and route again.
