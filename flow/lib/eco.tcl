@@ -1141,6 +1141,40 @@ if {$revision && $trial} {
   exit
 }
 
+# The incremental global route may leave guides on the layer above MAX_ROUTING_LAYER, which the top's global
+# route takes in at zero capacity (flow/lib/pre_global_route.tcl), and the detailed router follows a guide
+# whatever the routing range: the top's first round laid 52 nets on M8 there (run kite_zc_eco_t), where the
+# range had been set back to M7. Each such guide is laid on MAX_ROUTING_LAYER in the same box, which over the
+# partitions is the top's own free layer.
+proc kite_eco_lower_guides {} {
+  set top [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+  set top_level [$top getRoutingLevel]
+  set lowered 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    set high {}
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+        lappend high $guide
+      }
+    }
+    if {[llength $high] == 0} {
+      continue
+    }
+    incr nets
+    foreach guide $high {
+      set via [$guide getViaLayer]
+      if {$via ne "NULL" && [$via getRoutingLevel] > $top_level} {
+        set via $top
+      }
+      odb::dbGuide_create $net $top $via [$guide getBox] [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      incr lowered
+    }
+  }
+  puts "eco: $lowered route guides of $nets nets above $::env(MAX_ROUTING_LAYER) laid on it"
+}
+
 # Destroy the wires of every net whose pins changed or moved, and route those nets again.
 set unrouted 0
 dict for {name old} $terminals {
@@ -1177,10 +1211,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
 lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-# The incremental global route may leave guides on the layer above MAX_ROUTING_LAYER, which the top's global
-# route takes in at zero capacity (flow/lib/pre_global_route.tcl); the top's first round laid 52 nets on M8
-# there (run kite_zc_eco_t). The detailed router keeps to the level's own layers.
-lappend route_args -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+kite_eco_lower_guides
 
 # A pin without an access point stops the router (DRT-1231), also on a net that kept its wires. Destroy that
 # net's wires as well and route again.
