@@ -23,6 +23,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 flow_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+# a variant's logs: $(call flow_logs_variant,LEVEL,VARIANT)
+flow_logs_variant = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(2)
 
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS)) outlines \
   $(addprefix cts-,$(FLOW_LEVELS)) $(addprefix route-,$(FLOW_LEVELS)) $(addprefix final-,$(FLOW_LEVELS)) \
@@ -190,7 +192,7 @@ $(addprefix check-place-,$(FLOW_LEVELS)): check-place-%:
 .PHONY: $(addprefix check-final-,$(FLOW_LEVELS))
 $(addprefix check-final-,$(FLOW_LEVELS)): check-final-%:
 	$(call orfs,$*,run RUN_SCRIPT=flow/check_final.py RUN_LOG_NAME_STEM=check_final)
-	@grep -q '^check: 0 failed' $(call flow_logs,$*)/check_final.log
+	@grep -q '^check: 0 failed' $(call flow_logs_variant,$*,$(or $(FLOW_VARIANT),base))/check_final.log
 
 # early sign-off on the placed database (the top on its synthesized netlist), keeping the out folder
 $(addprefix early-,kite_zs kite_fe): early-%:

@@ -568,8 +568,11 @@ proc kite_eco_free_index {stem} {
   return $index
 }
 
-# Wire capacitance in fF of a branch from a point to its loads (database units), as the half perimeter of
-# their box times 1.2 for the branching, at the signal wires' 0.2063 fF/um of flow/lib/set_rc.tcl.
+# Wire capacitance in fF of a branch from a point to its loads (database units), at the signal wires' 0.2063
+# fF/um of flow/lib/set_rc.tcl. The length is the larger of the box's half perimeter and the expected
+# rectilinear Steiner tree of n points spread over the box, 0.75 * sqrt(n * area), times 1.3 for the detours
+# of the detailed route: with the half perimeter times 1.2 alone, the slice's second revision estimated 84.9 ps
+# for a BUFx4f driving 28 loads that the first revision's sign-off read at up to 136 ps.
 proc kite_eco_branch_wire {x y pins} {
   set x0 $x
   set x1 $x
@@ -583,7 +586,10 @@ proc kite_eco_branch_wire {x y pins} {
     set y1 [expr {max($y1, [$box yMax])}]
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  return [expr {1.2 * 0.2063 * (($x1 - $x0) + ($y1 - $y0)) / double($dbu)}]
+  set width [expr {($x1 - $x0) / double($dbu)}]
+  set height [expr {($y1 - $y0) / double($dbu)}]
+  set length [expr {max($width + $height, 0.75 * sqrt([llength $pins] * $width * $height))}]
+  return [expr {1.3 * 0.2063 * $length}]
 }
 
 set kite_eco_repeater_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
@@ -951,6 +957,13 @@ if {!$revision} {
 # route counts what is left.
 if {$revision} {
   kite_eco_hold_kept 0
+  # The resizer times a changed net on its global route, which reads lower than the extracted wire: on the
+  # slice's first revision (run kite_zs_revb) 196 pins that its repair had passed read 110 to 136.5 ps at
+  # sign-off. The revision's repair so aims 25% under the limit.
+  if {![env_var_exists_and_non_empty SLEW_MARGIN]} {
+    set ::env(SLEW_MARGIN) 25
+  }
+  puts "eco: revision: repair_design with a slew margin of $::env(SLEW_MARGIN)%"
 }
 if {[catch {repair_design_helper} message]} {
   if {![string match *RSZ-0074* $message]} {
