@@ -959,11 +959,12 @@ if {$revision} {
   kite_eco_hold_kept 0
   # The resizer times a changed net on its global route, which reads lower than the extracted wire: on the
   # slice's first revision (run kite_zs_revb) 196 pins that its repair had passed read 110 to 136.5 ps at
-  # sign-off. The revision's repair so aims 25% under the limit.
-  if {![env_var_exists_and_non_empty SLEW_MARGIN]} {
-    set ::env(SLEW_MARGIN) 25
+  # sign-off, 119 of them behind three far-load repeaters. A slew margin of 25% for the repair added 2,781
+  # cells (7.44%, over the revision's 3%), so the repair keeps the limit itself, and the far-load step's
+  # repeaters are sized on the Steiner estimate above. SLEW_MARGIN, if set, still applies.
+  if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
+    puts "eco: revision: repair_design with a slew margin of $::env(SLEW_MARGIN)%"
   }
-  puts "eco: revision: repair_design with a slew margin of $::env(SLEW_MARGIN)%"
 }
 if {[catch {repair_design_helper} message]} {
   if {![string match *RSZ-0074* $message]} {
