@@ -17,7 +17,7 @@ The documents are in `doc/`: the specification (`specification.rst`), the interf
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (issue 14 in progress; figures from the runs named in runs/partitions_56.rst and runs/top_56.rst, flows at commits ab5c1e3 and 791c422, ECO rounds with flow/lib/eco.tcl of 791c422 and 9aa820c, signed off with signoff 1.6d):** the slice's variant `eco4` passes every sign-off check except power and IR, which stand on their 'tool:' rows (setup +13.7 ps, hold +5.0 ps, no pin over 150 ps, port skew 35.1 ps, clock-pin slew 53.5 ps; run `kite_zs_eco4`, SIGNOFF OPEN). The fill/evict partition's variant `eco2` passes its clock checks now (port skew 33.8 ps) and misses setup by 2.4 ps at 5 endpoints and transition at 9 pins (worst 157.7 ps; run `kite_fe_eco2`, SIGNOFF OPEN on those pending rows and the 'tool:' rows). The top was rebuilt at 56% on the partitions' routed views (`eco2` and `eco`): routed with 0 violations, check-final passes, LVS and DRC pass once the partitions' via cells are renamed in the GDS merge, IR passes; it misses setup by 92.9 ps, hold by 24.2 ps, 395 pins over 150 ps and port skew (99.2 ps), and its ECO round has not run on it (run `kite_zc_base`). Flat timing ran on these layouts (runs/top_56.rst). No level reads SIGNOFF PASS.
+**Status at this landing (issues 14 and 15 in progress; figures from the runs named in runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's variant `eco4` passes every sign-off check except power and IR, which stand on their 'tool:' rows (setup +13.7 ps, hold +5.0 ps, no pin over 150 ps, port skew 35.1 ps; run `kite_zs_eco4`, SIGNOFF OPEN). The fill/evict partition's `eco2` misses setup by 2.4 ps at 5 endpoints and 9 pins over 150 ps (run `kite_fe_eco2`); a third round `eco3` read -3.3 ps and 1 pin (run `kite_fe_eco3`), so `eco2` stays its sign-off variant. The top's ECO round (variant `eco`) ran on the partitions' `eco4` and `eco2` views: its first attempt broke the partition clock pins, the port skew and the routing range, each fixed in the ECO stage (runs/eco_rounds_1223.rst); the third attempt's sign-off figures are in that record. The slice's stepping-B revision `revb` ran twice from `eco4`; its second run's sign-off is in the same record. No level reads SIGNOFF PASS; the fill/evict partition's and the top's revisions, the ECO notes of the three levels, the top's hand-off sets and release 1.0 are not done.
 
 ## Targets and measured results
 
@@ -106,6 +106,22 @@ Closed:
   transfer a cycle on `fr`, `ev` or `fd`.
 
 Open:
+- The top's ECO round: its first attempt (run `kite_zc_eco_t` of the first attempt, runs/eco_rounds_1223.rst)
+  gave `u_fe/clk` a leaf buffer (hold -65.2 ps at FF), moved two register-tree buffers (port skew 164 ps) and
+  routed 52 nets on M8; the ECO stage now leaves partition clock pins and the top's register tree alone and lays
+  high guides on M7. The third attempt's flow timing reads setup -59.2 ps, hold -2.2 ps at FF and 84 pins over
+  150 ps before sign-off. The setup miss is in the crossbar: the registers behind the crossbar and entry clock
+  gates are clocked about 200 ps before the top's ungated registers, whose branch carries 24 delay buffers to
+  meet the partitions' latency; that balance is the clock tree's, which an ECO round does not rebuild.
+- The slice's revision `revb`: the first run (2.36% of cells changed) missed setup by 7.2 ps (a repeater on a
+  setup path), left 196 pins over 110 ps and 2 router markers; the stage was fixed and the second run's flow
+  timing reads setup met, hold -6.0 ps at FF and 91 pins over 110 ps before sign-off (runs/eco_rounds_1223.rst).
+- Not run: the fill/evict partition's and the top's revisions (the fill/evict partition's base is not signed
+  off, and its rounds take two hours each), the ECO notes (`make eco-note-LEVEL`; the generator flow/eco_note.py
+  and its test are in), the hand-off sets of the fill/evict partition and the top (the slice's base set was
+  written with `make handoff-kite_zs HANDOFF_VARIANT=eco4 HANDOFF_SIGNOFF=build/signoff/kite_zs_eco4`), flat
+  timing on the `eco4`, `eco2` and top `eco` layouts, and release 1.0 (`make signoff` from a clean checkout takes
+  longer than a session).
 - The fill/evict partition at 56% (variant `eco2`): setup -2.4 ps at 5 endpoints (`m_axi_wready` into
   `u_write.u_w.out_data`, a load select over the register's whole width) and 9 pins over 150 ps (worst 157.7 ps)
   left by the round's route. Its `ev_data` input registers are not yet placed at their pins.
@@ -118,7 +134,7 @@ Open:
   395 pins over 150 ps, port skew 99.2 ps and one clock pin at 75.2 ps. The worst nets run from the strip's port
   buffers (BUFx4) to the lower slices' north pins; 32 of them are routed globally through the 1.08 um core margin
   at the die's edges on M2 and M3 instead of M7 over the upper slices. The entry clock gates of `gen_input[3]`
-  miss on the 5% derate of a 700 ps trunk. Its ECO round has not run on this layout, and its sign-off read the
+  miss on the 5% derate of a 700 ps trunk. These are the base layout's figures (its ECO round is the first open item); its sign-off read the
   partitions' `eco2` and `eco` views, not the newer `eco4` and `eco2`.
 - The top's IR figure from sign-off (0.48% and 0.53%) covers the top's own 8.34 mW alone: the locked limits no
   longer give the partitions a power, and their views carry none. `make ir-strap-share` stands in for the
