@@ -43,7 +43,16 @@ stage (commits ``6cf9dc0`` and ``a71a480``):
   routing range. Guides above M7 are now laid on M7 in the same box before the detailed route. A second attempt
   with the router's own layer arguments stopped at once with DRT-0509 (the arguments are deprecated).
 
-The third attempt (flow/lib/eco.tcl of ``a71a480``) is recorded below when its run ends.
+The third attempt (flow/lib/eco.tcl of ``a71a480``, ``make eco-kite_zc FLOW_THREADS=6``, 5,412 s; 548 cells
+added, 791 resized, 4 removed of 42,406), signed off with ``--only slack,clocks,electrical,placement,routing,
+macros,equiv`` (run ``kite_zc_eco_t``, which replaced the first attempt's folder): setup -59.2 ps (178
+endpoints, the worst ``u_regs.cfg_wdata[22]`` into ``u_zs3/cfg_wdata[22]``), hold met at SS and -2.2 ps at FF
+(1 endpoint), 102 pins over 150 ps (worst ``wire8909/A`` 361 ps, on the configuration bus to ``u_zs3``), port
+skew 136.4 ps (``gen_mask[0].u_port.pm_valid`` 0.986 ns against the mean 0.850 ns) and still 46 nets on M8:
+the round lowered no guide (none was above M7 after the incremental route), so the M8 wires come from the
+detailed router itself on the repair's new nets at the strip's south edge (y = 211 to 213 um), where the
+upper slices' obstructions end. LVS and DRC were not run on this attempt. Hold and the partition clock pins
+are mended; the setup, transition, port-skew and M8 misses stay open.
 
 Fill/evict partition: the third round (variant ``eco3``)
 --------------------------------------------------------
@@ -85,4 +94,12 @@ now keeps loads on setup paths (under 30 ps of slack) on their net and sizes eac
 its branch's Steiner length. A slew margin of 25% for the revision's repair was tried and added 2,781 cells
 (7.44%, over the 3% limit; the stage stopped before the route), so the repair keeps its limit.
 
-The second revision is recorded below when its run ends.
+The second revision (flow/lib/eco.tcl of ``60dcaea``, 3,715 s; 678 cells added and 218 resized, the same
+counts, with the three large repeaters now BUFx6f and BUFx8 and the setup-path loads kept on their net), signed
+off as run ``kite_zs_revb`` (second): setup and hold pass (setup no longer loses against the base; the goals
+pass), frozen logic, clock tree, pins and outline, equivalence, LVS, DRC, bench and gatesim pass; it fails on 91
+pins over 110 ps at SS (worst ``place10752/A`` 130.6 ps), one clock pin at 60.5 ps at TT
+(``u_pipe.rd_pixels[81]``, against 60 ps; the clock tree is frozen in the revision) and the same 2 router markers
+at ``u_fifo.g_fifo_bank[4]``. Power and IR stand on their 'tool:' rows. Check-final of ``revb``: utilization
+56.9%, SLVT 3.81%, hold buffers 9.32% of cell area (base ``eco4``: 3.77% and 8.64%). The ECO note of the slice
+was not generated at this landing.

@@ -50,17 +50,17 @@ kite_zs_revb,bench_cycles,3445
 kite_zs_revb,bench_hit_latency_cycles,9
 kite_zs_revb,bench_hit_pixels_per_cycle,32
 kite_zs_revb,bench_random_pixels_per_cycle,20.92
-kite_zs_revb,cell_area_um2,5238.3
+kite_zs_revb,cell_area_um2,5238.45
 kite_zs_revb,core_area_um2,15757.5
 kite_zs_revb,die_area_um2,16324.7
 kite_zs_revb,excepted_endpoints,6388
 kite_zs_revb,exceptions,4
-kite_zs_revb,hold_slack_ns,0.001588
+kite_zs_revb,hold_slack_ns,0.001436
 kite_zs_revb,period_ns,0.943
 kite_zs_revb,revb_changed_pct,2.35634
 kite_zs_revb,revb_moved_pct,0.307692
-kite_zs_revb,revb_setup_change_ns,-0.020927
-kite_zs_revb,setup_slack_ns,-0.007246
+kite_zs_revb,revb_setup_change_ns,0.003577
+kite_zs_revb,setup_slack_ns,0.017258
 kite_zs_revb,synth_cells,25315
 kite_zs_revb,timed_endpoints,23360
-kite_zs_revb,wire_length_um,317811
+kite_zs_revb,wire_length_um,317895

@@ -17,7 +17,7 @@ The documents are in `doc/`: the specification (`specification.rst`), the interf
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (issues 14 and 15 in progress; figures from the runs named in runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's variant `eco4` passes every sign-off check except power and IR, which stand on their 'tool:' rows (setup +13.7 ps, hold +5.0 ps, no pin over 150 ps, port skew 35.1 ps; run `kite_zs_eco4`, SIGNOFF OPEN). The fill/evict partition's `eco2` misses setup by 2.4 ps at 5 endpoints and 9 pins over 150 ps (run `kite_fe_eco2`); a third round `eco3` read -3.3 ps and 1 pin (run `kite_fe_eco3`), so `eco2` stays its sign-off variant. The top's ECO round (variant `eco`) ran on the partitions' `eco4` and `eco2` views: its first attempt broke the partition clock pins, the port skew and the routing range, each fixed in the ECO stage (runs/eco_rounds_1223.rst); the third attempt's sign-off figures are in that record. The slice's stepping-B revision `revb` ran twice from `eco4`; its second run's sign-off is in the same record. No level reads SIGNOFF PASS; the fill/evict partition's and the top's revisions, the ECO notes of the three levels, the top's hand-off sets and release 1.0 are not done.
+**Status at this landing (issues 14 and 15 in progress; figures from the runs named in runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's variant `eco4` passes every sign-off check except power and IR, which stand on their 'tool:' rows (setup +13.7 ps, hold +5.0 ps, no pin over 150 ps, port skew 35.1 ps; run `kite_zs_eco4`, SIGNOFF OPEN). The fill/evict partition's `eco2` misses setup by 2.4 ps at 5 endpoints and 9 pins over 150 ps (run `kite_fe_eco2`); a third round `eco3` read -3.3 ps and 1 pin (run `kite_fe_eco3`), so `eco2` stays its sign-off variant. The top's ECO round (variant `eco`) ran on the partitions' `eco4` and `eco2` views: its first attempt broke the partition clock pins, the port skew and the routing range, each fixed in the ECO stage (runs/eco_rounds_1223.rst); its third attempt reads setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps and 46 nets on M8 (run `kite_zc_eco_t`). The slice's stepping-B revision `revb` ran twice from `eco4`; the second passes setup, hold and the revision's cell and setup goals and fails on 91 pins over 110 ps, one clock pin at 60.5 ps and 2 router markers (run `kite_zs_revb`). No level reads SIGNOFF PASS; the fill/evict partition's and the top's revisions, the ECO notes of the three levels, the top's hand-off sets and release 1.0 are not done.
 
 ## Targets and measured results
 
@@ -109,13 +109,15 @@ Open:
 - The top's ECO round: its first attempt (run `kite_zc_eco_t` of the first attempt, runs/eco_rounds_1223.rst)
   gave `u_fe/clk` a leaf buffer (hold -65.2 ps at FF), moved two register-tree buffers (port skew 164 ps) and
   routed 52 nets on M8; the ECO stage now leaves partition clock pins and the top's register tree alone and lays
-  high guides on M7. The third attempt's flow timing reads setup -59.2 ps, hold -2.2 ps at FF and 84 pins over
-  150 ps before sign-off. The setup miss is in the crossbar: the registers behind the crossbar and entry clock
+  high guides on M7. The third attempt (run `kite_zc_eco_t`) reads setup -59.2 ps (178 endpoints), hold -2.2 ps at FF
+  (1 endpoint), 102 pins over 150 ps (361 ps on the configuration bus to `u_zs3`), port skew 136.4 ps and 46
+  nets still on M8, laid by the detailed router at the strip's south edge; LVS and DRC were not run on it. The setup miss is in the crossbar: the registers behind the crossbar and entry clock
   gates are clocked about 200 ps before the top's ungated registers, whose branch carries 24 delay buffers to
   meet the partitions' latency; that balance is the clock tree's, which an ECO round does not rebuild.
 - The slice's revision `revb`: the first run (2.36% of cells changed) missed setup by 7.2 ps (a repeater on a
-  setup path), left 196 pins over 110 ps and 2 router markers; the stage was fixed and the second run's flow
-  timing reads setup met, hold -6.0 ps at FF and 91 pins over 110 ps before sign-off (runs/eco_rounds_1223.rst).
+  setup path), left 196 pins over 110 ps and 2 router markers; the stage was fixed and the second run (run `kite_zs_revb`) passes
+  setup, hold, the cell limits and the no-setup-loss goal, frozen logic, equivalence, LVS and DRC, and fails on 91
+  pins over 110 ps (130.6 ps), one clock pin at 60.5 ps at TT and the same 2 router markers (runs/eco_rounds_1223.rst).
 - Not run: the fill/evict partition's and the top's revisions (the fill/evict partition's base is not signed
   off, and its rounds take two hours each), the ECO notes (`make eco-note-LEVEL`; the generator flow/eco_note.py
   and its test are in), the hand-off sets of the fill/evict partition and the top (the slice's base set was
