@@ -206,7 +206,9 @@ the top level was built on it.
      - minor
      - The read data and error flops of the ``clk`` side have no reset and load only on an access. The APB
        side's held address and data change only at a ``pclk`` edge, and the ``clk`` side has taken them within 4
-       ``clk`` cycles of the request, so they keep their reset.
+       ``clk`` cycles of the request, which is before the next ``pclk`` edge because the ``clk`` period must be at
+       most a quarter of the ``pclk`` period (KITE-ZC interface, section Clocks and resets). So they keep their
+       reset.
      - ``+test=apb_crossing``: an APB reset at 20 offsets from 0.1 to 3.9 ns after a write's request, with every
        register read back, and a core reset at 32 offsets from 0 to 46.5 ns after a read's request.
      - passed after the fix. Before it, the read with a core reset 10.5 ns after its request failed.

@@ -357,9 +357,10 @@ Each model keeps one clock-to-output table per output pin, from the late arrival
 the figure in ``LEVEL_<corner>.spread`` of the hand-off set, so subtract that spread from the model's
 clock-to-output when you time hold on the block's outputs (runs/flat_timing_gap.rst).
 
-The block needs no timing relation between ``clk`` and ``pclk``. Every crossing passes a four-phase handshake
-through two-stage synchronizers. The SDC bounds each crossing path by one core period (0.943 ns) without clock
-latency and sets no hold check on it, and it uses no clock groups.
+No phase relation between ``clk`` and ``pclk`` is needed, but while ``clk`` runs its period must be at most a
+quarter of the ``pclk`` period. Every crossing passes a four-phase handshake through two-stage synchronizers. The
+SDC bounds each crossing path by one core period (0.943 ns) without clock latency and sets no hold check on it, and
+it uses no clock groups.
 
 Resets
 ======
@@ -379,10 +380,12 @@ Bring the block out of reset in this order:
 3. After ``rst_n`` rises, each slice invalidates its tags, which takes about 40 cycles and at most 64 ``clk``
    cycles. Until every slice is done, the outputs of step 2 stay low. STATUS.READY then rises. A quad pair offered
    from the first cycle after ``rst_n`` rises is taken when ``rp<i>_ready`` rises.
-4. APB accesses may start as soon as ``presetn`` is high. An access that starts during a core reset completes
-   with ``pslverr``, and one that starts within 3 ``pclk`` cycles after ``rst_n`` rises either completes normally
-   or completes with ``pslverr`` and no effect. Later accesses complete normally, and you can write the registers
-   while the slices invalidate their tags.
+4. APB accesses may start as soon as ``presetn`` is high. An access that starts during a core reset completes with
+   ``pslverr``, and one that starts within 3 ``pclk`` cycles after ``rst_n`` rises either completes normally or
+   completes with ``pslverr`` and no effect. Later accesses complete normally, and you can write the registers while
+   the slices invalidate their tags. An access that starts within 3 ``pclk`` cycles after ``presetn`` rises while
+   ``rst_n`` is low takes wait states, and if ``rst_n`` rises before it completes, it completes either normally or
+   with ``pslverr``, and a write may take effect in either case.
 
 ``rst_n`` is also ARESETn of the AXI4 interface. A core reset abandons every AXI4 transaction in flight, so the
 interconnect port that serves KITE-ZC must be reset together with it, as the AXI protocol requires. A core reset also

@@ -16,15 +16,16 @@ Signal         Description
 =============  ======================================================================================
 ``clk``        Core clock, 0.943 ns (1.06 GHz). Every port apart from the APB ports, the two resets,
                ``scan_in[23]`` and ``scan_out[23]`` is timed to its rising edge.
-``pclk``       APB clock, 10 ns (100 MHz), asynchronous to ``clk``. The APB ports are timed to its rising edge,
-               and so are ``scan_in[23]`` and ``scan_out[23]``, since chain 23 holds the APB side's flops.
+``pclk``       APB clock, 10 ns (100 MHz), asynchronous to ``clk``. While ``clk`` runs, its period must be at most
+               a quarter of the ``pclk`` period. The APB ports are timed to the rising edge of ``pclk``, and so
+               are ``scan_in[23]`` and ``scan_out[23]``, since chain 23 holds the APB side's flops.
 ``rst_n``      Core reset, active low, asynchronous assertion. Also the AXI interface reset (ARESETn).
 ``presetn``    APB reset, active low, asynchronous assertion.
 =============  ======================================================================================
 
-Both resets must be asserted at power-up. Hold each one low for at least 4 ``pclk`` cycles (40 ns) with both clocks
-running, because the logic behind them is reset on clock edges and each domain sees the other's reset through a
-synchronizer. Release is synchronized inside the block, so you can release either reset at any time.
+Both resets must be asserted at power-up. Hold each one low for at least 4 ``pclk`` cycles (40 ns at 100 MHz) with
+both clocks running, because the logic behind them is reset on clock edges and each domain sees the other's reset
+through a synchronizer. Release is synchronized inside the block, so you can release either reset at any time.
 
 Top-level ports
 ===============
@@ -152,8 +153,8 @@ tag         ``{surf, tile_y[11:4], tile_x[11:5], tile_y[1:0]}``
 ==========  =====================================================
 
 The line's L2 byte address is ``SURF_BASE[surf] + (tile_y * SURF_PITCH[surf] + tile_x) * 64``, modulo 2^40. Each
-slice has 32 sets of 4 ways, so it caches 128 lines. Which way a miss replaces is not specified, and a bench must not
-depend on it.
+slice has 32 sets of 4 ways, so it caches 128 lines. A miss takes an invalid way when its set has one. Otherwise
+which way it replaces is not specified, and a bench must not depend on it.
 
 Pixel processing
 ================
@@ -215,8 +216,9 @@ Register           Address     Acc.  Fields
 =================  ==========  ====  ===============================================================================
 ID                 0x000       RO    ``0x4B5A0100``
 STATUS             0x004       RO    [0] READY: the core is out of reset and every slice has invalidated its tags.
-                                     [1] FLUSH_BUSY: a flush runs. [2] IDLE: every quad pair taken has delivered
-                                     its pass mask, and no fill or eviction is queued or outstanding.
+                                     [1] FLUSH_BUSY: a flush runs. [2] IDLE: the pass mask of every quad pair taken
+                                     has been taken on its ``pm<i>``, and no fill or eviction is queued or
+                                     outstanding.
 FLUSH              0x008       RW    [0] START: write 1 to start a flush (ignored while one runs). Reads as
                                      FLUSH_BUSY. [1] DONE: set when a flush ends. Write 1 to clear.
 AXI_ERR            0x00C       RW    [0] READ_ERR: an R beat had RRESP other than OKAY. [1] WRITE_ERR: a B response
@@ -231,20 +233,22 @@ STENCIL_BACK[t]    0x208+16t   RW    As STENCIL_FRONT, for back-facing quad pair
 =================  ==========  ====  ===============================================================================
 
 An access to any other address, or with ``paddr[1:0]`` not 0, completes with ``pslverr`` set. Such a read returns 0
-and such a write is ignored. Writes to ID and STATUS are ignored without an error. A bit that the hardware sets in
-the same cycle as a write clears it stays set. You can clear DONE and start a flush with one write of 0x3 to FLUSH.
+and such a write is ignored. Writes to ID and STATUS are ignored without an error. Each bit of STATUS, FLUSH.DONE
+and AXI_ERR follows the event that sets or clears it within 16 ``clk`` cycles. A bit that the hardware sets in the
+same cycle as a write clears it stays set. You can clear DONE and start a flush with one write of 0x3 to FLUSH.
 
 Each access crosses to the ``clk`` domain and back, so it takes wait states, about 5 ``pclk`` cycles at the nominal
 clocks. The count depends on the clock phases, and a bench must not rely on it.
 
-A quad pair takes the state of its test-state set once, when it reaches its slice, and uses that state for its tests,
-its write-back and for whether its line becomes dirty. It reaches its slice 2 cycles after the block takes it, or
-later when quad pairs of other pipes go first or the slice's input queue is full. A test-state write reaches the
-slices before its APB write completes. So quad pairs taken after the write has completed use the new value, quad
-pairs that reached their slice before the write started keep the old value however long they wait there (for
-example behind a miss), and quad pairs still in the top level during the write use one or the other. Change a
-test-state set only after every pass mask of the quad pairs that use it has returned, or draw with another set
-meanwhile. Change a surface register only when no line of that surface is cached, which is the case after a flush.
+A quad pair takes the state of its test-state set once, when it reaches its slice, and uses that state for its
+tests, its write-back and for whether its line becomes dirty. It reaches its slice 2 cycles after the block takes
+it, or later when quad pairs of other pipes go first or the slice's input queue is full. A test-state write reaches
+the slices before its APB write completes. So quad pairs taken after the write has completed use the new value, quad
+pairs that reached their slice before the write started keep the old value however long they wait there (for example
+behind a miss), and quad pairs still in the top level during the write use one or the other (those taken during the
+write, and of the earlier ones at most the last three that each pipe sent to each slice). Change a test-state set
+only after every pass mask of the quad pairs that use it has returned, or draw with another set meanwhile. Change a
+surface register only when no line of that surface is cached, which is the case after a flush.
 
 Ordering
 ========
@@ -291,8 +295,10 @@ Outcomes where requests meet on one address or resource:
      - The sticky error bit is set. A read's line is still delivered with the data returned, and a write's slot is
        freed.
    * - APB access that starts during a core reset
-     - Completes with ``pslverr``, without wait states once the APB side has seen the reset (2 ``pclk`` cycles
-       after ``rst_n`` falls). A read returns 0.
+     - Completes with ``pslverr``, without wait states once the APB side has seen the reset (2 ``pclk`` cycles after
+       ``rst_n`` falls). A read returns 0. An access that starts within 3 ``pclk`` cycles after ``presetn`` rises
+       while ``rst_n`` is low takes wait states, and if ``rst_n`` rises before it completes, it completes either
+       normally or with ``pslverr``, and a write may take effect in either case.
    * - Core reset during an APB access
      - The access completes normally, a read with the register's value from before the reset, or with ``pslverr``
        and no effect. A write that completes normally took effect before the reset cleared the registers.
@@ -303,7 +309,8 @@ Outcomes where requests meet on one address or resource:
    * - A flush with misses outstanding
      - The misses complete first, then every dirty line is written back.
    * - A second flush request while a flush runs
-     - Ignored. DONE is set once, when the running flush ends.
+     - Ignored. DONE is set once, when the running flush ends. A START written as the running flush ends is either
+       ignored or starts another flush.
    * - The order in which a flush writes lines back
      - Free.
 
@@ -332,12 +339,12 @@ quad pairs per cycle, and the random-traffic run prints its own figure beside th
 Flush
 =====
 
-Writing FLUSH.START closes the raster inputs (``rp<i>_ready`` low) and lets every quad pair already taken complete.
-The block then writes back every dirty line to L2, invalidates every line and waits for every write response. It
-then sets FLUSH.DONE and opens the raster inputs again. L2 then holds the update of every quad pair taken before the
-inputs closed, including one taken in the last cycle before, and no line is cached. From DONE until the block takes
-its next quad pair, it issues no AXI request. The blend units must keep taking pass masks meanwhile, since a flush
-cannot end while masks are backed up into the slices.
+Writing FLUSH.START closes the raster inputs (``rp<i>_ready`` low) before the write completes and lets every quad
+pair already taken complete. The block then writes back every dirty line to L2, invalidates every line and waits for
+every write response. It then sets FLUSH.DONE and opens the raster inputs again. L2 then holds the update of every
+quad pair taken before the inputs closed, including one taken in the last cycle before, and no line is cached. From
+DONE until the block takes its next quad pair, it issues no AXI request. The blend units must keep taking pass masks
+meanwhile, since a flush cannot end while masks are backed up into the slices.
 
 Resets
 ======
@@ -350,11 +357,13 @@ slice has invalidated its tags, which takes about 40 cycles and at most 64 ``clk
 STATUS.READY then rises, and a quad pair offered from the first cycle after ``rst_n`` rises is taken when
 ``rp<i>_ready`` rises.
 
-The APB side sees the core reset through a synchronizer. An APB access that starts during a core reset completes with
-``pslverr``. An access in progress when ``rst_n`` is asserted completes either normally, a read with the register's
-value from before the reset, or with ``pslverr`` and no effect. An access that starts within 3 ``pclk`` cycles after
-``rst_n`` rises either completes normally or completes with ``pslverr`` and no effect. Later accesses complete
-normally, and registers can be written while the slices invalidate their tags.
+The APB side sees the core reset through a synchronizer. An APB access that starts during a core reset completes
+with ``pslverr``. An access that starts within 3 ``pclk`` cycles after ``presetn`` rises while ``rst_n`` is low
+takes wait states, and if ``rst_n`` rises before it completes, it completes either normally or with ``pslverr``, and
+a write may take effect in either case. An access in progress when ``rst_n`` is asserted completes either normally,
+a read with the register's value from before the reset, or with ``pslverr`` and no effect. An access that starts
+within 3 ``pclk`` cycles after ``rst_n`` rises either completes normally or completes with ``pslverr`` and no
+effect. Later accesses complete normally, and registers can be written while the slices invalidate their tags.
 
 An APB reset (``presetn`` alone) resets only the APB side. Registers keep their values, and raster and AXI traffic
 go on. A write in progress when ``presetn`` is asserted may or may not take effect, and no other register changes.
@@ -379,7 +388,8 @@ The top level holds the crossbar, the result return, the registers and the flush
 slices (``kite_zs``, instances ``u_zs0`` to ``u_zs3``) and one fill/evict unit (``kite_fe``, instance ``u_fe``).
 Every partition port except ``clk``, ``rst_n`` and the scan ports is registered on both sides of the boundary. The
 top drives each partition's ``rst_n`` from a register in the ``clk`` domain, so a partition sees a synchronous
-reset.
+reset. A partition enters and leaves reset one ``clk`` edge after its ``rst_n`` pin, so its valid, credit and
+``fl_*`` outputs are low from the second ``clk`` edge at which ``rst_n`` is low.
 
 Credits
 -------
@@ -494,7 +504,9 @@ Register bus
 
 The top forwards every write to a defined register at or above 0x100 as one cycle of ``cfg_we``. ``cfg_addr`` is
 ``paddr[11:2]`` and ``cfg_wdata`` is the written value with unlisted fields cleared. The slices keep the test-state
-sets and the fill/evict unit keeps the surface registers. Each ignores the other's addresses.
+sets and the fill/evict unit keeps the surface registers. Each ignores the other's addresses. A quad pair that the
+slice takes on ``in`` at the same edge as a ``cfg_we`` write, or earlier, uses the old value, and one taken at a
+later edge the new value.
 
 Flush link
 ----------

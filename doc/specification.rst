@@ -106,10 +106,10 @@ F10    slice       Head decision. The quad pair then takes RD to PM at F11 to F1
 =====  ==========  =================================================================================
 
 A quad pair whose half-line is between RD and WB of an older one waits. The data bank returns its old contents when
-a read and a write meet on one edge, so the younger one reads at the earliest one edge after the older one's
-write-back, 4 cycles after the older read. A stream of quad pairs on one half-line therefore runs at one every 4
-cycles. Quad pairs on different half-lines, including the two halves of one tile, do not wait for each other,
-because the two halves use different banks.
+a read and a write meet on one edge, so the younger one reads one edge after the older one's write-back, 4 cycles
+after the older read. A stream of quad pairs on one half-line therefore runs at one every 4 cycles. Quad pairs on
+different half-lines, including the two halves of one tile, do not wait for each other, because the two halves use
+different banks.
 
 At one quad pair per slice per cycle and ``LANES`` = 8, the block tests 32 pixels per cycle on hits without
 interlock stalls.
@@ -273,10 +273,12 @@ copies of the test-state and surface registers on the ``cfg`` write bus.
 
 A reset of either domain must not change the held fields while the other side may still take them. The APB side's
 address and write data are cleared by the APB reset only at a ``pclk`` edge, and the ``clk`` side takes them within
-4 ``clk`` cycles (3.8 ns) of the request, well before the next ``pclk`` edge. A write cut by an APB reset therefore
-happens whole or not at all. The ``clk`` side's read data and error flops have no reset and load only on an access,
-because the APB side takes them two ``pclk`` edges after the acknowledge rises, and a core reset in between clears
-the acknowledge but must not clear the answer.
+4 ``clk`` cycles of the request (3.8 ns at the nominal clocks). This is before the next ``pclk`` edge because the
+``clk`` period must be at most a quarter of the ``pclk`` period while ``clk`` runs, a limit that the KITE-ZC
+interface states in section Clocks and resets. Within that limit, a write cut by an APB reset happens whole or not
+at all. The ``clk`` side's read data and error flops have no reset and load only on an access, because the APB side
+takes them two ``pclk`` edges after the acknowledge rises, and a core reset in between clears the acknowledge but
+must not clear the answer.
 
 Flush sequencer
 ---------------
@@ -444,7 +446,7 @@ slot until the write response. The fill/evict unit then stops taking the slice's
 run out and the walk waits at its next dirty way, after which it keeps pace with the releases. A slice's flush takes
 192 cycles when no line is dirty, and about 4.5 cycles per dirty line when that is longer. When all four slices hold
 dirty lines, the fill/evict unit takes one release beat a cycle from all of them together, which slows each slice to
-about 8 cycles per dirty line.
+about 8 cycles per dirty line. These figures are estimates, not limits.
 
 Scan and clock gating
 =====================

@@ -78,7 +78,7 @@ reason = "acknowledge of the four-phase handshake and the core's reset state, in
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.address", "u_apb.write", "u_apb.wdata"]
-reason = "held by the APB side from the request until the acknowledge falls; the core takes them after the synchronized request"
+reason = "held by the APB side from the request until the acknowledge falls or an APB reset clears them; that reset clears them only at a pclk edge, after the core has taken them on the synchronized request, because the clk period is at most a quarter of the pclk period"
 
 [[crossing]]
 scheme = "qualified"
