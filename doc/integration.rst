@@ -374,7 +374,7 @@ see a synchronous reset (``design.json`` and ``designs/*.json``).
 Bring the block out of reset in this order:
 
 1. Run both clocks. Assert both ``rst_n`` and ``presetn`` at power-up and hold each low for at least 4
-   ``pclk`` cycles (40 ns).
+   ``pclk`` cycles (40 ns at 100 MHz).
 2. Release them in any order. ``rp<i>_ready``, ``pm<i>_valid`` and every AXI valid and ready output are low from
    the moment ``rst_n`` is asserted.
 3. After ``rst_n`` rises, each slice invalidates its tags, which takes about 40 cycles and at most 64 ``clk``
