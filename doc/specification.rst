@@ -111,6 +111,11 @@ after the older read. A stream of quad pairs on one half-line therefore runs at 
 different half-lines, including the two halves of one tile, do not wait for each other, because the two halves use
 different banks.
 
+A hit that finds the latency FIFO empty while the operation in TB writes its half-line back at E4's edge goes to the
+FIFO head in place of RD, and the head reads it at the next edge, the first after that write-back. At ``LANES`` = 4
+each pass of an older quad pair holds back only the same pass of a younger one, since the second pass writes the
+other banks of the half-line one edge after the first.
+
 At one quad pair per slice per cycle and ``LANES`` = 8, the block tests 32 pixels per cycle on hits without
 interlock stalls.
 

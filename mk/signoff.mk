@@ -11,6 +11,7 @@ test-function:
 	signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/kite_zs.toml --only lock,design
 	signoff run signoff/kite_fe.toml --only lock,design
+	$(MAKE) --no-print-directory sim-lanes4
 
 # the main partition through global placement and repair, with its floorplan, scan and constraint checks
 test-flow: ci-flow

@@ -19,7 +19,7 @@ SIM_RUNS := test=workload:seed=1 test=random_a:seed=2 test=random_b:seed=3 test=
 	test=hazards:seed=5 test=functions:seed=6 test=flush:seed=7 test=core_reset:seed=8 \
 	test=apb_reset:seed=9 test=axi_error:seed=10 test=state_change:seed=11 test=apb_crossing:seed=12
 
-.PHONY: cases sim sim-build
+.PHONY: cases sim sim-build sim-lanes4
 
 cases:
 	python3 tests/test_model.py
@@ -58,3 +58,35 @@ sim: $(SIM_BINARY)
 
 equiv-mutants:
 	python3 tests/equiv_mutants.py --out $(SIM_BUILD)/equiv_mutants
+
+# The slice at LANES = 4, the other width that the requirements allow: the bench built on a copy of the package with
+# LANES = 4, running the cases whose checks hold at both widths (hazards plays the interlock case after its own).
+SIM4_BUILD := build/sim_lanes4
+SIM4_RUNS := test=hazards:seed=5 test=random_a:seed=2 test=functions:seed=6
+
+$(SIM4_BUILD)/kite_pkg.sv: rtl/pkg/kite_pkg.sv
+	mkdir -p $(SIM4_BUILD)
+	sed 's/^  localparam int LANES = 8;$$/  localparam int LANES = 4;/' $< > $@
+	grep -q '^  localparam int LANES = 4;$$' $@ || { echo "LANES = 8 not found in $<"; rm -f $@; exit 1; }
+
+$(SIM4_BUILD)/obj/Vkite_zc_tb: $(SIM4_BUILD)/kite_pkg.sv $(SIM_RTL) $(SIM_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module kite_zc_tb -Mdir $(SIM4_BUILD)/obj -j $(SIM_JOBS) \
+		$(SIM4_BUILD)/kite_pkg.sv $(filter-out rtl/pkg/kite_pkg.sv,$(SIM_RTL)) $(SIM_CELLS) $(SIM_BENCH) \
+		> $(SIM4_BUILD)/build.log 2>&1 || { tail -30 $(SIM4_BUILD)/build.log; exit 1; }
+
+sim-lanes4: $(SIM4_BUILD)/obj/Vkite_zc_tb
+	@mkdir -p $(SIM4_BUILD)/runs
+	@status=0; \
+	for run in $(SIM4_RUNS); do \
+		name=$$(echo $$run | tr ':' ','); \
+		args="+$$(echo $$run | sed 's/:/ +/g') +period_ns=$(SIM_PERIOD_NS)"; \
+		$< $$args > $(SIM4_BUILD)/runs/$$name.log 2>&1; \
+		verdict=$$(grep -v "^- " $(SIM4_BUILD)/runs/$$name.log | tail -1); \
+		shown=$$verdict; \
+		[ "$$verdict" = "BENCH PASS" ] || shown=$$(grep -m1 "BENCH FAIL" $(SIM4_BUILD)/runs/$$name.log || echo "$$verdict"); \
+		printf "LANES = 4 %-24s %s\n" "$$name" "$$shown"; \
+		grep -q "BENCH FAIL\|%Error" $(SIM4_BUILD)/runs/$$name.log && status=1; \
+		[ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status

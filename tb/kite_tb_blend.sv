@@ -89,6 +89,7 @@ module kite_tb_blend
     end
 
     // measured windows; latency runs from the edge that took the quad pair to the edge that raised its mask
+    shown_cycle[slot] = shown_since - 1;
     kind = int'(expected[9:8]);
     if (kind != 0) begin
       latency = int'(shown_since - 1 - accept_cycle[slot]);

@@ -33,6 +33,8 @@ package kite_tb_pkg;
   localparam logic [7:0] OP_CHECK_AXI_ERR = 8'h44;
   localparam logic [7:0] OP_CHECK_QID_WINDOW = 8'h45;
   localparam logic [7:0] OP_CHECK_READS = 8'h46;
+  localparam logic [7:0] OP_CHECK_LATENCY = 8'h47;
+  localparam logic [7:0] OP_CHECK_MASK_GAP = 8'h48;
   localparam logic [7:0] OP_PM_MODE = 8'h50;
   localparam logic [7:0] OP_RP_MODE = 8'h51;
   localparam logic [7:0] OP_REPORT = 8'h60;
@@ -55,6 +57,8 @@ package kite_tb_pkg;
 
   // scoreboard, indexed by pipe * MAX_QUADS + quad pair
   longint accept_cycle [PIPES*MAX_QUADS];
+  // the edge that raised each pass mask on pm<i>
+  longint shown_cycle [PIPES*MAX_QUADS];
   bit finished [PIPES*MAX_QUADS];
   int next_index [PIPES];
   int oldest_open [PIPES];
@@ -90,6 +94,7 @@ package kite_tb_pkg;
   // bench modes, set by the program
   int gap_percent = 0;
   int gap_max = 0;
+  int gap_min = 0;
   int pm_mode = PM_ALWAYS;
   int pm_percent = 50;
   int read_latency_min = 4;

@@ -81,7 +81,7 @@ module kite_tb_raster
         note_progress();
         taken = 1'b1;
         if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
-          gap = $urandom_range(gap_max, 1);
+          gap = $urandom_range(gap_max, (gap_min > 0) ? gap_min : 1);
         end
       end
       // count cycles in which only the qid rule holds back a quad pair that the block would take

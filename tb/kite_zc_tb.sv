@@ -286,6 +286,7 @@ module kite_zc_tb;
     for (int index = 0; index < PIPES * MAX_QUADS; index++) begin
       finished[index] = 1'b0;
       accept_cycle[index] = -1;
+      shown_cycle[index] = -1;
     end
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       next_index[pipe] = 0;
@@ -360,6 +361,7 @@ module kite_zc_tb;
     end
     gap_percent = 0;
     gap_max = 0;
+    gap_min = 0;
     pm_mode = PM_ALWAYS;
     pm_percent = 50;
     read_latency_min = 4;
@@ -895,6 +897,59 @@ module kite_zc_tb;
     max_writes_open = 0;
   endtask
 
+  // Latency of one quad pair, from the edge that took it to the edge that raised its mask, and the cycles between
+  // the edges that took it and the one before it on its pipe (not checked when spacing is 0). The latencies are given at LANES = 8; at LANES = 4
+  // the second pass adds one cycle to each.
+  task automatic check_latency(input int pipe, input int index, input int expected, input int spacing);
+    int slot;
+    int latency;
+    int taken_after;
+    slot = pipe * MAX_QUADS + index;
+    if (index < 1 || accept_cycle[slot] < 0 || accept_cycle[slot - 1] < 0 || shown_cycle[slot] < 0) begin
+      fail($sformatf("pipe %0d: quad pair %0d was not taken and returned, at cycle %0d", pipe, index, cycle));
+      return;
+    end
+    expected = expected + ((LANES == 4) ? 1 : 0);
+    latency = int'(shown_cycle[slot] - accept_cycle[slot]);
+    taken_after = int'(accept_cycle[slot] - accept_cycle[slot - 1]);
+    $display("[%0d] pipe %0d: quad pair %0d taken %0d cycles after the one before it, latency %0d", cycle, pipe,
+             index, taken_after, latency);
+    if (spacing != 0 && taken_after != spacing) begin
+      fail($sformatf("pipe %0d: quad pair %0d taken %0d cycles after the one before it, the case needs %0d", pipe,
+                     index, taken_after, spacing));
+    end
+    if (latency != expected) begin
+      fail($sformatf("pipe %0d: quad pair %0d, taken %0d cycles after an older quad pair on its half-line, has latency %0d, the specification gives %0d",
+                     pipe, index, spacing, latency, expected));
+    end
+  endtask
+
+  // cycles between the masks of consecutive quad pairs first to first + count - 1 of one pipe
+  task automatic check_mask_gap(input int pipe, input int first, input int count, input int expected);
+    int slot;
+    int gap;
+    int worst;
+    worst = 0;
+    for (int index = first + 1; index < first + count; index++) begin
+      slot = pipe * MAX_QUADS + index;
+      if (shown_cycle[slot] < 0 || shown_cycle[slot - 1] < 0) begin
+        fail($sformatf("pipe %0d: quad pair %0d was not returned, at cycle %0d", pipe, index, cycle));
+        return;
+      end
+      gap = int'(shown_cycle[slot] - shown_cycle[slot - 1]);
+      if (gap > worst) begin
+        worst = gap;
+      end
+      if (gap != expected) begin
+        fail($sformatf("pipe %0d: mask of quad pair %0d %0d cycles after the one before it, the specification gives %0d",
+                       pipe, index, gap, expected));
+      end
+    end
+    $display("[%0d] pipe %0d: %0d masks of one half-line, at most %0d cycles apart (%0.2f cycles a mask)", cycle, pipe,
+             count, worst, real'(shown_cycle[pipe * MAX_QUADS + first + count - 1] -
+                                 shown_cycle[pipe * MAX_QUADS + first]) / real'(count - 1));
+  endtask
+
   // L2 reads since the last mark, against the count of lines that the case misses on
   task automatic check_reads(input bit check, input int expected);
     longint reads;
@@ -1012,6 +1067,8 @@ module kite_zc_tb;
         OP_CHECK_AXI_ERR: check_axi_error(a[1:0]);
         OP_CHECK_QID_WINDOW: check_qid_window(int'(arg));
         OP_CHECK_READS: check_reads(arg[0], int'(a));
+        OP_CHECK_LATENCY: check_latency(int'(arg), int'(a), int'(b), int'(c));
+        OP_CHECK_MASK_GAP: check_mask_gap(int'(arg), int'(a), int'(b), int'(c));
         OP_PM_MODE: begin
           pm_mode = int'(arg);
           pm_percent = int'(a);
@@ -1019,6 +1076,7 @@ module kite_zc_tb;
         OP_RP_MODE: begin
           gap_percent = int'(a);
           gap_max = int'(b);
+          gap_min = int'(c);
         end
         OP_REPORT: report(int'(arg));
         OP_REPORT_MISSES: report_misses();

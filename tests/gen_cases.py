@@ -41,6 +41,8 @@ OP_CHECK_SLOTS = 0x43
 OP_CHECK_AXI_ERR = 0x44
 OP_CHECK_QID_WINDOW = 0x45
 OP_CHECK_READS = 0x46
+OP_CHECK_LATENCY = 0x47
+OP_CHECK_MASK_GAP = 0x48
 OP_PM_MODE = 0x50
 OP_RP_MODE = 0x51
 OP_REPORT = 0x60
@@ -352,8 +354,16 @@ class Case:
     def pm_mode(self, mode, percent=50):
         self.op(OP_PM_MODE, mode, percent)
 
-    def rp_mode(self, gap_percent=0, gap_max=0):
-        self.op(OP_RP_MODE, 0, gap_percent, gap_max)
+    def rp_mode(self, gap_percent=0, gap_max=0, gap_min=0):
+        self.op(OP_RP_MODE, 0, gap_percent, gap_max, gap_min)
+
+    def spacing(self, cycles):
+        """Every pipe offers its next quad pair exactly the given number of cycles after the edge that took the one
+        before it."""
+        if cycles == 1:
+            self.rp_mode()
+        else:
+            self.rp_mode(100, cycles - 1, cycles - 1)
 
     def random_modes(self):
         rng = self.rng
@@ -1612,6 +1622,62 @@ def case_trace_no_reread(seed):
     return trace_end(case, probes)
 
 
+def case_interlock(seed):
+    """Quad pairs of one half-line taken 1 to 4 cycles after an older one, with every pixel covered and results
+    that depend on the one before: the younger one reads one edge after the older one's write-back, 4 cycles after
+    the older read, and a stream taken every 3 cycles returns one mask every 4 cycles (specification, section
+    Pipeline). The latencies are given at LANES = 8; the bench adds the second pass at LANES = 4."""
+    case = Case("interlock", seed)
+    case.rp_mode()
+    case.power_up()
+    case.surface(0, 0x5D_0000_0000, 2048)
+    stencil = km.stencil_register(km.ALWAYS, km.INCR_SAT, km.INCR_SAT, km.INCR_WRAP, 0xFF, 0xFF)
+    case.test_state(0, km.depth_register(km.LESS, 1, 1), stencil, stencil)
+    case.l2_mode((8, 20), (8, 20), True, 100, 100)
+    pool = LinePool(0, 2048, 50)
+
+    # one line in each slice, cached first; pipe i sends to slice i, so the crossbar adds no wait
+    lines = [pool.line(pipe, 21) for pipe in range(PIPES)]
+    for pipe in range(PIPES):
+        surf, tile_x, tile_y = lines[pipe]
+        case.quad(pipe, surf, tile_x, tile_y, 0, 0)
+        case.quad(pipe, surf, tile_x, tile_y, 1, 0)
+    case.drain()
+
+    # two quad pairs of one half-line: the younger one's read is 4 cycles after the older one's, so it waits
+    # 3, 2, 1 and 0 cycles at spacings 1 to 4 (latency 12, 11, 10 and 9 cycles)
+    for spacing, latency in ((1, 12), (2, 11), (3, 10), (4, 9), (3, 10)):
+        half = spacing & 1
+        firsts = []
+        case.spacing(spacing)
+        for pipe in range(PIPES):
+            surf, tile_x, tile_y = lines[pipe]
+            firsts.append(len(case.quads[pipe]))
+            case.quad(pipe, surf, tile_x, tile_y, half, 0)
+            case.quad(pipe, surf, tile_x, tile_y, half, 0)
+        case.drain()
+        for pipe in range(PIPES):
+            case.op(OP_CHECK_LATENCY, pipe, firsts[pipe], 9, 0)
+            case.op(OP_CHECK_LATENCY, pipe, firsts[pipe] + 1, latency, spacing)
+
+    # a stream of one half-line taken every 3 cycles returns one mask every 4 cycles
+    for half in (0, 1):
+        firsts = []
+        case.spacing(3)
+        for pipe in range(PIPES):
+            surf, tile_x, tile_y = lines[pipe]
+            firsts.append(len(case.quads[pipe]))
+            for _ in range(12):
+                case.quad(pipe, surf, tile_x, tile_y, half, 0)
+        case.drain()
+        for pipe in range(PIPES):
+            case.op(OP_CHECK_MASK_GAP, pipe, firsts[pipe], 12, 4)
+    case.spacing(1)
+    case.end_of_frame()
+    case.end()
+    return case
+
+
 def case_trace_no_interlock(seed):
     case, pool = trace_case("trace_no_interlock", seed, 0x5A_0000_0000)
     probes = [[] for _ in range(PIPES)]
@@ -1782,6 +1848,7 @@ CASES = {
     "trace_ready_first_half": lambda: case_trace_ready_first_half(131),
     "trace_dr06": lambda: case_trace_dr06(132),
     "trace_dr07": lambda: case_trace_dr07(133),
+    "interlock": lambda: case_interlock(134),
 }
 
 # Cases that a run plays after its own, since the bench holds twelve runs at most. The message model's
@@ -1789,7 +1856,7 @@ CASES = {
 FOLLOWING = {
     "slots": ["trace_dr01", "trace_dr02", "trace_r1", "trace_slot_order", "trace_no_reread"],
     "hazards": ["trace_dr03", "trace_dr04", "trace_dr05", "trace_no_forward", "trace_no_interlock",
-                "trace_ready_first_half"],
+                "trace_ready_first_half", "interlock"],
     "core_reset": ["trace_dr06", "trace_dr07"],
 }
 

@@ -134,9 +134,11 @@ module kite_zs
   key_t              bypass_window_key [3];
   logic [2:0]        bypass_window_half;
   logic [2:0]        bypass_window_release;
+  logic [2:0]        bypass_window_pass;
   logic              bypass_bank_read;
   logic [LINE_W-1:0] bypass_line;
   logic              bypass_take;
+  logic              bypass_late;
   entry_t            bypass_entry;
   logic              push;
   logic              may_push;
@@ -165,9 +167,11 @@ module kite_zs
     .window_key         (bypass_window_key),
     .window_half        (bypass_window_half),
     .window_release     (bypass_window_release),
+    .window_pass        (bypass_window_pass),
     .bypass_bank_read   (bypass_bank_read),
     .bypass_line        (bypass_line),
     .bypass_take        (bypass_take),
+    .bypass_late        (bypass_late),
     .bypass_entry       (bypass_entry),
     .push               (push),
     .may_push           (may_push),
@@ -188,6 +192,7 @@ module kite_zs
   logic [LINE_W-1:0]     head_window_line [2];
   logic [1:0]            head_window_half;
   logic [1:0]            head_window_release;
+  logic [1:0]            head_window_pass;
   logic                  fill_done;
   logic [LINE_W-1:0]     fill_line;
   logic                  result_freed;
@@ -209,7 +214,9 @@ module kite_zs
     .push             (push),
     .may_push         (may_push),
     .push_entry       (push_entry),
+    .bypass_bank_read (bypass_bank_read),
     .bypass_take      (bypass_take),
+    .bypass_late      (bypass_late),
     .bypass_entry     (bypass_entry),
     .fifo_empty       (fifo_empty),
     .fifo_almost_full (fifo_almost_full),
@@ -217,6 +224,7 @@ module kite_zs
     .window_line      (head_window_line),
     .window_half      (head_window_half),
     .window_release   (head_window_release),
+    .window_pass      (head_window_pass),
     .fill_done        (fill_done),
     .fill_line        (fill_line),
     .result_freed     (result_freed),
@@ -275,10 +283,12 @@ module kite_zs
     .head_window_line      (head_window_line),
     .head_window_half      (head_window_half),
     .head_window_release   (head_window_release),
+    .head_window_pass      (head_window_pass),
     .bypass_window_valid   (bypass_window_valid),
     .bypass_window_key     (bypass_window_key),
     .bypass_window_half    (bypass_window_half),
     .bypass_window_release (bypass_window_release),
+    .bypass_window_pass    (bypass_window_pass),
     .write_back_busy       (write_back_busy),
     .group_pass            (group_pass),
     .result_valid          (result_valid),

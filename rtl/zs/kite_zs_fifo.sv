@@ -14,7 +14,9 @@ module kite_zs_fifo
   input  logic                  push,
   input  logic                  may_push,
   input  entry_t                push_entry,
+  input  logic                  bypass_bank_read,
   input  logic                  bypass_take,
+  input  logic                  bypass_late,
   input  entry_t                bypass_entry,
   output logic                  fifo_empty,
   output logic                  fifo_almost_full,
@@ -24,6 +26,7 @@ module kite_zs_fifo
   input  logic [LINE_W-1:0]     window_line [2],
   input  logic [1:0]            window_half,
   input  logic [1:0]            window_release,
+  input  logic [1:0]            window_pass,
 
   // fill write
   input  logic                  fill_done,
@@ -213,6 +216,7 @@ module kite_zs_fifo
   logic [LINE_W-1:0]     predict_line [3];
   logic [2:0]            predict_half;
   logic [2:0]            predict_release;
+  logic [2:0]            predict_second;
   logic [2:0]            conflict;
   logic [SETS*WAYS-1:0]  line_ready_q;
   logic                  ready;
@@ -233,10 +237,14 @@ module kite_zs_fifo
   assign predict_line[2] = window_line[1];
   assign predict_half = {window_half, head_q.qp.half};
   assign predict_release = {window_release, head_release_q};
+  // A second pass in TA writes back at the edge of the candidate's first read, to the other banks of the
+  // half-line, and before its second read (LANES = 4; window_pass is 0 at LANES = 8).
+  assign predict_second = {window_pass[1], 2'b00};
 
   for (genvar i = 0; i < 3; i++) begin : g_conflict
     assign conflict[i] = predict_valid[i] && (predict_line[i] == cand_line) &&
-                         (cand_release || predict_release[i] || (predict_half[i] == cand_half));
+                         (cand_release || predict_release[i] ||
+                          ((predict_half[i] == cand_half) && !predict_second[i]));
   end
 
   assign ready = line_ready_q[cand_line] && !(go_q && head_first_release && (head_line == cand_line));
@@ -246,13 +254,15 @@ module kite_zs_fifo
                       (conflict == '0) && (ev_count >= EV_COUNT_W'(ev_beats));
   assign go_qp = cand_valid && !cand_follow && !cand_release &&
                  ready && (conflict == '0) && result_credit_ok;
-  assign go = (cand_valid && cand_follow) || go_release || go_qp || bypass_second;
+  assign go = (cand_valid && cand_follow) || go_release || go_qp || bypass_second || bypass_late;
 
   // head update
+  // A bank read of the bypass finds the head empty, so its gate opens on that read, from registers, and the head
+  // takes the bypass entry; the entry is valid only for a second pass or a late bypass.
   logic head_load;
   logic head_clk;
 
-  assign head_load = bypass_second || from_read || from_input;
+  assign head_load = bypass_bank_read || from_read || from_input;
 
   kite_clock_gate u_head_gate (
     .clk         (clk),
@@ -261,10 +271,10 @@ module kite_zs_fifo
     .gated_clk   (head_clk)
   );
 
-  // a load that is not the second pass takes the read data whenever it is valid, so the 320-bit select needs
-  // no head state
+  // a load that is not the bypass's takes the read data whenever it is valid, so the 320-bit select needs no head
+  // state
   always_ff @(posedge head_clk) begin
-    if (bypass_second) begin
+    if (bypass_bank_read) begin
       head_q <= bypass_entry;
     end else if (read_valid_head_q) begin
       head_q <= read_entry;
@@ -287,6 +297,11 @@ module kite_zs_fifo
         head_release_q <= 1'b0;
         head_beat_q <= 1'b0;
         head_pass_q <= 1'b1;
+      end else if (bypass_late) begin
+        head_valid_q <= 1'b1;
+        head_release_q <= 1'b0;
+        head_beat_q <= 1'b0;
+        head_pass_q <= 1'b0;
       end else if (head_free) begin
         head_valid_q <= from_read || from_input;
         head_release_q <= cand_entry.release_pending;
@@ -321,7 +336,7 @@ module kite_zs_fifo
   logic result_take;
   logic result_take_q;
 
-  assign result_take = go_qp || bypass_take;
+  assign result_take = go_qp || bypass_take || bypass_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -389,7 +404,7 @@ module kite_zs_fifo
 
   always_comb begin
     head_valid_next = head_valid_q;
-    if (bypass_second) begin
+    if (bypass_second || bypass_late) begin
       head_valid_next = 1'b1;
     end else if (head_free) begin
       head_valid_next = from_read || from_input;

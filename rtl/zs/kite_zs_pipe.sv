@@ -42,10 +42,12 @@ module kite_zs_pipe
   output logic [LINE_W-1:0]     head_window_line [2],
   output logic [1:0]            head_window_half,
   output logic [1:0]            head_window_release,
+  output logic [1:0]            head_window_pass,
   output logic [2:0]            bypass_window_valid,
   output key_t                  bypass_window_key [3],
   output logic [2:0]            bypass_window_half,
   output logic [2:0]            bypass_window_release,
+  output logic [2:0]            bypass_window_pass,
 
   // write-back of each half at the next edge
   output logic [1:0]            write_back_busy,
@@ -189,6 +191,7 @@ module kite_zs_pipe
   assign head_window_line[1] = {ta_stage.set, ta_stage.way};
   assign head_window_half = {ta_stage.half, rd_stage.half};
   assign head_window_release = {1'b0, rd_stage.kind != KIND_QP};
+  assign head_window_pass = FULL_RATE ? 2'b00 : {ta_stage.pass, rd_stage.pass};
 
   assign bypass_window_valid = {tb_valid, ta_valid, rd_valid};
   assign bypass_window_key[0] = rd_stage.key;
@@ -196,6 +199,7 @@ module kite_zs_pipe
   assign bypass_window_key[2] = tb_stage.key;
   assign bypass_window_half = {tb_stage.half, ta_stage.half, rd_stage.half};
   assign bypass_window_release = {2'b00, rd_stage.kind != KIND_QP};
+  assign bypass_window_pass = FULL_RATE ? 3'b000 : {tb_stage.pass, ta_stage.pass, rd_stage.pass};
 
   assign write_back_busy[0] = tb_valid && !tb_stage.half;
   assign write_back_busy[1] = tb_valid && tb_stage.half;

@@ -34,11 +34,13 @@ module kite_zs_tag
   input  key_t              window_key [3],
   input  logic [2:0]        window_half,
   input  logic [2:0]        window_release,
+  input  logic [2:0]        window_pass,
 
   // bypass into RD
   output logic              bypass_bank_read,
   output logic [LINE_W-1:0] bypass_line,
   output logic              bypass_take,
+  output logic              bypass_late,
   output entry_t            bypass_entry,
 
   // into the latency FIFO
@@ -351,15 +353,32 @@ module kite_zs_tag
                   (miss && (all_reserved || (fr_count == '0))) ||
                   (needs_write && fill_complete));
 
+  // A read at the next edge meets the write-backs of the operations in RD and TA, and of a first pass in TB
+  // (at LANES = 4 the second pass writes the other banks of the half-line one edge later). A read one edge later
+  // meets only the write-backs of the operation in RD and of a first pass in TA. window_pass is 0 at LANES = 8.
+  logic conflict_now;
+  logic conflict_late;
+
+  assign conflict_now = key_conflict[0] || key_conflict[1] || (key_conflict[2] && !window_pass[2]);
+  assign conflict_late = key_conflict[0] || (key_conflict[1] && !window_pass[1]);
+
   // The banks are read for every lookup that finds the FIFO empty. The key and credit checks qualify only the RD
   // stage, which keeps the key compares off the read enables.
+  logic bypass_allowed;
   logic bypass_read;
+  logic bypass_late_read;
 
   assign bypass_bank_read = evaluate && fifo_empty;
-  assign bypass_read = bypass_bank_read && result_credit_ok && (key_conflict == '0);
+  assign bypass_allowed = bypass_bank_read && result_credit_ok;
+  assign bypass_read = bypass_allowed && !conflict_now;
+  assign bypass_late_read = bypass_allowed && conflict_now && !conflict_late;
   // a hit stalls only on a full FIFO or a dirty write that meets fill completion; this form keeps
   // the miss and victim logic off the bypass
   assign bypass_take = bypass_read && hit && !hit_reserved && !fifo_almost_full && !(set_dirty && fill_complete);
+  // A hit whose half-line is written back at the next edge by the operation in TB goes to the empty FIFO's head,
+  // which issues its read one edge later, one edge after that write-back.
+  assign bypass_late = bypass_late_read && hit && !hit_reserved && !fifo_almost_full &&
+                       !(set_dirty && fill_complete);
 
   always_comb begin
     bypass_entry = stage_q;
@@ -377,7 +396,7 @@ module kite_zs_tag
   logic stage_push;
   logic allocate;
 
-  assign stage_push = evaluate && !stall && !bypass_take;
+  assign stage_push = evaluate && !stall && !bypass_take && !bypass_late;
   assign allocate = evaluate && !stall && miss;
   assign push = stage_push || walk_send;
 
