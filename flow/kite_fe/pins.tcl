@@ -14,7 +14,7 @@ kite_pins_on_edge [kite_slice_link_ports s3_] east $die_ly [expr {$die_ly + $zs_
 kite_pins_on_edge [kite_slice_link_ports s1_] east [expr {$die_uy - $zs_h}] $die_uy M4
 
 # AXI4 on the south edge, straight down to the die's pins
-set axi [kite_port_groups {{m_axi_aw*} {m_axi_w*} {m_axi_b*} {m_axi_ar*} {m_axi_r*}}]
+set axi [kite_axi_ports]
 kite_pins_on_edge $axi south $die_lx $die_ux M5
 
 # register bus, status, clock, reset and scan on the north edge, from the top's strip

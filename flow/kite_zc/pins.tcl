@@ -17,7 +17,7 @@ foreach pipe {0 1 2 3} {
 }
 
 # AXI4 on the south edge under the fill/evict partition
-set axi [kite_port_groups {{m_axi_aw*} {m_axi_w*} {m_axi_b*} {m_axi_ar*} {m_axi_r*}}]
+set axi [kite_axi_ports]
 set fe_x [dict get $plan fe_x]
 kite_pins_on_edge $axi south $fe_x [expr {$fe_x + [dict get $plan fe_w]}] M5
 

@@ -161,6 +161,21 @@ proc kite_port_groups {groups} {
   return $names
 }
 
+# AXI4 ports in their order along the south edge: each channel together, and the W channel's ready in the middle
+# of its data, since it selects the load of every bit of the W output register, whose registers sit at their pins
+proc kite_axi_ports {} {
+  set w_data [kite_ports {m_axi_wdata*}]
+  set half [expr {[llength $w_data] / 2}]
+  set names [concat [kite_ports {m_axi_aw*}] [lrange $w_data 0 [expr {$half - 1}]] [kite_ports {m_axi_wready}] \
+    [lrange $w_data $half end]]
+  foreach name [kite_port_groups {{m_axi_w*} {m_axi_b*} {m_axi_ar*} {m_axi_r*}}] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # spread ports along one die edge between two positions (um along the edge), in the given order
 proc kite_pins_on_edge {names edge from to layer} {
   set count [llength $names]
