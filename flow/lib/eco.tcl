@@ -1189,6 +1189,26 @@ proc kite_eco_lower_guides {} {
   puts "eco: $lowered route guides of $nets nets above $::env(MAX_ROUTING_LAYER) laid on it"
 }
 
+# At a level that holds partitions, the detailed router laid 46 repaired nets on M8 at the strip's south edge,
+# where no guide was above MAX_ROUTING_LAYER (third attempt of the top's round, run kite_zc_eco_t). Every routing
+# layer above MAX_ROUTING_LAYER is covered by an obstruction over the die for the detailed route, and the
+# obstructions are removed before the database is written. The supply straps there are special wires, which the
+# router does not lay.
+proc kite_eco_cover_upper_layers {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set covers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $top_level} {
+      continue
+    }
+    lappend covers [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    puts "eco: [$layer getName] covered for the detailed route"
+  }
+  return $covers
+}
+
 # Destroy the wires of every net whose pins changed or moved, and route those nets again.
 set unrouted 0
 dict for {name old} $terminals {
@@ -1226,6 +1246,10 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 }
 lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 kite_eco_lower_guides
+set upper_covers {}
+if {[kite_eco_holds_blocks]} {
+  set upper_covers [kite_eco_cover_upper_layers]
+}
 
 # A pin without an access point stops the router (DRT-1231), also on a net that kept its wires. Destroy that
 # net's wires as well and route again.
@@ -1260,6 +1284,9 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 set violations [drt::detailed_route_num_drvs]
+foreach cover $upper_covers {
+  odb::dbObstruction_destroy $cover
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: unrouted nets after detailed route"
