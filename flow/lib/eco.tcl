@@ -539,9 +539,12 @@ proc kite_eco_reconnect {iterm net} {
   $inst setDoNotTouch $held
 }
 
+# Whether the level holds partitions. The partitions' register files are blocks too, so they do not count: with
+# them counted, the slice's first round after the new RTL (eco) skipped its port-skew step.
 proc kite_eco_holds_blocks {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeregfile_* [$master getName]]} {
       return 1
     }
   }
