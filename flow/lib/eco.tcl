@@ -127,6 +127,128 @@ proc kite_eco_clock_leaves {} {
   puts "eco: $count clock leaves split"
 }
 
+# Clock-tree nets whose loads exceed 90% of the transition limit at the slow corner. In the slice after the
+# new RTL (round eco) one BUFx12 of the FIFO head's gated tree drove 15 leaf buffers over about 40 um, and its
+# far leaves' inputs read 177.8 ps at SS (run kite_zs_eco). The driver, a buffer, takes the smallest larger
+# buffer of its threshold whose loads then stay under 90% of the limit, timed on the same extracted wire; a
+# larger driver only moves its subtree a few ps earlier, so the tree's balance stands. On that round no size
+# mended either net over the mark (the FIFO head's and a lane group's TA tree), since their wire dominates, so
+# such a net is split.
+proc kite_eco_clock_branches {limit} {
+  set target [expr {0.9 * $limit}]
+  set count 0
+  set split 0
+  set nets [dict create]
+  foreach net [get_nets -hierarchical *] {
+    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[kite_eco_net_slew $net] > $target} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "eco: clock net $name reads [format %.1f [kite_eco_net_slew $net]] ps and has no single driver; left"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_lib_cells -of_objects $inst]
+    set cell_name [get_name $cell]
+    if {![string match BUFx* $cell_name]} {
+      puts "eco: clock net $name reads [format %.1f [kite_eco_net_slew $net]] ps behind $cell_name; left"
+      continue
+    }
+    regexp {_ASAP7_75t_[A-Z]+$} $cell_name vt
+    set area [get_property $cell area]
+    set sizes {}
+    sta::make_equiv_cells [$cell liberty_library]
+    foreach equiv [sta::find_equiv_cells $cell] {
+      set equiv_name [get_name $equiv]
+      if {[string match BUFx* $equiv_name] && [string match *$vt $equiv_name] && [get_property $equiv area] > $area} {
+        lappend sizes [list [get_property $equiv area] $equiv_name]
+      }
+    }
+    set before [kite_eco_net_slew $net]
+    set mended 0
+    foreach size [lsort -real -index 0 $sizes] {
+      replace_cell $inst [lindex $size 1]
+      if {[kite_eco_net_slew $net] <= $target} {
+        set mended 1
+        break
+      }
+    }
+    if {$mended} {
+      puts [format "eco: clock net %s: %s takes %s for %s, worst load %.1f ps (%.1f ps before)" $name \
+        [get_full_name $inst] [lindex $size 1] $cell_name [kite_eco_net_slew $net] $before]
+      incr count
+    } else {
+      replace_cell $inst $cell_name
+      kite_eco_split_clock_net [sta::sta_to_db_net $net] $before
+      incr split
+    }
+  }
+  puts "eco: $count clock-tree drivers resized, $split clock-tree nets split"
+}
+
+# A clock-tree net that no larger driver mends is split: a copy of its driver, fed from the same net, takes the
+# half of the loads on the far side along the loads' wider spread and stands at their centre, so both halves keep
+# one buffer level and the tree's balance.
+proc kite_eco_split_clock_net {db_net before} {
+  set block [ord::get_db_block]
+  set driver_iterm ""
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_iterm $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set driver [$driver_iterm getInst]
+  set feed [[$driver findITerm A] getNet]
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis 1
+  if {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0]} {
+    set axis 2
+  }
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set low [lrange $loads 0 [expr {$half - 1}]]
+  set high [lrange $loads $half end]
+  lassign [$driver getLocation] driver_x driver_y
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
+  set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
+  set far $high
+  if {abs($low_mean - $driver_at) > abs($high_mean - $driver_at)} {
+    set far $low
+  }
+  set index [kite_eco_free_index kite_eco_clock_split]
+  set copy [odb::dbInst_create $block [$driver getMaster] kite_eco_clock_split_$index]
+  set net [odb::dbNet_create $block kite_eco_clock_split_net_$index]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $feed
+  [$copy findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach load $far {
+    kite_eco_reconnect [lindex $load 0] $net
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  set x [expr {int($x / [llength $far])}]
+  set y [expr {int($y / [llength $far])}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  puts [format "eco: clock net %s reads %.1f ps and no larger buffer mends it: %s, a copy of %s, takes %d of its %d loads at (%.1f, %.1f) um" \
+    [$db_net getName] $before [$copy getName] [$driver getName] [llength $far] [llength $loads] [expr {$x / 1000.0}] \
+    [expr {$y / 1000.0}]]
+}
+
 # Port registers whose clock arrives far from the mean at the slow corner. The specification holds the
 # registers on port paths within 5% of the period of the mean clock arrival at every corner (47.15 ps at
 # 943 ps), and the slow corner spreads most. Two causes were read on the repaired partitions (flow ab5c1e3):
@@ -944,6 +1066,7 @@ est::set_parasitics_src detailed_routing
 if {!$revision} {
   kite_eco_hold_room $::env(HOLD_SLACK_MARGIN)
   kite_eco_clock_leaves
+  kite_eco_clock_branches $max_slew
   # At the top the register tree's branch nets span about 100 um: on its first round (eco) this step moved
   # clkbuf_3_0_0_clk_regs 52 um and clkbuf_3_1_0_clk_regs 84 um, the late register came 64 ps later still and
   # the port skew rose from 99.2 to 164.0 ps (run kite_zc_eco_t). The step stays with the partitions, where
