@@ -1098,6 +1098,10 @@ if {[catch {repair_design_helper} message]} {
   }
   puts "eco: repair_design stopped: $message"
 }
+# The resizer's buffer removal crashed the slice's second round after the new RTL (signal 11 in
+# UnbufferMove, estimateSlewsAfterBufferRemoval, on its first endpoint), so the setup repair here resizes,
+# swaps and inserts only.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
 repair_timing_helper -hold
 if {$revision} {
