@@ -463,6 +463,11 @@ proc kite_eco_hold_room {margin} {
   set misses {}
   foreach end $ends {
     lassign $end endpoint slack
+    # an output port has no hold buffer of its own to take out (the fill/evict partition's s2_fd_valid
+    # stopped its first round after the new pin plan here)
+    if {[llength [get_pins -quiet $endpoint]] != 1} {
+      continue
+    }
     set hold [get_property [get_pins $endpoint] slack_min]
     if {![string is double -strict $hold]} {
       continue
