@@ -17,7 +17,7 @@ The documents are in `doc/`: the specification (`specification.rst`), the interf
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (issues 14 and 15 in progress; figures from the runs named in runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's variant `eco4` passes every sign-off check except power and IR, which stand on their 'tool:' rows (setup +13.7 ps, hold +5.0 ps, no pin over 150 ps, port skew 35.1 ps; run `kite_zs_eco4`, SIGNOFF OPEN). The fill/evict partition's `eco2` misses setup by 2.4 ps at 5 endpoints and 9 pins over 150 ps (run `kite_fe_eco2`); a third round `eco3` read -3.3 ps and 1 pin (run `kite_fe_eco3`), so `eco2` stays its sign-off variant. The top's ECO round (variant `eco`) ran on the partitions' `eco4` and `eco2` views: its first attempt broke the partition clock pins, the port skew and the routing range, each fixed in the ECO stage (runs/eco_rounds_1223.rst); its third attempt reads setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps and 46 nets on M8 (run `kite_zc_eco_t`). The slice's stepping-B revision `revb` ran twice from `eco4`; the second passes setup, hold and the revision's cell and setup goals and fails on 91 pins over 110 ps, one clock pin at 60.5 ps and 2 router markers (run `kite_zs_revb`). No level reads SIGNOFF PASS; the fill/evict partition's and the top's revisions, the ECO notes of the three levels, the top's hand-off sets and release 1.0 are not done.
+**Status at this landing (commit named in the closing note of the landing; issues 14 and 15 in progress, 23 and 24 resolved in the RTL, bench and documents; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. On this machine both partitions ran again from synthesis (the build folder of the earlier layouts was not here). The new slice's base and two ECO rounds are routed with 0 router violations; its `eco2` passes every sign-off check but the transition limit (11 pins over 150 ps, worst 158.8 ps) and the power and IR 'tool:' rows (setup +15.2 ps, hold +7.3 ps; run `kite_zs_eco2`); see runs/rebuild_1224.rst for the third round. The fill/evict partition was rebuilt with `m_axi_wready` in the middle of the W data pins; its base misses setup on that path (the ECO's reading -29.3 ps), since the W output register is clocked 83 ps before the mean behind its clock gate, and its first ECO round did not finish at this landing. The top has not been rebuilt on the new views: its figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps, 46 nets on M8, which the ECO stage now keeps off by covering the layers above M7 for the detailed route, not yet run). No level reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
 
 ## Targets and measured results
 
@@ -33,7 +33,7 @@ sign-off.
 |---|---|---|
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
-| random traffic (reported beside it) | 20.92 and 20.41 pixels a cycle | `+test=random_a`, `+test=random_b` |
+| random traffic (reported beside it) | 20.58 and 20.41 pixels a cycle (20.92 and 20.41 before the interlock fix; runs/rebuild_1224.rst) | `+test=random_a`, `+test=random_b` |
 | core clock 1.06 GHz (0.943 ns) | at 56%, sign-off: `kite_zs` `eco4` +13.7 ps (`eco2` +15.5, `eco3` -12.3, base -64.0 ps); `kite_fe` `eco2` -2.4 ps (5 endpoints, `m_axi_wready` into the W output register; `eco` -0.5, base -32.9 ps); the top `base` on the views -92.9 ps (438 endpoints, reset and configuration enable into the lower slices); flat: -77.5 ps at SS | runs/partitions_56.rst, runs/top_56.rst |
 | hold at FF, 5 ps uncertainty | at 56%, sign-off: `kite_zs` `eco4` +5.0 ps; `kite_fe` `eco2` +0.8 ps; the top `base` -10.6 ps at FF and -24.2 ps at SS (`rp*_qp` inputs); flat: -29.5 ps at FF (-20.4 ps register to register, into the slice's late branch of `eco2`) | runs/partitions_56.rst, runs/top_56.rst |
 | about 19,000 cells per slice | 25,315 at synthesis (`LANES` = 8) | signoff of `kite_zs`, runs/cell_counts.rst |
@@ -53,12 +53,22 @@ sign-off.
 
 ## Status
 
-The RTL is frozen at commit 4f84659 (the specification, section RTL freeze); every layout run from the clean
-build at c0b647d on comes from it. A later RTL change needs a reason from a report, a review or a failing test,
-stated in its commit.
+The RTL was frozen at commit 4f84659 (the specification, section RTL freeze); every layout run from the clean
+build at c0b647d to the records of 2026-12-23 comes from it. A later RTL change needs a reason from a report, a
+review or a failing test, stated in its commit. One has been made: commit 121252a (issue 24) changes the slice's
+tag stage, latency FIFO and pipe so that a hit refused by the bypass only because the operation in TB writes its
+half-line back at that edge reads at the next edge, at both `LANES` widths; the bench case `interlock` failed on
+the frozen RTL (latency 11 for 10 at `LANES` = 8, 14 for 13 at 4) and passes on the new one. The slice's layouts
+from 2026-12-24 on (runs/rebuild_1224.rst) come from it; the fill/evict partition and the top are unchanged.
 
 Closed:
-- The slice at 56% (variant `eco4`): setup, hold, transition, port skew and clock-pin slew all pass at sign-off
+- Issue 24: the interlock's late read (commit 121252a), with the bench case `interlock` (pairs at spacings 1 to 4
+  with latencies 12, 11, 10 and 9 cycles, streams taken every 3 cycles at one mask every 4 cycles, in every
+  slice) in the signoff bench run after `hazards`, and `make sim-lanes4` (part of `make test`) at `LANES` = 4.
+  The top's function checks pass on it (run `kite_zc_function`: lock, design, bench, coverage and mutants).
+- Issue 23: the documents state the clock limit of the APB crossing (the `clk` period at most a quarter of the
+  `pclk` period), the window after `presetn` rises while `rst_n` is low, and the gaps at the ports.
+- On the RTL before the interlock fix, the slice at 56% (variant `eco4`): setup, hold, transition, port skew and clock-pin slew all pass at sign-off
   (run `kite_zs_eco4`); the port-skew miss came from one register-tree branch, whose buffer the ECO's port-skew
   step moved to its loads' centre, and the hold buffers that the earlier rounds had put on the same `fd_data`
   paths came out by the hold-room step (runs/partitions_56.rst).
@@ -106,6 +116,18 @@ Closed:
   transfer a cycle on `fr`, `ev` or `fd`.
 
 Open:
+- The slice after the interlock fix (runs/rebuild_1224.rst): `eco2` leaves 11 pins over 150 ps; its ECO rounds
+  after that, its sign-off variant, check-final, scan shift, reset simulation and its hand-off set are not done.
+  `mk/flow.mk` still names `eco4` and `make signoff` runs four slice rounds.
+- The fill/evict partition rebuilt with the new pin plan: its base misses setup on `m_axi_wready` (W output
+  register clocked 83 ps before the mean); its ECO rounds and sign-off are not done at this landing.
+- The top on the new partition views: not built. The ECO stage's cover of M8 and above for the top's detailed
+  route (commit 1ed4866) has not run on the top.
+- The random window of `random_a` reads 20.58 pixels a cycle against 20.92 before the interlock fix: the inputs
+  are taken at the same cycles and the masks return later (runs/rebuild_1224.rst). In the traced cycles the new
+  path was taken twice, and a slice that took it not at all saw its result credits come back with gaps, which
+  points to the order in which the pipes take the four slices' masks; no fault of the new path was found, and
+  nothing was changed for it.
 - The top's ECO round: its first attempt (run `kite_zc_eco_t` of the first attempt, runs/eco_rounds_1223.rst)
   gave `u_fe/clk` a leaf buffer (hold -65.2 ps at FF), moved two register-tree buffers (port skew 164 ps) and
   routed 52 nets on M8; the ECO stage now leaves partition clock pins and the top's register tree alone and lays
@@ -151,7 +173,7 @@ Open:
   The extra cells are storage and timing copies, not padding (runs/cell_counts.rst).
 - DR-11 and DR-18 stay open on the partitions' IR figures above.
 - Mutants: `make equiv-mutants` holds bounded equivalence checks, none of them a full proof: mutant 6 (8 cycles
-  from reset), 107 and 110 (14 cycles, under the interface's rules for releases and credits), 22 (24 cycles, one
+  from reset), 108 and 111 (numbered 107 and 110 before the slice's RTL change; 14 cycles, under the interface's rules for releases and credits), 22 (24 cycles, one
   line on `fd` at a time per slice) and 27 (8 cycles, grant timing only, since the write order it changes is
   free under the interface's ordering rule). Each has a control change that fails within its bound. Mutant 0 (the
   walk's credit check) has neither test nor proof: it changes only walk timing, and the design's walk stalls at
@@ -179,8 +201,9 @@ level off), OpenROAD-flow-scripts at `$FLOW_HOME` with the asap7 platform, OpenR
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): signoff lock, design, bench, coverage and mutants of the top, lock and design of the partitions, the slice through global placement with its floorplan, scan and constraint checks, and early sign-off of every level |
+| `make test` | what CI runs (`.ci/run`): signoff lock, design, bench, coverage and mutants of the top, lock and design of the partitions, the bench at `LANES` = 4, the slice through global placement with its floorplan, scan and constraint checks, and early sign-off of every level |
 | `make sim` | the 12 testbench runs under Verilator, outside signoff |
+| `make sim-lanes4` | the bench at `LANES` = 4 (a package copy in the build folder): `hazards` with `interlock`, `random_a` and `functions` |
 | `make cases` | the model's self-test, then the bench cases in `tests/cases` from `tests/gen_cases.py` |
 | `make model` | the two Murphi protocol models and their seeded faults (outside CI) |
 | `make -f mk/flow.mk place-all` | synthesis, floorplan, scan and global placement of every level, partitions first |
