@@ -1,5 +1,5 @@
 The slice after the interlock fix, and the fill/evict partition rebuilt (2026-12-24)
-===================================================================================
+====================================================================================
 
 This record covers the first layouts of the slice's RTL after the interlock fix (commit ``121252a``) and the
 fill/evict partition rebuilt with ``m_axi_wready`` in the middle of the W data pins (commit ``873b164``). The build
@@ -34,21 +34,23 @@ mutations as before under the draw's new numbers.
 Slice
 -----
 
-==========================  ==========================  ==========================  ==========================
-figure                      base (flow)                 eco                         eco2
-==========================  ==========================  ==========================  ==========================
-cells at synthesis          25,424                      --                          --
-ECO changes                 --                          199 added, 272 resized,     187 added, 26 resized of
-                                                        16 removed of 40,528        40,711
-setup WNS, sign-off         -15.3 ps (the ECO's         +6.5 ps                     +15.2 ps
-                            reading)
-hold WNS at FF              -22.9 ps (the ECO's         +8.2 ps                     +7.3 ps
-                            reading)
-pins over 150 ps at SS      114 (the ECO's reading)     20 (177.8 ps)               11 (158.8 ps)
-other checks                --                          pass (DRC, LVS, equiv,      pass
-                                                        clocks, bench, gatesim)
-run                         ``make final-kite_zs``      ``kite_zs_eco``             ``kite_zs_eco2``
-==========================  ==========================  ==========================  ==========================
+======================  ======================  ======================  ======================  ======================
+figure                  base (flow)             eco                     eco2                    eco3
+======================  ======================  ======================  ======================  ======================
+cells at synthesis      25,424                  --                      --                      --
+ECO changes             --                      199 added, 272          187 added, 26           22 added, 4 resized
+                                                resized, 16 removed     resized of 40,711       of 40,898
+                                                of 40,528
+setup WNS, sign-off     -15.3 ps (the ECO's     +6.5 ps                 +15.2 ps                +20.2 ps
+                        reading)
+hold WNS at FF          -22.9 ps (the ECO's     +8.2 ps                 +7.3 ps                 -6.8 ps (3
+                        reading)                                                                endpoints)
+pins over 150 ps at SS  114 (the ECO's          20 (177.8 ps)           11 (158.8 ps)           2 (156.6 ps)
+                        reading)
+other checks            --                      pass                    pass                    pass
+run                     ``make                  ``kite_zs_eco``         ``kite_zs_eco2``        ``kite_zs_eco3``
+                        final-kite_zs``
+======================  ======================  ======================  ======================  ======================
 
 The base flow took 3,065 s on 7 threads and its detailed route ended at 0 violations. Power and IR stay on their
 'tool:' rows in every sign-off run (the locked negative ``macro_mw`` figures).
@@ -62,6 +64,16 @@ The base flow took 3,065 s on 7 threads and its detailed route ended at 0 violat
   mended either net and split both (8 of 15 and 4 of 9 loads to a copy of the driver). A first attempt stopped with
   signal 11 in the resizer's buffer removal during the setup repair, which the stage now skips. Left: 11 pins at
   SS, the worst ``clkbuf_leaf_28_g_lanes[0].u_lanes.ta_clk/A`` at 158.8 ps and ``_25693_/B`` at 155.8 ps.
+- ``eco3`` (``f407dce``, 2,940 s on 5 threads): the transition steps mended 9 of the 11 pins; the whole-design
+  detailed route that every round runs left ``_35716_/C`` at 156.6 ps and ``place9868/A`` at 151.1 ps, and hold at FF
+  fell to -6.8 ps at 3 endpoints, ``g_lanes[0].u_lanes.ta_test[4]`` into ``tb_test[4]``: the lane group's TA tree
+  that ``eco2`` split now clocks its far registers earlier than before. A fourth round (``eco4``, the variant that
+  ``mk/flow.mk`` names) started from it; its reading before the repair matches sign-off's (hold -6.8 ps at FF, 2 pins
+  at SS), and it added 18 cells and resized 1. Its route and sign-off had not finished at this landing.
+
+Every check other than transition and hold, with power and IR on their 'tool:' rows, passes in ``eco``, ``eco2`` and
+``eco3``: DRC, LVS, equivalence, routing, placement, macros, clocks (port skew and clock-pin slew), bench, gatesim,
+coverage and the constraint checks.
 
 Fill/evict partition
 --------------------

@@ -17,7 +17,7 @@ The documents are in `doc/`: the specification (`specification.rst`), the interf
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (commit named in the closing note of the landing; issues 14 and 15 in progress, 23 and 24 resolved in the RTL, bench and documents; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. On this machine both partitions ran again from synthesis (the build folder of the earlier layouts was not here). The new slice's base and two ECO rounds are routed with 0 router violations; its `eco2` passes every sign-off check but the transition limit (11 pins over 150 ps, worst 158.8 ps) and the power and IR 'tool:' rows (setup +15.2 ps, hold +7.3 ps; run `kite_zs_eco2`); see runs/rebuild_1224.rst for the third round. The fill/evict partition was rebuilt with `m_axi_wready` in the middle of the W data pins; its base misses setup on that path (the ECO's reading -29.3 ps), since the W output register is clocked 83 ps before the mean behind its clock gate, and its first ECO round did not finish at this landing. The top has not been rebuilt on the new views: its figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps, 46 nets on M8, which the ECO stage now keeps off by covering the layers above M7 for the detailed route, not yet run). No level reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
+**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix and bench case in, its layouts and sign-off in progress; issues 14 and 15 in progress; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. On this machine both partitions ran again from synthesis (the build folder of the earlier layouts was not here). The new slice's base and three ECO rounds are routed with 0 router violations. Its `eco2` passes every sign-off check but the transition limit (11 pins over 150 ps, worst 158.8 ps) and the power and IR 'tool:' rows (setup +15.2 ps, hold +7.3 ps; run `kite_zs_eco2`); `eco3` cut the pins to 2 (156.6 ps) and missed hold at FF by 6.8 ps at 3 endpoints (run `kite_zs_eco3`); a fourth round, `eco4`, was routing at this landing. The fill/evict partition was rebuilt with `m_axi_wready` in the middle of the W data pins; its base misses setup on that path (the ECO's reading -29.3 ps), since the W output register is clocked 83 ps before the mean behind its clock gate, and its first ECO round did not finish at this landing. The top has not been rebuilt on the new views: its figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps, 46 nets on M8, which the ECO stage now keeps off by covering the layers above M7 for the detailed route, not yet run). No level reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
 
 ## Targets and measured results
 
@@ -62,7 +62,7 @@ the frozen RTL (latency 11 for 10 at `LANES` = 8, 14 for 13 at 4) and passes on 
 from 2026-12-24 on (runs/rebuild_1224.rst) come from it; the fill/evict partition and the top are unchanged.
 
 Closed:
-- Issue 24: the interlock's late read (commit 121252a), with the bench case `interlock` (pairs at spacings 1 to 4
+- Issue 24, its RTL and bench part (the slice's layouts and the sign-off of every level on them are open): the interlock's late read (commit 121252a), with the bench case `interlock` (pairs at spacings 1 to 4
   with latencies 12, 11, 10 and 9 cycles, streams taken every 3 cycles at one mask every 4 cycles, in every
   slice) in the signoff bench run after `hazards`, and `make sim-lanes4` (part of `make test`) at `LANES` = 4.
   The top's function checks pass on it (run `kite_zc_function`: lock, design, bench, coverage and mutants).
@@ -116,9 +116,10 @@ Closed:
   transfer a cycle on `fr`, `ev` or `fd`.
 
 Open:
-- The slice after the interlock fix (runs/rebuild_1224.rst): `eco2` leaves 11 pins over 150 ps; its ECO rounds
-  after that, its sign-off variant, check-final, scan shift, reset simulation and its hand-off set are not done.
-  `mk/flow.mk` still names `eco4` and `make signoff` runs four slice rounds.
+- The slice after the interlock fix (runs/rebuild_1224.rst): `eco2` leaves 11 pins over 150 ps, `eco3` 2 pins and
+  a hold miss of 6.8 ps at FF (a lane group's TA tree that `eco2` split); `eco4`, which `mk/flow.mk` names and
+  `make signoff` builds, had not finished at this landing. Its sign-off, check-final, scan shift, reset
+  simulation and hand-off set are not done.
 - The fill/evict partition rebuilt with the new pin plan: its base misses setup on `m_axi_wready` (W output
   register clocked 83 ps before the mean); its ECO rounds and sign-off are not done at this landing.
 - The top on the new partition views: not built. The ECO stage's cover of M8 and above for the top's detailed
