@@ -21,11 +21,16 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 
 ## Targets and measured results
 
-Figures come from the runs named, each at the commits its record in `runs/` gives: the partitions at 56% from
+Figures come from the runs named, each at the commits its record in `runs/` gives. The layout figures of the
+slice and the fill/evict partition below are of the RTL and pin plan before 2026-12-24; the rebuilt partitions'
+figures are in runs/rebuild_1224.rst (slice after the interlock fix: `eco2` setup +15.2 ps, hold +7.3 ps, 11
+pins over 150 ps; `eco3` setup +20.2 ps, hold -6.8 ps at FF, 2 pins; cells at synthesis 25,424). Otherwise: the partitions at 56% from
 their flows at commit ab5c1e3 and their ECO rounds (runs/partitions_56.rst), the top at 56% from its flow at
 commit 791c422 on the slice's `eco2` and the fill/evict partition's `eco` views (runs/top_56.rst), and the bench,
 coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants` at
-commit 231bf42 (the RTL as frozen at 4f84659); the top's run `kite_zc_base` passed those checks again. Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the register
+commit 231bf42 (the RTL as frozen at 4f84659); the top's run `kite_zc_base` passed those checks again, and so did
+run `kite_zc_function` on the RTL of 121252a (lines 99.18%, branches 99.14%, mutants 26 of 30 and 18 of 20, hit
+window 32.00 pixels a cycle at latency 9, random window 20.58). Timing is at the SS corner (0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on the register
 files) and 30 ps setup uncertainty. Figures after the clock tree come from the flow's own repair reports, not from
 sign-off.
 
