@@ -273,6 +273,23 @@ proc kite_eco_clock_driver {pin} {
   return $driver
 }
 
+# The nearest clock gate above a register's clock pin, by its database name, or "" where there is none.
+proc kite_eco_gate_above {clock_pin} {
+  set load $clock_pin
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver [kite_eco_clock_driver $load]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_name [get_lib_cells -of_objects $cell]]]} {
+      return [[sta::sta_to_db_inst $cell] getName]
+    }
+    set load [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  }
+  return ""
+}
+
 proc kite_eco_port_registers {} {
   set registers [dict create]
   foreach reg [all_registers -cells] {
@@ -330,6 +347,19 @@ proc kite_eco_port_skew {} {
   set late 0
   set early 0
   set registers [kite_eco_port_registers]
+  # The input-port setup misses are read before any other query, which would free the timer's paths.
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set input_ends {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend input_ends [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  set register_gates [dict create]
+  set gate_latest [dict create]
   foreach name $registers {
     set clock_pin [get_pins -quiet $name/CLK]
     if {[llength $clock_pin] != 1} {
@@ -341,6 +371,14 @@ proc kite_eco_port_skew {} {
       continue
     }
     set offset [expr {[dict get $latencies $name] - $mean}]
+    # the latest port register under each clock gate, which bounds how far a gate may be delayed
+    set gate [kite_eco_gate_above $clock_pin]
+    if {$gate ne ""} {
+      dict set register_gates $name $gate
+      if {![dict exists $gate_latest $gate] || [dict get $gate_latest $gate] < $offset} {
+        dict set gate_latest $gate $offset
+      }
+    }
     if {$offset > $target} {
       incr late
       # walk up the tree and take the net with the most wire delay
@@ -367,24 +405,50 @@ proc kite_eco_port_skew {} {
       }
     } elseif {$offset < -$target} {
       incr early
-      # the nearest clock gate above the register
-      set load $clock_pin
-      for {set depth 0} {$depth < 30} {incr depth} {
-        set driver [kite_eco_clock_driver $load]
-        if {$driver eq ""} {
-          break
-        }
-        set cell [get_cells -of_objects $driver]
-        if {[string match ICG* [get_name [get_lib_cells -of_objects $cell]]]} {
-          set gate [[sta::sta_to_db_inst $cell] getName]
-          if {![dict exists $early_gates $gate] || [dict get $early_gates $gate] > $offset} {
-            dict set early_gates $gate $offset
-          }
-          break
-        }
-        set load [get_pins -of_objects $cell -filter "direction==input"]
-        set load [lindex $load 0]
+      if {$gate ne "" && (![dict exists $early_gates $gate] || [dict get $early_gates $gate] > $offset)} {
+        dict set early_gates $gate $offset
       }
+    }
+  }
+  # Gated branches whose registers capture input-port setup misses. The input budget counts from the late
+  # arrival at the reference register and the capture from the early arrival at the gated register, so a
+  # gated branch inside the skew target can still miss: in the fill/evict partition after the clock tree,
+  # m_axi_wready into u_write.u_w.out_data missed by 37.7 ps with the W output register 18 ps before the mean
+  # behind u_out_gate (the tree diverges 189 ps from the clock pin). Such a gate gets a tree buffer per 30 ps of
+  # the worst miss under it, as far as its latest port register stays within the target after the mean.
+  set setup_gates [dict create]
+  foreach end $input_ends {
+    lassign $end endpoint slack
+    set pin [get_pins -quiet $endpoint]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set register [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $register_gates $register]} {
+      continue
+    }
+    set gate [dict get $register_gates $register]
+    if {[dict exists $early_gates $gate]} {
+      continue
+    }
+    if {![dict exists $setup_gates $gate] || [dict get $setup_gates $gate] > $slack} {
+      dict set setup_gates $gate $slack
+    }
+  }
+  set gate_buffers [dict create]
+  dict for {name offset} $early_gates {
+    dict set gate_buffers $name [expr {round(-$offset / $per_buffer)}]
+    puts [format "eco: port skew: the registers under %s are clocked up to %.1f ps before the mean" \
+      $name [expr {-$offset}]]
+  }
+  dict for {name slack} $setup_gates {
+    set wanted [expr {int(ceil(-$slack / $per_buffer))}]
+    set room [expr {int(floor(($target - [dict get $gate_latest $name]) / $per_buffer))}]
+    set count [expr {min($wanted, $room)}]
+    puts [format "eco: port skew: registers under %s miss input setup by up to %.1f ps; their latest port register is %.1f ps after the mean; %d of %d buffers fit the target" \
+      $name [expr {-$slack}] [dict get $gate_latest $name] [expr {max($count, 0)}] $wanted]
+    if {$count > 0} {
+      dict set gate_buffers $name $count
     }
   }
   puts [format "eco: port skew: %d port registers, mean clock arrival %.1f ps at the %s corner, %d over %.0f ps late and %d over %.0f ps early" \
@@ -418,9 +482,8 @@ proc kite_eco_port_skew {} {
       [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
   set master [[ord::get_db] findMaster $::env(KITE_MACRO_CLOCK_BUFFER)]
-  dict for {name offset} $early_gates {
+  dict for {name count} $gate_buffers {
     set gate [$block findInst $name]
-    set count [expr {round(-$offset / $per_buffer)}]
     set gclk [$gate findITerm GCLK]
     set location [$gate getLocation]
     for {set i 0} {$i < $count} {incr i} {
@@ -436,8 +499,7 @@ proc kite_eco_port_skew {} {
       $buffer setLocation [lindex $location 0] [lindex $location 1]
       $buffer setPlacementStatus PLACED
     }
-    puts [format "eco: port skew: the registers under %s are clocked up to %.1f ps before the mean; %d clock buffers follow the gate" \
-      $name [expr {-$offset}] $count]
+    puts "eco: port skew: $count clock buffers follow $name"
   }
 }
 
