@@ -192,9 +192,32 @@ proc kite_eco_clock_branches {limit} {
   puts "eco: $count clock-tree drivers resized, $split clock-tree nets split"
 }
 
+# The longest Manhattan distance, in database units, from a point to loads given as {iterm x y}.
+proc kite_eco_reach {x y loads} {
+  set reach 0
+  foreach load $loads {
+    set reach [expr {max($reach, abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y))}]
+  }
+  return $reach
+}
+
+# The centre of loads given as {iterm x y}, in database units.
+proc kite_eco_centre {loads} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  return [list [expr {int($x / [llength $loads])}] [expr {int($y / [llength $loads])}]]
+}
+
 # A clock-tree net that no larger driver mends is split: a copy of its driver, fed from the same net, takes the
-# half of the loads on the far side along the loads' wider spread and stands at their centre, so both halves keep
-# one buffer level and the tree's balance.
+# loads on one side of a cut along the loads' wider spread and stands at their centre, so both parts keep one
+# buffer level and the tree's balance. The cut is the one that leaves the shortest longest reach from either
+# driver. In the slice's first round after the interlock fix a cut at the median left a lane group's TA branch
+# with its far leaf buffer 73 um from the driver (163.7 ps at SS; run kite_zs_eco of 2026-12-24), since the
+# copy took the four loads on the driver's other side.
 proc kite_eco_split_clock_net {db_net before} {
   set block [ord::get_db_block]
   set driver_iterm ""
@@ -216,17 +239,25 @@ proc kite_eco_split_clock_net {db_net before} {
     set axis 2
   }
   set loads [lsort -integer -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  set low [lrange $loads 0 [expr {$half - 1}]]
-  set high [lrange $loads $half end]
   lassign [$driver getLocation] driver_x driver_y
-  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
-  set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
-  set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
-  set far $high
-  if {abs($low_mean - $driver_at) > abs($high_mean - $driver_at)} {
-    set far $low
+  # Of the cuts along that axis, take the one whose longer reach, from the driver to the loads it keeps or
+  # from the copy at their centre to the loads it takes, is least; a balanced cut wins a tie.
+  set best ""
+  set count [llength $loads]
+  for {set cut 1} {$cut < $count} {incr cut} {
+    set low [lrange $loads 0 [expr {$cut - 1}]]
+    set high [lrange $loads $cut end]
+    foreach {kept taken} [list $low $high $high $low] {
+      set reach [kite_eco_reach $driver_x $driver_y $kept]
+      lassign [kite_eco_centre $taken] centre_x centre_y
+      set reach [expr {max($reach, [kite_eco_reach $centre_x $centre_y $taken])}]
+      set balance [expr {abs(2 * $cut - $count)}]
+      if {$best eq "" || $reach < [lindex $best 0] || ($reach == [lindex $best 0] && $balance < [lindex $best 1])} {
+        set best [list $reach $balance $taken]
+      }
+    }
   }
+  set far [lindex $best 2]
   set index [kite_eco_free_index kite_eco_clock_split]
   set copy [odb::dbInst_create $block [$driver getMaster] kite_eco_clock_split_$index]
   set net [odb::dbNet_create $block kite_eco_clock_split_net_$index]
