@@ -34,46 +34,47 @@ mutations as before under the draw's new numbers.
 Slice
 -----
 
-======================  ======================  ======================  ======================  ======================
-figure                  base (flow)             eco                     eco2                    eco3
-======================  ======================  ======================  ======================  ======================
-cells at synthesis      25,424                  --                      --                      --
-ECO changes             --                      199 added, 272          187 added, 26           22 added, 4 resized
-                                                resized, 16 removed     resized of 40,711       of 40,898
-                                                of 40,528
-setup WNS, sign-off     -15.3 ps (the ECO's     +6.5 ps                 +15.2 ps                +20.2 ps
-                        reading)
-hold WNS at FF          -22.9 ps (the ECO's     +8.2 ps                 +7.3 ps                 -6.8 ps (3
-                        reading)                                                                endpoints)
-pins over 150 ps at SS  114 (the ECO's          20 (177.8 ps)           11 (158.8 ps)           2 (156.6 ps)
-                        reading)
-other checks            --                      pass                    pass                    pass
-run                     ``make                  ``kite_zs_eco``         ``kite_zs_eco2``        ``kite_zs_eco3``
-                        final-kite_zs``
-======================  ======================  ======================  ======================  ======================
+The build folder of the first rebuild (rounds ``eco`` to ``eco3`` at commits ``1ed4866`` to ``f407dce``, on 7, 6
+and 5 threads) was lost with its machine before ``eco4`` finished. On the next machine the slice ran again from
+synthesis to ``eco4`` with every stage on 7 threads and flow/lib/eco.tcl of ``c9d16d9`` (a work tree of that
+commit), then a fifth round with the stage of ``9d6a154``. The base flow's reading in the first round matched
+the first rebuild's exactly (setup -15.3 ps, hold -22.9 ps at FF, 114 pins over 150 ps), so the flow repeats; the
+rounds differ from the first rebuild's since every step of ``c9d16d9`` ran from the first round on.
 
-The base flow took 3,065 s on 7 threads and its detailed route ended at 0 violations. Power and IR stay on their
-'tool:' rows in every sign-off run (the locked negative ``macro_mw`` figures).
+======================  ==================  ==================  ==================  ==================
+figure                  eco                 eco2                eco3                eco4
+======================  ==================  ==================  ==================  ==================
+ECO changes             348 added, 272      28 added, 11        20 added, 8         8 added, 3
+                        resized, 16         resized             resized             resized
+                        removed of 40,528
+setup WNS, sign-off     +7.8 ps             +16.7 ps            +10.6 ps            +14.0 ps
+hold WNS, sign-off      +8.2 ps             -4.4 ps at FF (2    +7.7 ps             +9.5 ps
+                                            endpoints)
+pins over 150 ps at SS  22 (163.7 ps)       9 (153.2 ps)        2 (150.4 ps)        2 (152.1 ps)
+port skew, clock slew   27.8 ps, 54.5 ps    28.2 ps, 53.4 ps    28.7 ps, 51.2 ps    29.2 ps, 53.0 ps
+round time              2,610 s             2,405 s             2,375 s             2,586 s
+run                     ``kite_zs_eco``     ``kite_zs_eco2``    ``kite_zs_eco3``    ``kite_zs_eco4``
+======================  ==================  ==================  ==================  ==================
 
-- ``eco`` (flow/lib/eco.tcl of ``1ed4866``, 2,240 s on 7 threads): the 20 pins over the limit were the loads of two
-  clock-tree nets, a BUFx12 of the FIFO head's gated tree driving 15 leaf buffers (``clkbuf_leaf_17_u_fifo.head_clk/A``
-  177.8 ps) and one of a lane group's TA tree (169.6 ps), which no step of the stage repaired. The round also
-  skipped the port-skew step: the stage took the register files for partitions (fixed in ``2a6e531``); sign-off's
-  clock checks passed all the same.
-- ``eco2`` (``74ac7e6``, 2,585 s on 6 threads): the new clock-branch step (``4b7f34b``) found no larger buffer that
-  mended either net and split both (8 of 15 and 4 of 9 loads to a copy of the driver). A first attempt stopped with
-  signal 11 in the resizer's buffer removal during the setup repair, which the stage now skips. Left: 11 pins at
-  SS, the worst ``clkbuf_leaf_28_g_lanes[0].u_lanes.ta_clk/A`` at 158.8 ps and ``_25693_/B`` at 155.8 ps.
-- ``eco3`` (``f407dce``, 2,940 s on 5 threads): the transition steps mended 9 of the 11 pins; the whole-design
-  detailed route that every round runs left ``_35716_/C`` at 156.6 ps and ``place9868/A`` at 151.1 ps, and hold at FF
-  fell to -6.8 ps at 3 endpoints, ``g_lanes[0].u_lanes.ta_test[4]`` into ``tb_test[4]``: the lane group's TA tree
-  that ``eco2`` split now clocks its far registers earlier than before. A fourth round (``eco4``, the variant that
-  ``mk/flow.mk`` names) started from it; its reading before the repair matches sign-off's (hold -6.8 ps at FF, 2 pins
-  at SS), and it added 18 cells and resized 1. Its route and sign-off had not finished at this landing.
+The base flow took 3,462 s on 7 threads (its detailed route 2,385 s) and ended at 0 router violations; every
+round's detailed route ended at 0 as well. In each sign-off run every check other than transition and hold
+passes (DRC, LVS, equivalence, routing, placement, macros, clocks, bench, gatesim, coverage, mutants and the
+constraint checks), and power and IR stop on the locked negative ``macro_mw`` figures, tried again here with
+signoff 1.6d ('power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero').
 
-Every check other than transition and hold, with power and IR on their 'tool:' rows, passes in ``eco``, ``eco2`` and
-``eco3``: DRC, LVS, equivalence, routing, placement, macros, clocks (port skew and clock-pin slew), bench, gatesim,
-coverage and the constraint checks.
+- ``eco``: the clock-branch step split the FIFO head's gated branch (177.5 ps) and the lane group's TA branch
+  (168.2 ps). The TA split cut at the median and gave the copy the four leaf buffers on the driver's near side,
+  which left ``clkbuf_leaf_28_g_lanes[0].u_lanes.ta_clk/A``, 73 um from the driver, at 163.7 ps. The stage now
+  cuts where the longest reach from either driver is least (``0f3ae05``); read on this database, that cut gives
+  the copy that one leaf buffer.
+- ``eco2``: the median cut split the TA branch again (the copy at (63.3, 54.4) um with 3 of its 5 loads), which
+  mended the pin and left hold at FF at -4.4 ps on ``g_lanes[0].u_lanes.ta_test[1]`` into ``tb_test[1]``, the
+  same registers as in the first rebuild's ``eco3``.
+- ``eco3``: 16 hold buffers mended the hold miss; two pins stayed 0.4 ps over the limit.
+- ``eco4``: one repeater mended those two pins, and the round's whole-level detailed route brought two other
+  pins over: ``u_pipe.rd_pixels[148]/D`` at 152.1 ps (an OA21x2 driving a load 39 um away) and
+  ``u_fill.fill_data[64]/D`` at 150.8 ps (a BUFx3 driving one load 57 um away). 32 nets of ``eco4`` read over
+  140 ps, so the weak-driver step now takes every net with a pin over 93% of the limit (``9d6a154``).
 
 Fill/evict partition
 --------------------
