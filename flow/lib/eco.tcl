@@ -666,14 +666,9 @@ proc kite_eco_net_slew {net} {
 # step.
 proc kite_eco_weak_drivers {limit} {
   set target [expr {0.9 * $limit}]
-  # Every round routes the whole level again in detail, which moves nets that it did not change by a few ps:
-  # in the slice's fourth round after the rebuild (eco4) the two pins that eco3 had left over the limit were
-  # mended, and two others that had read under it came out at 150.8 and 152.1 ps. Nets within 7% of the limit
-  # are therefore taken too (32 nets of eco4 read over 140 ps).
-  set select [expr {0.93 * $limit}]
   set count 0
   set left {}
-  dict for {net pins} [kite_eco_slew_pins $select] {
+  dict for {net pins} [kite_eco_slew_pins $limit] {
     set driver [get_pins -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} {
       dict set left $net $pins
