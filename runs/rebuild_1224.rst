@@ -74,7 +74,13 @@ signoff 1.6d ('power.macro_mw: fakeregfile_128x64 must be a macro of the layout,
 - ``eco4``: one repeater mended those two pins, and the round's whole-level detailed route brought two other
   pins over: ``u_pipe.rd_pixels[148]/D`` at 152.1 ps (an OA21x2 driving a load 39 um away) and
   ``u_fill.fill_data[64]/D`` at 150.8 ps (a BUFx3 driving one load 57 um away). 32 nets of ``eco4`` read over
-  140 ps, so the weak-driver step now takes every net with a pin over 93% of the limit (``9d6a154``).
+  140 ps, so the weak-driver step was set to take every net with a pin over 93% of the limit (``9d6a154``).
+- ``eco5`` (from ``eco4``, the stage of ``9d6a154`` on 6 threads, 2,853 s; run ``kite_zs_eco5``: setup +17.2 ps, hold +8.5 ps, every other check passing but transition): 26 drivers
+  resized and 9 repeaters added mended both pins, and the route brought two loads of ``_14384_`` over: its
+  driver ``_38208_``, taken by the wider selection at 132.4 ps on the old wires, went from INVx8 to INVx13, the
+  net was routed again, and ``place10943/A`` read 158.3 ps and ``place10932/A`` 153.8 ps at SS (150.5 ps at TT).
+  The wider selection was reverted (``2eea649``), and ``eco4`` stays the sign-off variant. Three rounds have
+  now missed the limit by under 9 ps (``eco3`` 150.4, ``eco4`` 152.1, ``eco5`` 158.3 ps).
 
 Fill/evict partition
 --------------------

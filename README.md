@@ -17,14 +17,14 @@ The documents are in `doc/`: the specification (`specification.rst`), the interf
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix and bench case in, its layouts and sign-off in progress; issues 14 and 15 in progress; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. On this machine both partitions ran again from synthesis (the build folder of the earlier layouts was not here). The new slice's base and three ECO rounds are routed with 0 router violations. Its `eco2` passes every sign-off check but the transition limit (11 pins over 150 ps, worst 158.8 ps) and the power and IR 'tool:' rows (setup +15.2 ps, hold +7.3 ps; run `kite_zs_eco2`); `eco3` cut the pins to 2 (156.6 ps) and missed hold at FF by 6.8 ps at 3 endpoints (run `kite_zs_eco3`); a fourth round, `eco4`, was routing at this landing. The fill/evict partition was rebuilt with `m_axi_wready` in the middle of the W data pins; its base misses setup on that path (the ECO's reading -29.3 ps), since the W output register is clocked 83 ps before the mean behind its clock gate, and its first ECO round did not finish at this landing. The top has not been rebuilt on the new views: its figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps, 46 nets on M8, which the ECO stage now keeps off by covering the layers above M7 for the detailed route, not yet run). No level reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
+**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix and bench case in, its layouts and sign-off in progress; issues 14 and 15 in progress; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. The build folder was lost with its machine twice, and both partitions ran again from synthesis on this one. The slice's base and its rounds `eco` to `eco4` (flow/lib/eco.tcl of c9d16d9) are routed with 0 router violations; its sign-off variant `eco4` passes every check but transition, 2 pins over 150 ps at SS (worst 152.1 ps), with power and IR on their 'tool:' rows (setup +14.0 ps, hold +9.5 ps, port skew 29.2 ps; run `kite_zs_eco4`). `eco3` missed the limit by 0.4 ps at 2 pins and a fifth round, `eco5`, by 8.3 ps (runs `kite_zs_eco3`, `kite_zs_eco5`): three rounds have missed the transition limit by under 9 ps, since each round's whole-level detailed route moves nets that it did not change. The fill/evict partition was rebuilt with `m_axi_wready` in the middle of the W data pins; its base misses setup on that path (the ECO's reading -29.3 ps), and its first ECO round, with the port-skew step that now delays a gated branch whose registers capture input-port setup misses (commit 6937762; one tree buffer after the W output register's gate), had not been signed off at this landing. The top has not been rebuilt on the new views: its figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps, 46 nets on M8, which the ECO stage now keeps off by covering the layers above M7 for the detailed route, not yet run). No level reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
 
 ## Targets and measured results
 
 Figures come from the runs named, each at the commits its record in `runs/` gives. The layout figures of the
 slice and the fill/evict partition below are of the RTL and pin plan before 2026-12-24; the rebuilt partitions'
-figures are in runs/rebuild_1224.rst (slice after the interlock fix: `eco2` setup +15.2 ps, hold +7.3 ps, 11
-pins over 150 ps; `eco3` setup +20.2 ps, hold -6.8 ps at FF, 2 pins; cells at synthesis 25,424). Otherwise: the partitions at 56% from
+figures are in runs/rebuild_1224.rst (slice after the interlock fix, `eco4`: setup +14.0 ps, hold +9.5 ps, 2
+pins over 150 ps at 152.1 ps, port skew 29.2 ps, clock-pin slew 53.0 ps; cells at synthesis 25,424). Otherwise: the partitions at 56% from
 their flows at commit ab5c1e3 and their ECO rounds (runs/partitions_56.rst), the top at 56% from its flow at
 commit 791c422 on the slice's `eco2` and the fill/evict partition's `eco` views (runs/top_56.rst), and the bench,
 coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants` at
@@ -121,12 +121,19 @@ Closed:
   transfer a cycle on `fr`, `ev` or `fd`.
 
 Open:
-- The slice after the interlock fix (runs/rebuild_1224.rst): `eco2` leaves 11 pins over 150 ps, `eco3` 2 pins and
-  a hold miss of 6.8 ps at FF (a lane group's TA tree that `eco2` split); `eco4`, which `mk/flow.mk` names and
-  `make signoff` builds, had not finished at this landing. Its sign-off, check-final, scan shift, reset
-  simulation and hand-off set are not done.
-- The fill/evict partition rebuilt with the new pin plan: its base misses setup on `m_axi_wready` (W output
-  register clocked 83 ps before the mean); its ECO rounds and sign-off are not done at this landing.
+- The slice after the interlock fix (runs/rebuild_1224.rst): `eco4`, which `mk/flow.mk` names and `make signoff`
+  builds, fails sign-off on 2 pins over 150 ps at SS (`u_pipe.rd_pixels[148]/D` 152.1 ps behind an OA21x2 on a
+  setup path, `u_fill.fill_data[64]/D` 150.8 ps behind a BUFx3; run `kite_zs_eco4`). Best figure: `eco3`, 2 pins at
+  150.4 ps. Three rounds (`eco3`, `eco4`, `eco5`) missed by under 9 ps: each round's whole-level detailed route
+  moves nets that the round did not change, and a wider selection of nets for the weak-driver step (`eco5`) made
+  it worse (158.3 ps) and was reverted. What would close it is a round that routes only the nets it changes.
+  Its check-final, scan shift, reset simulation and hand-off set are not done on the new layout.
+- The fill/evict partition rebuilt with the new pin plan: its base misses setup on `m_axi_wready` into the W
+  output register (the ECO's reading -29.3 ps, TNS -2,140.6 ps; hold -7.6 ps at FF; 68 pins over 150 ps). The
+  register is clocked only 18 ps before the mean, but the input budget counts from the reference register's
+  late arrival and the capture from the gated register's early one, and the two branches part 189 ps from the
+  clock pin. Its first ECO round (flow/lib/eco.tcl of 0f3ae05) gives the W and AW output gates one tree buffer
+  each; its sign-off is not done at this landing.
 - The top on the new partition views: not built. The ECO stage's cover of M8 and above for the top's detailed
   route (commit 1ed4866) has not run on the top.
 - The random window of `random_a` reads 20.58 pixels a cycle against 20.92 before the interlock fix: the inputs
@@ -185,9 +192,12 @@ Open:
   walk's credit check) has neither test nor proof: it changes only walk timing, and the design's walk stalls at
   two credits, against the specification's Flush section ('adds no cycle to the walk while an fr credit is
   free'), a listed weakness. The starvation-freedom of the write-slot arbiter is reasoned, not proved.
-- Reproducibility: `make signoff` runs the ECO rounds with the current flow/lib/eco.tcl, whose port-skew and
-  hold-room steps came after the slice's `eco` and `eco2` and the fill/evict partition's `eco` rounds were made;
-  a clean rebuild can therefore differ from the recorded rounds. The top's recorded layout was built on the
+- Reproducibility: the slice's recorded rounds `eco` to `eco4` ran with flow/lib/eco.tcl of c9d16d9, and `eco5`
+  with that of 9d6a154 (reverted in the next commit). `make signoff` runs every round with the current stage,
+  whose port-skew step (input-port setup misses) and clock-branch cut came later (6937762, 0f3ae05); on the
+  slice's recorded rounds neither acts where the older stage did nothing (no input setup miss; the one clock
+  split came in `eco` and `eco2`), but the `eco` round's split would now cut differently, so a clean rebuild of
+  the slice can differ from the recorded rounds. The top's recorded layout was built on the
   partitions' `eco2` and `eco` views, while the Makefile now takes `eco4` and `eco2`.
 - The flow's stage inputs: `mk/flow.mk` and each level's configuration are inputs of the floorplan stage, so a
   change to either runs the level again from its floorplan; ORFS's own stages of the top follow the partitions'
