@@ -95,3 +95,19 @@ gate. The ECO's reading, with the constraints read again on the built tree: setu
 port-skew step delays a gated branch that is over 40 ps early by one tree buffer per 30 ps. Its first round
 stopped in the hold-room step, on an output port's setup miss (``s2_fd_valid``), which the step now skips
 (``f407dce``).
+
+On the next machine the partition ran again from synthesis on 8 threads (3 h 8 min, of which the detailed route
+took 8,791 s, ending at 0 violations), and the ECO's reading before its first round matched the first rebuild's
+exactly (setup -29.3 ps, TNS -2,140.6 ps; hold -7.6 ps at FF; 68 pins over 150 ps at SS). Read on the clock-tree
+database with the placement's wire estimate (a probe, not committed), the 257 W output registers' clock
+arrives 15.8 to 21.1 ps before the mean, not 83 ps: the budget counts from the reference register's late arrival
+(454.9 ps at SS) and the capture from the W register's early arrival (380.9 ps), and the two branches part at
+``clkbuf_1_0_0_clk``, 189 ps from the clock pin, so the derates on the unshared 230 ps of each branch cost about
+50 ps that no common-path credit returns. The early-branch rule of the port-skew step (over 40 ps before the
+mean) therefore never took this gate. The step now also delays a gated branch whose registers capture
+input-port setup misses, one tree buffer per 30 ps of the worst miss, as far as the branch's latest port
+register stays within 40 ps after the mean (``6937762``). The first round (flow/lib/eco.tcl of ``0f3ae05``, 8
+threads) gave ``u_write.u_w.u_out_gate`` and ``u_write.u_aw.u_out_gate`` one buffer each (their latest port
+registers 9.8 ps before and 2.0 ps after the mean), and the early gates of slices 0 and 2's fill links and of
+delivery link 0 one, two and two; it added 400 cells and resized 103 of 65,786, and its detailed route had not
+finished at this landing, so the round has no sign-off yet.
