@@ -155,11 +155,12 @@ $(addprefix power-sources-,$(FLOW_LEVELS)): power-sources-%: floorplan-%
 # Views of a partition for the top, one corner a session, so that no view takes another's delays. They
 # come from the routed database; FLOW_VIEW_SOURCE=4_cts or 3_place lets the top start on the clock-tree or
 # placed partitions.
-# A routed partition enters the top as the variant that its sign-off reads (its last repair round), so that the
-# top's flow, its ECO stage and its sign-off time the same partition.
+# A routed partition enters the top's flow as a routed variant: the slice as its sign-off round, the fill/evict
+# partition as its flow's own database, so that the top's flow does not wait for that partition's repair round.
+# The top's ECO stage and its sign-off read the sign-off rounds' views (make signoff-views-LEVEL, mk/eco.mk).
 FLOW_VIEW_SOURCE ?= 6_final
 FLOW_VIEW_VARIANT_kite_zs ?= eco4
-FLOW_VIEW_VARIANT_kite_fe ?= eco2
+FLOW_VIEW_VARIANT_kite_fe ?= base
 flow_view_variant = $(if $(filter 6_final,$(FLOW_VIEW_SOURCE)),$(FLOW_VIEW_VARIANT_$(1)),base)
 FLOW_VIEW_CORNERS := WC:slow BC:fast TC:typ
 flow_views = $(FLOW_BUILD)/$(1)/views/$(1).lef $(foreach view,$(FLOW_VIEW_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(lastword $(subst :, ,$(view))).lib)

@@ -32,8 +32,8 @@ test-early: test-flow
 # holding their GDS. It takes hours and runs outside CI. Every step runs even when an earlier one fails, and the target fails if any
 # did. A partition's run goes to build/signoff/LEVEL_VARIANT, where the top's levels check reads it.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_ZS_VARIANT := $(FLOW_VIEW_VARIANT_kite_zs)
-SIGNOFF_FE_VARIANT := $(FLOW_VIEW_VARIANT_kite_fe)
+SIGNOFF_ZS_VARIANT := eco4
+SIGNOFF_FE_VARIANT := eco
 signoff_gds = $(abspath build/flow/$(1)/results/asap7/$(1)/$(2)/6_final_merge.gds)
 # The top's GDS holds each partition's GDS (ORFS merges ADDITIONAL_GDS into it), from the variant that the
 # top's sign-off reads; without them the merge stops on the partitions' empty cells. Each enters as a copy whose
