@@ -1274,95 +1274,13 @@ if {$over_limits && $revision && !$trial} {
   error "eco: revision stopped before the route: the changes exceed 3% of cells added or resized or 1% moved"
 }
 
-# A new or resized cell placed against an unchanged one can leave one of that cell's pins without an access
-# point. The router then stops with DRT-1231 only when a later pass rips up that pin's net (in the fill/evict
-# partition's round: the SE pin of a surface register, untouched, in the third pass after three hours), and
-# starting over costs every pass again. So the pin access is computed here, before any route: each pin without
-# an access point has the changed cells beside its own cell moved away with a site of padding, and the check
-# runs again.
-proc kite_eco_pin_access_misses {} {
-  set pa_args {}
-  if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-    lappend pa_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-  }
-  if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-    lappend pa_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-  }
-  utl::teeStringBegin
-  pin_access {*}$pa_args
-  set log [utl::teeStringEnd]
-  set misses {}
-  foreach {line inst term} [regexp -all -inline {No access point for (\S+)/(\S+) \(} $log] {
-    lappend misses [list $inst $term]
-  }
-  return $misses
-}
-
-proc kite_eco_neighbours {inst changed} {
-  set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set reach [expr {4 * [[lindex [$block getRows] 0] getSpacing]}]
-  set found {}
-  foreach other [$block getInsts] {
-    if {$other eq $inst || ![dict exists $changed [$other getName]]} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
-      continue
-    }
-    if {[$other_box xMin] > [$box xMax] + $reach || [$other_box xMax] < [$box xMin] - $reach} {
-      continue
-    }
-    lappend found $other
-  }
-  return $found
-}
-
-for {set round 1} {$round <= 3} {incr round} {
-  set misses [kite_eco_pin_access_misses]
-  puts "eco: pin access, round $round: [llength $misses] pins without an access point"
-  if {[llength $misses] == 0} {
-    break
-  }
-  set movers {}
-  foreach miss $misses {
-    lassign $miss inst_name term
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set near [kite_eco_neighbours $inst $changed]
-    puts "eco: $inst_name/$term has no access point; [llength $near] changed cells beside it move"
-    foreach other $near {
-      dict set movers [$other getName] $other
-    }
-  }
-  if {[dict size $movers] == 0} {
-    puts "eco: no changed cell stands beside those pins; the route handles them"
-    break
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $movers [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  foreach inst [dict values $movers] {
-    dpl::set_padding_inst $inst [expr {$padding + 1}] [expr {$padding + 1}]
-  }
-  log_cmd detailed_placement
-  foreach inst [dict values $movers] {
-    dpl::set_padding_inst $inst $padding $padding
-  }
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
+# No pin access is computed ahead of the detailed route. Run in this session after the cells changed,
+# pin_access made the detailed router take no net's wires as routed: it laid every net of the level again from
+# its guides in its first pass (12,428 to 12,781 violations after that pass in each of the slice's rounds eco to
+# eco5, its track assignment over all 285,000 guide wires). Read on the slice's eco4 with one repeater resized,
+# the same sequence without the pin_access call kept the other nets' wires (83 violations at 30% of the first
+# pass against 3,155 with it). A pin without an access point still stops the route with DRT-1231, and the loop
+# after the route then routes that pin's net again.
 
 # The revision's trial reports the repaired level's timing on the estimated wires, and writes nothing.
 if {$revision && $trial} {
@@ -1516,8 +1434,22 @@ foreach cover $upper_covers {
   odb::dbObstruction_destroy $cover
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+# Name the nets left without wires, and keep the database for their diagnosis, before the stage fails: the
+# fill/evict partition's round after the rebuild ended its route with no violations and unrouted nets, and its
+# database of 2.5 hours was lost unread.
 if {![design_is_routed]} {
-  error "eco: unrouted nets after detailed route"
+  set unrouted_names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted_names [$net getName]
+    }
+  }
+  puts "eco: [llength $unrouted_names] nets without wires after detailed route: [lrange $unrouted_names 0 19]"
+  write_db $out/eco_unrouted.odb
+  error "eco: unrouted nets after detailed route (database kept as eco_unrouted.odb)"
 }
 
 # fill and supply pins
