@@ -110,4 +110,56 @@ register stays within 40 ps after the mean (``6937762``). The first round (flow/
 threads) gave ``u_write.u_w.u_out_gate`` and ``u_write.u_aw.u_out_gate`` one buffer each (their latest port
 registers 9.8 ps before and 2.0 ps after the mean), and the early gates of slices 0 and 2's fill links and of
 delivery link 0 one, two and two; it added 400 cells and resized 103 of 65,786, and its detailed route had not
-finished at this landing, so the round has no sign-off yet.
+finished at the landing of that session, which stopped it.
+
+The round ran again in the next session from ``base`` with the same stage and threads, and made the same changes
+(400 added, 103 resized, 1 moved). Its detailed route took 9,071 s and ended at 0 violations after 10 passes
+(19,567 after the first), and the stage then stopped on ``design_is_routed``, which found a net without wires;
+the stage named no net and wrote no database, so the round was lost. The stage now names such nets and keeps the
+database (``eco_unrouted.odb``) before it fails. The round's repair had also cloned two gates (RSZ-0049), whose
+new nets are the first to look at if it happens again.
+
+Detailed route of the ECO rounds
+--------------------------------
+
+Every round of the slice (``eco`` to ``eco5``) and the fill/evict partition's rounds routed the whole level
+again, although each destroyed only the wires of the nets it changed (14 nets in the slice's ``eco4``): the
+router's track assignment took all 285,000 guide wires of the slice, its first pass ended at 12,428 to 12,781
+violations in each slice round (19,567 in the fill/evict partition's), and 21,455 of the 38,227 routed nets of
+``eco4`` differ in shape from ``eco3`` (compared in the two rounds' DEF files, segments sorted). This is why
+each round brought pins over the transition limit on nets it had not touched.
+
+Probes on the slice's ``eco4`` database (4 or 3 threads, first pass only; scripts not committed):
+
+==========================================================================  ==========================================
+sequence in one session                                                     violations in the first pass
+==========================================================================  ==========================================
+load, destroy the wires of one net, detailed route                          193 after the pass (73 at 30%)
+load, ``pin_access``, destroy one net's wires, detailed route               73 at 30%
+the stage's sequence with one repeater resized (fillers out, incremental    3,155 at 30%
+global route, legalization with the other cells locked), ``pin_access``,
+its two nets' wires destroyed, detailed route
+the same without ``pin_access``                                             83 at 30%
+==========================================================================  ==========================================
+
+So ``pin_access`` run in the stage's session after a cell changed makes the detailed router take no net as
+routed. The stage had called it to find pins without an access point before the route; that check is gone
+(``e547e2b``), and the loop that routes the net of a pin that stops the router with DRT-1231 stays. The slice's
+rounds ``eco3`` to ``eco5`` and the fill/evict partition's rounds so far all ran with the check. The same probes
+show that the incremental first pass still takes time on the whole level (12.4 minutes on 4 threads for the
+slice, against 10.6 minutes on 7 for the full pass of ``eco4``): the router visits every region, and the gain is
+that it leaves the other nets' wires alone and has few violations to repair after that pass.
+
+The top on the new views
+------------------------
+
+With the slice's ``eco4`` and the fill/evict partition's ``base`` as views (``0407fcb``; ``make grt-kite_zc
+FLOW_THREADS=6``), the top's views, synthesis, floorplan, placement, clock tree and global route took 32 minutes.
+Global route: no overflow, 746,819 um of wire, 16.7% of the routing resources used (M7 6.2%). The repair after the
+tree reported setup -65.1 ps (TNS -8,129.6 ps) and hold +9.9 ps. Read at global route with its parasitic estimate
+(a probe, not committed) the worst setup endpoints are partition inputs: ``u_fe/m_axi_wready`` -77.4 ps,
+``u_zs2/in_valid`` -75.8 ps, ``u_fe/m_axi_awready`` -61.2 ps and ``u_fe/m_axi_rdata`` bits at -55 to -57 ps (TNS
+-11,716 ps); the worst hold endpoints are the input queue's ``stored_qp`` registers at -21 to -24 ps. The first
+two are the same W path that the fill/evict partition's round changes and the slice's request input. Its
+detailed route was started on 10 threads and stopped after 12 minutes, to give the memory to the fill/evict
+partition's round (the two routes together need about 45 GB of the machine's 47 GB).
