@@ -28,7 +28,7 @@ test-early: test-flow
 
 # Every level from a clean checkout to GDS with the ECO rounds that its sign-off reads, then the sign-off run of
 # each level (partitions first) and the project's own checks. The slice is signed off after four ECO rounds
-# (variant eco4), the fill/evict partition after two (eco2), and the top after one (eco), timed on their views and
+# (variant eco4), the fill/evict partition after one (eco), and the top after one (eco), timed on their views and
 # holding their GDS. It takes hours and runs outside CI. Every step runs even when an earlier one fails, and the target fails if any
 # did. A partition's run goes to build/signoff/LEVEL_VARIANT, where the top's levels check reads it.
 SIGNOFF_THREADS ?= 8
@@ -50,7 +50,6 @@ signoff:
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco2 ECO_VARIANT=eco3 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco3 ECO_VARIANT=eco4 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory eco-kite_fe ECO_FROM=eco ECO_VARIANT=eco2 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory $(TOP_BLOCK_GDS)
 	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS) ADDITIONAL_GDS="$(TOP_BLOCK_GDS)"
 	$(MAKE) --no-print-directory signoff-views-kite_zs SIGNOFF_VIEW_VARIANT=$(SIGNOFF_ZS_VARIANT)

@@ -150,6 +150,16 @@ show that the incremental first pass still takes time on the whole level (12.4 m
 slice, against 10.6 minutes on 7 for the full pass of ``eco4``): the router visits every region, and the gain is
 that it leaves the other nets' wires alone and has few violations to repair after that pass.
 
+With the stage of ``e547e2b``:
+
+- the fill/evict partition's round ran a third time from ``base`` on 12 threads, with the same changes (400
+  added, 103 resized, 1 moved; 585 nets routed again). Its first pass ended at 2,613 violations (19,567 in the
+  second attempt) in 13.3 minutes, the second at 1,135 in 13.2 minutes, at 24 to 28.6 GB;
+- a slice round from ``eco4`` (variant ``eco6``, 3 threads; 4 cells added and 2 resized, 8 nets routed again)
+  stood at 85 violations at 40% of its first pass when it was stopped, since with the fill/evict partition's
+  route beside it the machine had 6 GB of its 47 GB left.
+
+
 The top on the new views
 ------------------------
 
