@@ -154,7 +154,12 @@ With the stage of ``e547e2b``:
 
 - the fill/evict partition's round ran a third time from ``base`` on 12 threads, with the same changes (400
   added, 103 resized, 1 moved; 585 nets routed again). Its first pass ended at 2,613 violations (19,567 in the
-  second attempt) in 13.3 minutes, the second at 1,135 in 13.2 minutes, at 24 to 28.6 GB;
+  second attempt) in 13.3 minutes, the second at 1,135 in 13.2 minutes, at 24 to 28.6 GB. In the third pass
+  the router stopped with DRT-1231 on ``u_evict_table.g_slot[22].key_q[19]``'s D pin, a pin that the removed
+  check would have looked for before the route; the stage's loop destroyed that net's wires and started the route
+  again, whose first pass ended at 3,753 violations (so it too kept the other nets' wires). That route was still
+  running at this landing. A pin access check that does not break the incremental route (for example in a
+  session of its own) is the next step for the stage;
 - a slice round from ``eco4`` (variant ``eco6``, 3 threads; 4 cells added and 2 resized, 8 nets routed again)
   stood at 85 violations at 40% of its first pass when it was stopped, since with the fill/evict partition's
   route beside it the machine had 6 GB of its 47 GB left.

@@ -17,7 +17,7 @@ The documents are in `doc/`: the specification (`specification.rst`), the interf
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix and bench case in, its layouts and sign-off in progress; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. The build folder was lost with its machine twice, and both partitions ran again from synthesis on this one. The slice's base and its rounds `eco` to `eco4` (flow/lib/eco.tcl of c9d16d9) are routed with 0 router violations; its sign-off variant `eco4` passes every check but transition, 2 pins over 150 ps at SS (worst 152.1 ps), with power and IR on their 'tool:' rows (setup +14.0 ps, hold +9.5 ps, port skew 29.2 ps; run `kite_zs_eco4`). `eco3` missed the limit by 0.4 ps at 2 pins and a fifth round, `eco5`, by 8.3 ps (runs `kite_zs_eco3`, `kite_zs_eco5`): three rounds have missed the transition limit by under 9 ps. The cause is now known: the ECO stage called `pin_access` after changing cells, and the detailed router then laid every net of the level again in each round (12,428 to 12,781 violations after its first pass; 21,455 of 38,227 nets of `eco4` differ in shape from `eco3`); without that call it kept the other nets' wires in probes on `eco4` (commit e547e2b; runs/rebuild_1224.rst). No slice round has run with that stage yet. The fill/evict partition was rebuilt with `m_axi_wready` in the middle of the W data pins; its base misses setup on that path (the ECO's reading -29.3 ps). Its first ECO round (one tree buffer after the W output register's gate, commit 6937762) routed to 0 violations in 9,071 s and then stopped on a net without wires, unnamed, its database lost; the stage now names such nets and keeps the database, and the round was running again with the stage of e547e2b at this landing. The top's flow ran on the new views (the slice's `eco4`, the fill/evict partition's `base`, commit 0407fcb) to global route with no overflow (setup -65.1 ps after the tree; runs/rebuild_1224.rst); its detailed route was stopped to give the memory to the fill/evict round, so the top has no routed layout of the new RTL. The top's figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps, 46 nets on M8, which the ECO stage now keeps off by covering the layers above M7 for the detailed route, not yet run). No level reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
+**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix and bench case in, its layouts and sign-off in progress; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. The build folder was lost with its machine twice, and both partitions ran again from synthesis on this one. The slice's base and its rounds `eco` to `eco4` (flow/lib/eco.tcl of c9d16d9) are routed with 0 router violations; its sign-off variant `eco4` passes every check but transition, 2 pins over 150 ps at SS (worst 152.1 ps), with power and IR on their 'tool:' rows (setup +14.0 ps, hold +9.5 ps, port skew 29.2 ps; run `kite_zs_eco4`). `eco3` missed the limit by 0.4 ps at 2 pins and a fifth round, `eco5`, by 8.3 ps (runs `kite_zs_eco3`, `kite_zs_eco5`): three rounds have missed the transition limit by under 9 ps. The cause is now known: the ECO stage called `pin_access` after changing cells, and the detailed router then laid every net of the level again in each round (12,428 to 12,781 violations after its first pass; 21,455 of 38,227 nets of `eco4` differ in shape from `eco3`); without that call it kept the other nets' wires in probes on `eco4` (commit e547e2b; runs/rebuild_1224.rst). No slice round has run with that stage yet. The fill/evict partition was rebuilt with `m_axi_wready` in the middle of the W data pins; its base misses setup on that path (the ECO's reading -29.3 ps). Its first ECO round (one tree buffer after the W output register's gate, commit 6937762) routed to 0 violations in 9,071 s and then stopped on a net without wires, unnamed, its database lost; the stage now names such nets and keeps the database, and the round was running again with the stage of e547e2b at this landing (first pass 2,613 violations against 19,567; restarted once by the stage's DRT-1231 loop on a register pin without an access point). The top's flow ran on the new views (the slice's `eco4`, the fill/evict partition's `base`, commit 0407fcb) to global route with no overflow (setup -65.1 ps after the tree; runs/rebuild_1224.rst); its detailed route was stopped to give the memory to the fill/evict round, so the top has no routed layout of the new RTL. The top's figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps, 46 nets on M8, which the ECO stage now keeps off by covering the layers above M7 for the detailed route, not yet run). No level reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
 
 ## Targets and measured results
 
