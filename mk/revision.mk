@@ -50,7 +50,7 @@ REVB_ZS_FROM ?= $(SIGNOFF_ZS_VARIANT)
 REVB_FE_FROM ?= $(SIGNOFF_FE_VARIANT)
 REVB_ZC_FROM ?= eco
 .PHONY: signoff-revb
-signoff-revb:
+signoff-revb: regfile-libs
 	@test -n "$(REVB_SETUP_ZS)" -a -n "$(REVB_SETUP_FE)" -a -n "$(REVB_SETUP_ZC)" || \
 	  { echo "signoff-revb: REVB_SETUP_ZS, REVB_SETUP_FE and REVB_SETUP_ZC must give the base setup slack in ns"; exit 1; }
 	$(MAKE) --no-print-directory revb-kite_zs REVB_FROM=$(REVB_ZS_FROM) FLOW_THREADS=$(SIGNOFF_THREADS)
@@ -125,7 +125,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_level,$(level))))
 ECO_NOTE_COMMITS ?=
 eco_note_base = $(REVB_$(if $(filter kite_zs,$(1)),ZS,$(if $(filter kite_fe,$(1)),FE,ZC))_FROM)
 .PHONY: $(addprefix eco-note-,$(FLOW_LEVELS))
-$(addprefix eco-note-,$(FLOW_LEVELS)): eco-note-%:
+$(addprefix eco-note-,$(FLOW_LEVELS)): eco-note-%: regfile-libs
 	@test $(words $(ECO_NOTE_COMMITS)) -eq 2 || { echo "eco-note-$*: ECO_NOTE_COMMITS must give the base and revision commits"; exit 1; }
 	signoff run signoff/$*_revb.toml -D revision_variant=$(call eco_note_base,$*) -D base_variant=$(call eco_note_base,$*) \
 	  --only slack,electrical,clocks -j $(SIGNOFF_THREADS) --out build/signoff/$*_$(call eco_note_base,$*)_revised || true

@@ -2,12 +2,20 @@
 
 SIGNOFF_LEVELS := kite_zs kite_fe kite_zc
 
-.PHONY: test test-function test-flow test-early signoff
+.PHONY: test test-function test-flow test-early signoff regfile-libs
 
 test: test-function test-flow test-early
 
+# The partitions' sign-off reads the register files from the kit's Liberty without its power groups
+# (flow/regfile_lib.py), so that each instance counts at the locked macro power; generated here, not committed.
+REGFILE_LIBS := $(foreach size,128x64 64x64 32x46,build/regfile/fakeregfile_$(size).lib)
+build/regfile/fakeregfile_%.lib: flow/regfile_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_%.lib
+	mkdir -p $(@D)
+	python3 flow/regfile_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_$*.lib $@
+regfile-libs: $(REGFILE_LIBS)
+
 # lock, design, bench and mutants of the top; the partitions are tested where they stand
-test-function:
+test-function: regfile-libs
 	signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/kite_zs.toml --only lock,design
 	signoff run signoff/kite_fe.toml --only lock,design
@@ -43,7 +51,7 @@ $(abspath build/flow)/%/6_final_merge.gds: $(abspath build/flow)/%/6_final.gds
 	klayout -zz -r flow/partition_gds.py -rd input=$< -rd output=$@ -rd top=$(firstword $(subst /, ,$*))
 
 TOP_BLOCK_GDS ?= $(call signoff_gds,kite_zs,$(SIGNOFF_ZS_VARIANT)) $(call signoff_gds,kite_fe,$(SIGNOFF_FE_VARIANT))
-signoff:
+signoff: regfile-libs
 	$(MAKE) --no-print-directory final-kite_zs final-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_zs FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco ECO_VARIANT=eco2 FLOW_THREADS=$(SIGNOFF_THREADS)

@@ -45,9 +45,13 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The register files' Liberty for sign-off is the kit's with no power of its own (flow/regfile_lib.py, built by
+# make regfile-libs), so that each instance counts at the locked power.macro_mw figure, the requirements'
+# macro power; its timing is the kit's.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+lib = { slow = "build/regfile/fakeregfile_64x64.lib", typical = "build/regfile/fakeregfile_64x64.lib", fast = "build/regfile/fakeregfile_64x64.lib" }
 
 # The slices' register files, for the top's bench, in which this partition is tested where it stands.
 [[macro]]

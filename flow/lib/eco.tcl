@@ -728,6 +728,119 @@ proc kite_eco_weak_drivers {limit} {
 # 54 ps) cost the revision 20.9 ps of setup. So a load whose setup slack is under 30 ps stays on its net, and
 # the repeater takes the smallest size whose loads stay at the 80% mark with the branch's wire estimated from
 # the loads' spread (the extracted parasitics do not cover a new net).
+# The register files' clock buffers (flow/lib/post_cts.tcl, one BUFx8 for each macro, placed at its clock
+# pins) stand at the ends of the rows beside the macros. There the M1 and M2 rails are fed from one side
+# only, since the M3 stripes stop at the macro's halo, and the buffer, which draws about 25 uW at the
+# workload (five times a register's), is up to 5.2 um of rail from the nearest supply via stack. On the
+# slice's eco4 sign-off read 6.45 mV (1.02%) of static drop on VSS at the buffer of g_data_bank[3], against
+# its 1.0% share, and the next worst point, 5.18 mV, at that of g_data_bank[7] (run kite_zs_eco4_pwr). With
+# both buffers 3.78 um further along their rows, towards the stripes, the same analysis read 3.94 mV (0.63%).
+# So each such buffer more than half a stripe pitch from the nearest via stack of either supply on its
+# rails (VIA23, where the stripes meet the rails) moves along its row to the midpoint of the nearest pair of
+# VDD and VSS stacks that lie off the blocks; the legalization below places it and the route joins its
+# nets again.
+proc kite_eco_rail_feeds {net_name} {
+  set feeds {}
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    return $feeds
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] != 2} {
+        continue
+      }
+      lappend feeds [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  return $feeds
+}
+
+# The x positions (database units) of the feeds on the rail at height y, within reach of x.
+proc kite_eco_feeds_on_rail {feeds x y reach} {
+  set found {}
+  foreach feed $feeds {
+    lassign $feed fx y0 y1
+    if {$y >= $y0 && $y <= $y1 && abs($fx - $x) <= $reach} {
+      lappend found $fx
+    }
+  }
+  return $found
+}
+
+proc kite_eco_supply_feed {} {
+  set block [ord::get_db_block]
+  set pitch [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+  set limit [expr {$pitch / 2}]
+  set reach [expr {3 * $pitch}]
+  set feeds [dict create VDD [kite_eco_rail_feeds VDD] VSS [kite_eco_rail_feeds VSS]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set rails {}
+    set far 0
+    foreach supply {VDD VSS} {
+      set iterm [$inst findITerm $supply]
+      if {$iterm eq "NULL"} {
+        error "eco: supply feed: [$inst getName] has no $supply pin"
+      }
+      set pin [$iterm getBBox]
+      set rail [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set on_rail [kite_eco_feeds_on_rail [dict get $feeds $supply] $x $rail $reach]
+      dict set rails $supply $on_rail
+      set nearest $reach
+      foreach fx $on_rail {
+        set nearest [expr {min($nearest, abs($fx - $x))}]
+      }
+      set far [expr {max($far, $nearest)}]
+    }
+    if {$far <= $limit} {
+      continue
+    }
+    # the midpoint of the nearest VDD and VSS feed pair, off the blocks
+    set best ""
+    foreach vdd [dict get $rails VDD] {
+      foreach vss [dict get $rails VSS] {
+        if {abs($vdd - $vss) > $pitch} {
+          continue
+        }
+        set mid [expr {($vdd + $vss) / 2}]
+        set x0 [expr {$mid - $width / 2}]
+        if {[kite_eco_over_block $x0 [$box yMin]] || [kite_eco_over_block [expr {$x0 + $width}] [$box yMin]]} {
+          continue
+        }
+        if {$best eq "" || abs($mid - $x) < abs($best - $x)} {
+          set best $mid
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: supply feed: %s is %.2f um from its nearest feed, and no feed pair lies within %.1f um off the blocks" \
+        [$inst getName] [expr {$far / 1000.0}] [expr {$reach / 1000.0}]]
+      continue
+    }
+    set location [$inst getLocation]
+    $inst setLocation [expr {$best - $width / 2}] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+    incr moved
+    puts [format "eco: supply feed: %s was %.2f um from its farther supply's nearest feed; moved %.2f um along its row to %.2f um" \
+      [$inst getName] [expr {$far / 1000.0}] [expr {($best - $x) / 1000.0}] [expr {$best / 1000.0}]]
+  }
+  puts "eco: supply feed: $moved register-file clock buffers moved towards their rails' feeds"
+}
+
 # Whether a point (database units) lies on a block or macro, where no cell can stand.
 proc kite_eco_over_block {x y} {
   if {![info exists ::kite_eco_block_boxes]} {
@@ -1130,6 +1243,9 @@ if {$have_global_routes} {
   log_cmd global_route -start_incremental {*}$congestion_args
 }
 kite_eco_far_loads [kite_eco_weak_drivers $max_slew] $max_slew
+if {!$revision} {
+  kite_eco_supply_feed
+}
 
 # KITE_ECO_TRIAL=1 stops here and reports the transition steps' result on the extracted wires, which still
 # hold for every net whose driver was only resized; nothing is written.
