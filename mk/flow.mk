@@ -196,7 +196,7 @@ $(addprefix check-final-,$(FLOW_LEVELS)): check-final-%:
 	@grep -q '^check: 0 failed' $(call flow_logs_variant,$*,$(or $(FLOW_VARIANT),base))/check_final.log
 
 # early sign-off on the placed database (the top on its synthesized netlist), keeping the out folder
-$(addprefix early-,kite_zs kite_fe): early-%: regfile-libs
+$(addprefix early-,kite_zs kite_fe): early-%:
 	signoff run signoff/$*.toml --early $(call flow_results,$*)/3_place.odb; status=$$?; \
 	  rm -rf $(FLOW_BUILD)/$*/early; cp -r build/signoff/$*.early $(FLOW_BUILD)/$*/early; exit $$status
 early-kite_zc:

@@ -13,6 +13,8 @@ build/regfile/fakeregfile_%.lib: flow/regfile_lib.py $(FLOW_HOME)/platforms/asap
 	mkdir -p $(@D)
 	python3 flow/regfile_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_$*.lib $@
 regfile-libs: $(REGFILE_LIBS)
+# the early sign-off of the partitions reads them too (its rule is in mk/flow.mk, an input of every floorplan stage)
+early-kite_zs early-kite_fe: regfile-libs
 
 # lock, design, bench and mutants of the top; the partitions are tested where they stand
 test-function: regfile-libs
