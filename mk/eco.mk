@@ -5,19 +5,27 @@
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
-eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)/eco.log
+eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)/$(eco_stem).log
+# ECO_RESUME=1 routes the round's kept database (eco_unrouted.odb) again and writes the round, into its own log
+eco_stem = $(if $(ECO_RESUME),eco_resume,eco)
 
 .PHONY: $(addprefix eco-,$(FLOW_LEVELS))
 
 # The ECO script repairs the level's final database into the eco variant (6_1_fill.odb), from which ORFS
 # makes the variant's final report, netlist, parasitics and GDS. KITE_ECO_SDC on the command line replaces
 # the level's constraints. The top is timed with its partitions' sign-off views (make signoff-views-LEVEL).
+# OpenROAD reads its script as it runs, so the stage runs a copy taken at its start: the slice's round eco7
+# read a later edit of flow/lib/eco.tcl at its old offset after its route and stopped.
+eco_script = $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/$(ECO_VARIANT)/eco_stage.tcl
 define eco_level
 eco-$(1): $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)/6_final.odb
 	rm -f $(call eco_log,$(1))
+	mkdir -p $$(dir $(call eco_script,$(1)))
+	cp flow/lib/eco.tcl $(call eco_script,$(1))
 	$(call orfs,$(1),run FLOW_VARIANT=$(ECO_VARIANT) KITE_ECO_SOURCE=$(abspath $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)) \
-	  $(if $(ECO_TRIAL),KITE_ECO_TRIAL=1) $(if $(filter kite_zc,$(1)),KITE_ECO_VIEW_FOLDER=signoff_views) \
-	  RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco)
+	  $(if $(ECO_TRIAL),KITE_ECO_TRIAL=1) $(if $(ECO_RESUME),KITE_ECO_RESUME=1) \
+	  $(if $(filter kite_zc,$(1)),KITE_ECO_VIEW_FOLDER=signoff_views) \
+	  RUN_SCRIPT=$(abspath $(call eco_script,$(1))) RUN_LOG_NAME_STEM=$(eco_stem))
 	$(if $(ECO_TRIAL),@grep -q '^eco: trial: ' $(call eco_log,$(1)) || { echo "eco-$(1): the ECO trial did not finish"; exit 1; },
 	@grep -q '^eco: wrote ' $(call eco_log,$(1)) || { echo "eco-$(1): the ECO script did not finish"; exit 1; }
 	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc

@@ -37,12 +37,13 @@ test-early: test-flow
 	$(MAKE) --no-print-directory early-kite_zs early-kite_fe early-kite_zc
 
 # Every level from a clean checkout to GDS with the ECO rounds that its sign-off reads, then the sign-off run of
-# each level (partitions first) and the project's own checks. The slice is signed off after four ECO rounds
-# (variant eco4), the fill/evict partition after one (eco), and the top after one (eco), timed on their views and
+# each level (partitions first) and the project's own checks. The slice is signed off after six ECO rounds
+# (eco to eco4 in a row, then eco6 from eco4 and eco7 from eco6; variant eco7), the fill/evict partition after one
+# (eco), and the top after one (eco), timed on their views and
 # holding their GDS. It takes hours and runs outside CI. Every step runs even when an earlier one fails, and the target fails if any
 # did. A partition's run goes to build/signoff/LEVEL_VARIANT, where the top's levels check reads it.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_ZS_VARIANT := eco4
+SIGNOFF_ZS_VARIANT := eco7
 SIGNOFF_FE_VARIANT := eco
 signoff_gds = $(abspath build/flow/$(1)/results/asap7/$(1)/$(2)/6_final_merge.gds)
 # The top's GDS holds each partition's GDS (ORFS merges ADDITIONAL_GDS into it), from the variant that the
@@ -59,6 +60,8 @@ signoff: regfile-libs
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco ECO_VARIANT=eco2 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco2 ECO_VARIANT=eco3 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco3 ECO_VARIANT=eco4 FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco4 ECO_VARIANT=eco6 FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco6 ECO_VARIANT=eco7 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory $(TOP_BLOCK_GDS)
 	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS) ADDITIONAL_GDS="$(TOP_BLOCK_GDS)"

@@ -165,6 +165,39 @@ With the stage of ``e547e2b``:
   route beside it the machine had 6 GB of its 47 GB left.
 
 
+Power and IR at the requirements' macro power
+---------------------------------------------
+
+The locked limits now give the register files' power as the requirements' figures (1.5 mW a 128x64 macro, 1.0
+mW a 64x64 and 0.6 mW a 32x46), which sign-off adds to each instance's Liberty power. The partitions'
+configurations name a register-file Liberty of their own for sign-off: the kit's view with its power groups
+removed and its leakage at zero, timing unchanged (flow/regfile_lib.py, built into the build folder by ``make
+regfile-libs``), so each instance counts at exactly the locked figure. The checks ran (signoff 1.6d, ``--only
+power,ir``):
+
+==========================  ==========  ==============  ==========  ==========  =========================
+layout                      power       register files  VDD drop    VSS drop    run
+==========================  ==========  ==============  ==========  ==========  =========================
+slice ``eco4``              25.32 mW    18.25 mW        0.82%       1.02%       ``kite_zs_eco4_pwr``
+fill/evict ``base``         20.87 mW    8.28 mW         0.98%       0.85%       ``kite_fe_base_pwr``
+==========================  ==========  ==============  ==========  ==========  =========================
+
+The slice's VSS drop missed its 1.0% share (6.45 mV against 6.30 mV). The average drop was 0.25 mV; the worst
+points were all the register files' clock buffers (``clkbuf_macro_*``, one BUFx8 for each macro, placed at its
+clock pins by the flow's post-tree step) and the cells beside them, at the ends of rows that stop at a macro:
+``g_data_bank[3]``'s at 6.45 mV and ``g_data_bank[7]``'s at 5.18 mV. There the M3 stripes stop at the macro's
+halo, so the M1 and M2 rails are fed from one side only, and the buffer (about 25 uW at the workload, five times
+a register) stood 4.7 um of rail from the nearest VIA23 of its supply. In the fill/evict partition the same
+buffers of ``u_fill_buffer`` were the worst points (5.05 um from their feeds). Sign-off's own IR script, run
+again by hand on the slice's ``eco4`` with those two buffers 3.78 um further along their rows (a probe, not a
+project check), read 3.94 mV (0.63%) on VSS.
+
+The ECO stage now moves each register-file clock buffer that is over half a stripe pitch (2.7 um) from the
+nearest feed of either supply on its rails to the midpoint of the nearest VDD and VSS feed pair off the blocks
+(``kite_eco_supply_feed``); the legalization places it and the route joins its nets again. It moved 4 buffers in
+each partition (3.10 to 4.95 um).
+
+
 The top on the new views
 ------------------------
 

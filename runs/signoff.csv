@@ -35,17 +35,18 @@ kite_zs,bench_cycles,3445
 kite_zs,bench_hit_latency_cycles,9
 kite_zs,bench_hit_pixels_per_cycle,32
 kite_zs,bench_random_pixels_per_cycle,20.58
-kite_zs,cell_area_um2,5205.38
+kite_zs,cell_area_um2,5208.28
 kite_zs,core_area_um2,15757.5
 kite_zs,die_area_um2,16324.7
 kite_zs,excepted_endpoints,6388
 kite_zs,exceptions,4
-kite_zs,hold_slack_ns,0.00945
+kite_zs,hold_slack_ns,0.008085
 kite_zs,period_ns,0.943
-kite_zs,setup_slack_ns,0.013997
+kite_zs,power_mw,25.3214
+kite_zs,setup_slack_ns,0.015874
 kite_zs,synth_cells,25424
 kite_zs,timed_endpoints,23360
-kite_zs,wire_length_um,327922
+kite_zs,wire_length_um,327886
 kite_zs_revb,bench_cycles,3445
 kite_zs_revb,bench_hit_latency_cycles,9
 kite_zs_revb,bench_hit_pixels_per_cycle,32

@@ -1129,7 +1129,14 @@ proc kite_eco_hold_kept {flag} {
 set started [clock seconds]
 set source $::env(KITE_ECO_SOURCE)
 set out $::env(RESULTS_DIR)
-log_cmd read_db $source/6_final.odb
+# KITE_ECO_RESUME=1 takes the round's database kept after a route that left nets without wires
+# (eco_unrouted.odb), routes it again and writes the round.
+set resume [env_var_equals KITE_ECO_RESUME 1]
+if {$resume} {
+  log_cmd read_db $out/eco_unrouted.odb
+} else {
+  log_cmd read_db $source/6_final.odb
+}
 set block [ord::get_db_block]
 
 # The top's flow stages took its partitions' layout views from an earlier stage of theirs. A routed partition's
@@ -1168,6 +1175,239 @@ if {[env_var_exists_and_non_empty KITE_ECO_SDC]} {
 set ::clock_tree_built 1
 log_cmd read_sdc $constraints
 set_propagated_clock [all_clocks]
+
+# The incremental global route may leave guides on the layer above MAX_ROUTING_LAYER, which the top's global
+# route takes in at zero capacity (flow/lib/pre_global_route.tcl), and the detailed router follows a guide
+# whatever the routing range: the top's first round laid 52 nets on M8 there (run kite_zc_eco_t), where the
+# range had been set back to M7. Each such guide is laid on MAX_ROUTING_LAYER in the same box, which over the
+# partitions is the top's own free layer.
+proc kite_eco_lower_guides {} {
+  set top [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+  set top_level [$top getRoutingLevel]
+  set lowered 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    set high {}
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+        lappend high $guide
+      }
+    }
+    if {[llength $high] == 0} {
+      continue
+    }
+    incr nets
+    foreach guide $high {
+      set via [$guide getViaLayer]
+      if {$via ne "NULL" && [$via getRoutingLevel] > $top_level} {
+        set via $top
+      }
+      odb::dbGuide_create $net $top $via [$guide getBox] [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      incr lowered
+    }
+  }
+  puts "eco: $lowered route guides of $nets nets above $::env(MAX_ROUTING_LAYER) laid on it"
+}
+
+# At a level that holds partitions, the detailed router laid 46 repaired nets on M8 at the strip's south edge,
+# where no guide was above MAX_ROUTING_LAYER (third attempt of the top's round, run kite_zc_eco_t). Every routing
+# layer above MAX_ROUTING_LAYER is covered by an obstruction over the die for the detailed route, and the
+# obstructions are removed before the database is written. The supply straps there are special wires, which the
+# router does not lay.
+proc kite_eco_cover_upper_layers {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set covers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $top_level} {
+      continue
+    }
+    lappend covers [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    puts "eco: [$layer getName] covered for the detailed route"
+  }
+  return $covers
+}
+
+# A net that the ECO added and whose pins all lie in one global-route cell may get no route guide from the
+# incremental global route, and the detailed router then leaves it without wires: in the fill/evict partition's
+# round, kite_eco_clock_delay_net_6 (a port-skew buffer in the row below its clock gate, pins 0.9 um apart) had
+# none and was the one net without wires after 4,346 s of route. Each net without wires or guides gets a guide
+# on M1 to M3 over its pins' box, widened by 1 um each way and out to the global-route cells' lines.
+# The global-route cell line at or below (side -1) or at or above (side 1) a coordinate, or the coordinate
+# itself where no line lies on that side.
+proc kite_eco_grid_line {lines value side} {
+  set found $value
+  foreach line $lines {
+    if {$side < 0 && $line <= $value} {
+      set found $line
+    }
+    if {$side > 0 && $line >= $value} {
+      return $line
+    }
+  }
+  return $found
+}
+
+proc kite_eco_guide_bare_nets {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set margin [expr {[$block getDbUnitsPerMicron]}]
+  set die [$block getDieArea]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    set terms [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $terms] < 2} {
+      continue
+    }
+    set x0 ""
+    foreach term $terms {
+      set box [$term getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    set x0 [kite_eco_grid_line $xs [expr {max([$die xMin], $x0 - $margin)}] -1]
+    set y0 [kite_eco_grid_line $ys [expr {max([$die yMin], $y0 - $margin)}] -1]
+    set x1 [kite_eco_grid_line $xs [expr {min([$die xMax], $x1 + $margin)}] 1]
+    set y1 [kite_eco_grid_line $ys [expr {min([$die yMax], $y1 + $margin)}] 1]
+    # each guide names the layer that it meets by a via, as the global router's own do; the top one its own
+    foreach {name via} {M1 M2 M2 M3 M3 M3} {
+      odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    puts "eco: route guide: [$net getName] had none; guided over ([expr {$x0 / 1000.0}], [expr {$y0 / 1000.0}]) to ([expr {$x1 / 1000.0}], [expr {$y1 / 1000.0}]) um"
+    incr guided
+  }
+  puts "eco: route guide: $guided nets without wires or guides given one"
+}
+
+# Route the level and write the round: the detailed route with the flow's settings, the checks after it,
+# fill and supply pins, the database and the figures after the repair. With resume set, the round's kept
+# database is routed again, its routed nets as they stand, in at most three passes.
+proc kite_eco_route_and_write {resume} {
+  global out started
+  set block [ord::get_db_block]
+  # detailed route with the flow's settings
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set route_args $::env(DETAILED_ROUTE_ARGS)
+  }
+  if {$resume} {
+    set at [lsearch -exact $route_args -droute_end_iter]
+    if {$at >= 0} {
+      set route_args [lreplace $route_args $at [expr {$at + 1}]]
+    }
+    lappend route_args -droute_end_iter 3
+  }
+  lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  kite_eco_lower_guides
+  kite_eco_guide_bare_nets
+  set upper_covers {}
+  if {[kite_eco_holds_blocks]} {
+    set upper_covers [kite_eco_cover_upper_layers]
+  }
+
+  # A pin without an access point stops the router (DRT-1231), also on a net that kept its wires. Destroy that
+  # net's wires as well and route again. Each new attempt keeps the wires laid so far. The fill/evict partition's
+  # round stopped so twice, on two unchanged registers' pins (a D pin in the third pass, an SE pin in the second
+  # pass of the next attempt), and the slice's eco6 and eco7 once each, so up to six attempts are made.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 6 || $message ne "DRT-1231" || [llength $pins] == 0} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set net NULL
+      if {[string match PIN/* $pin]} {
+        set bterm [$block findBTerm [string range $pin 4 end]]
+        if {$bterm ne "NULL"} {
+          set net [$bterm getNet]
+        }
+      } else {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL"} {
+        puts "eco: $pin has no access point, so [$net getName] is routed again"
+        kite_eco_unroute $net
+      }
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+  foreach cover $upper_covers {
+    odb::dbObstruction_destroy $cover
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  # Name the nets left without wires, and keep the database for their diagnosis, before the stage fails: the
+  # fill/evict partition's round after the rebuild ended its route with no violations and unrouted nets, and its
+  # database of 2.5 hours was lost unread.
+  if {![design_is_routed]} {
+    set unrouted_names {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unrouted_names [$net getName]
+      }
+    }
+    puts "eco: [llength $unrouted_names] nets without wires after detailed route: [lrange $unrouted_names 0 19]"
+    write_db $out/eco_unrouted.odb
+    error "eco: unrouted nets after detailed route (database kept as eco_unrouted.odb)"
+  }
+
+  # fill and supply pins
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # Write the database ahead of the extraction, which reorders its wires.
+  write_db $out/6_1_fill.odb
+  write_sdc -no_timestamp $out/6_1_fill.sdc
+
+  # figures after the repair
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco.spef
+  kite_eco_parasitics $::env(OBJECTS_DIR)/eco.spef
+  kite_eco_report after
+  puts "eco: $violations routing violations after detailed route"
+  puts "eco: wrote $out/6_1_fill.odb in [expr {[clock seconds] - $started}] s"
+}
+
+# A resumed round goes straight to its route.
+if {$resume} {
+  kite_eco_route_and_write 1
+  exit
+}
 
 # The stepping-B revision (KITE_ECO_REVISION=1) repairs to its own constraints' transition limit and keeps
 # registers, macros and the clock network. Its trial (KITE_ECO_TRIAL=1) runs every repair and stops before
@@ -1417,60 +1657,6 @@ if {$revision && $trial} {
   exit
 }
 
-# The incremental global route may leave guides on the layer above MAX_ROUTING_LAYER, which the top's global
-# route takes in at zero capacity (flow/lib/pre_global_route.tcl), and the detailed router follows a guide
-# whatever the routing range: the top's first round laid 52 nets on M8 there (run kite_zc_eco_t), where the
-# range had been set back to M7. Each such guide is laid on MAX_ROUTING_LAYER in the same box, which over the
-# partitions is the top's own free layer.
-proc kite_eco_lower_guides {} {
-  set top [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
-  set top_level [$top getRoutingLevel]
-  set lowered 0
-  set nets 0
-  foreach net [[ord::get_db_block] getNets] {
-    set high {}
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getRoutingLevel] > $top_level} {
-        lappend high $guide
-      }
-    }
-    if {[llength $high] == 0} {
-      continue
-    }
-    incr nets
-    foreach guide $high {
-      set via [$guide getViaLayer]
-      if {$via ne "NULL" && [$via getRoutingLevel] > $top_level} {
-        set via $top
-      }
-      odb::dbGuide_create $net $top $via [$guide getBox] [$guide isCongested]
-      odb::dbGuide_destroy $guide
-      incr lowered
-    }
-  }
-  puts "eco: $lowered route guides of $nets nets above $::env(MAX_ROUTING_LAYER) laid on it"
-}
-
-# At a level that holds partitions, the detailed router laid 46 repaired nets on M8 at the strip's south edge,
-# where no guide was above MAX_ROUTING_LAYER (third attempt of the top's round, run kite_zc_eco_t). Every routing
-# layer above MAX_ROUTING_LAYER is covered by an obstruction over the die for the detailed route, and the
-# obstructions are removed before the database is written. The supply straps there are special wires, which the
-# router does not lay.
-proc kite_eco_cover_upper_layers {} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-  set covers {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $top_level} {
-      continue
-    }
-    lappend covers [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-    puts "eco: [$layer getName] covered for the detailed route"
-  }
-  return $covers
-}
-
 # Destroy the wires of every net whose pins changed or moved, and route those nets again.
 set unrouted 0
 dict for {name old} $terminals {
@@ -1493,95 +1679,4 @@ puts "eco: $unrouted nets to route again"
 log_cmd global_route -end_incremental {*}$congestion_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 source_step_tcl POST GLOBAL_ROUTE
 
-# detailed route with the flow's settings
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-}
-lappend route_args -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-kite_eco_lower_guides
-set upper_covers {}
-if {[kite_eco_holds_blocks]} {
-  set upper_covers [kite_eco_cover_upper_layers]
-}
-
-# A pin without an access point stops the router (DRT-1231), also on a net that kept its wires. Destroy that
-# net's wires as well and route again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || $message ne "DRT-1231" || [llength $pins] == 0} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set net NULL
-    if {[string match PIN/* $pin]} {
-      set bterm [$block findBTerm [string range $pin 4 end]]
-      if {$bterm ne "NULL"} {
-        set net [$bterm getNet]
-      }
-    } else {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL"} {
-      puts "eco: $pin has no access point, so [$net getName] is routed again"
-      kite_eco_unroute $net
-    }
-  }
-}
-set violations [drt::detailed_route_num_drvs]
-foreach cover $upper_covers {
-  odb::dbObstruction_destroy $cover
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-# Name the nets left without wires, and keep the database for their diagnosis, before the stage fails: the
-# fill/evict partition's round after the rebuild ended its route with no violations and unrouted nets, and its
-# database of 2.5 hours was lost unread.
-if {![design_is_routed]} {
-  set unrouted_names {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend unrouted_names [$net getName]
-    }
-  }
-  puts "eco: [llength $unrouted_names] nets without wires after detailed route: [lrange $unrouted_names 0 19]"
-  write_db $out/eco_unrouted.odb
-  error "eco: unrouted nets after detailed route (database kept as eco_unrouted.odb)"
-}
-
-# fill and supply pins
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Write the database ahead of the extraction, which reorders its wires.
-write_db $out/6_1_fill.odb
-write_sdc -no_timestamp $out/6_1_fill.sdc
-
-# figures after the repair
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-kite_eco_parasitics $::env(OBJECTS_DIR)/eco.spef
-kite_eco_report after
-puts "eco: $violations routing violations after detailed route"
-puts "eco: wrote $out/6_1_fill.odb in [expr {[clock seconds] - $started}] s"
+kite_eco_route_and_write 0
