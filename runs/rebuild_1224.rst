@@ -198,6 +198,75 @@ nearest feed of either supply on its rails to the midpoint of the nearest VDD an
 each partition (3.10 to 4.95 um).
 
 
+The slice's rounds eco6 and eco7
+--------------------------------
+
+Both ran with the stage without the ``pin_access`` call and with the supply-feed step, on 6 threads:
+
+======================  ========================================  ========================================
+                        ``eco6`` (from ``eco4``, ``048cf8b``)     ``eco7`` (from ``eco6``, ``048cf8b``)
+======================  ========================================  ========================================
+ECO changes             4 added, 2 resized, 4 moved (the          35 added (hold buffers), 5 resized
+                        register files' clock buffers),
+                        1 weak driver resized
+nets routed again       16                                        53
+DRT-1231 restarts       1 (SE pin of                              1 (the same pin)
+                        ``u_input.g_entry[1].entry_q[105]``)
+router markers at end   193                                       118
+round time              3,205 s                                   3,072 s
+setup WNS, sign-off     +4.5 ps                                   +15.9 ps
+hold WNS, sign-off      -3.6 ps at FF (1 endpoint,                +8.1 ps
+                        ``u_tag.bypass_entry[163]`` to
+                        ``u_pipe.rd_pixels[118]``)
+pins over 150 ps at SS  0                                         0
+port skew               26.4 ps                                   26.4 ps
+power, IR (VDD, VSS)    25.32 mW, 0.65%, 0.63%                    25.32 mW, 0.65%, 0.63%
+run                     ``kite_zs_eco6``                          ``kite_zs_eco7``
+======================  ========================================  ========================================
+
+Each first pass kept the other nets' wires (under 100 violations at 30%, against 12,428 or more in the rounds
+before). The router's markers that stay at the end lie between the clock-tree root nets (``clknet_0_*``, routed
+with the tree's non-default rule) and the supply rails; the same probe on ``eco4`` with one net destroyed read
+193 after its first pass, so the router reports them on the routed level as it reads it back, and sign-off's
+routing check (the technology LEF's rules, opens and shorts), DRC and LVS pass on both rounds. In ``eco7`` the
+stage stopped after writing its database, since it read a later edit of its own script (OpenROAD reads a script
+as it runs); its report and GDS were made from that database by the flow's ``do-6_report do-gds``, and the stage
+now runs a copy of its script. ``eco7`` passes every check; its first sign-off run failed only on the pending
+row ``kite_zs:electrical``, which no longer had a miss under it.
+
+Sign-off of ``eco7`` (run ``kite_zs_eco7``, second run with the pending rows updated): ``SIGNOFF PASS kite_zs``,
+28 checks passed, none open. Excerpts of its report:
+
+::
+
+    setup/func/SS   +15.9 ps  u_tag.g_tag_bank[0].u_tag_bank.u_macro/rdata_out[30] to u_tag.bypass_entry[254]/D
+    hold/func/FF     +8.1 ps  fd_data[234] to u_fill.beat_q[234]/D
+    hold/func/SS    +15.0 ps  u_input.arriving[68]/QN to u_input.g_entry[2].entry_q[68]/D
+    slew/func/SS    0 pins over; worst u_pipe.rd_pixels[150]/D 147.4 ps (at most 150)
+    port_skew/SS    26.4 ps (at most 47.15), 0 of 896 port registers over
+    clock slew/TT   52.9 ps (at most 60), u_pipe.rd_pixels[118]/CLK
+    power           25.32 mW on test=workload at SS; register files 18.25 mW
+    drop/VDD        0.650% (at most 1), 4.09 mV at clkbuf_macro_u_tag_g_tag_bank_1__u_tag_bank_u_macro
+    drop/VSS        0.626% (at most 1), 3.94 mV at clkbuf_macro_u_tag_g_tag_bank_0__u_tag_bank_u_macro
+
+``make check-final-kite_zs FLOW_VARIANT=eco7``: utilization 56.7% without fill (56 +- 2), 920 pins on their planned
+edges, SLVT 0.83% of cells, hold buffers 8.84% of cell area; 0 failed. The layout picture is
+runs/kite_zs_routed_eco7.png.
+
+The fill/evict partition's round with the supply-feed step
+----------------------------------------------------------
+
+The round ran from ``base`` with the stage of ``048cf8b`` on 8 threads (400 added, 103 resized, 5 moved; 593
+nets routed again; the supply-feed step moved the four ``u_fill_buffer`` clock buffers 4.95 um). Its route
+stopped twice with DRT-1231 on unchanged registers' pins (``u_evict_table.g_slot[22].key_q[19]`` D in the third
+pass, ``u_release.next_link[286]`` SE in the second pass of the next attempt) and ended in its third attempt
+after 4,346 s with 2,249 markers, of the same kind as the slice's (clock-tree root nets against the supply
+rails), and one net without wires: ``kite_eco_clock_delay_net_6``, the net between the AW output gate and its
+new port-skew buffer, one row apart, for which the incremental global route had made no guide. The stage wrote
+``eco_unrouted.odb`` and stopped. It now gives such a net a guide over its pins, and ``make eco-kite_fe
+ECO_RESUME=1`` routed the kept database again in three passes and wrote the round.
+
+
 The top on the new views
 ------------------------
 
