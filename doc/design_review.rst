@@ -224,13 +224,11 @@ the top level was built on it.
        crossings (at 56%: 288 VDD and 270 VSS points in a slice, 342 a net in the fill/evict partition),
        generated from its floorplan.
      - ``signoff run`` ir of ``kite_zs`` and ``kite_fe`` with the crossing feed points.
-     - open: the routed slice (flow 86fd932) drops 2.02% (VDD) and 3.00% (VSS) at tag bank 1 against 1%, where
-       sign-off adds the limit's macro powers to the register files' own Liberty power (5.84 mW each); with the
-       requirements' macro powers in their place the same analysis reads 0.82% and 0.91% (signoff/pending). The
-       routed fill/evict partition (flow f29d99d) drops 1.37% (VDD) and 1.35% (VSS) at its buffers' register
-       files with the same addition, and 0.60% and 0.58% with the requirements' 1.0 mW a macro in place of the
-       sum (signoff/pending). With the requirements' figures, a slice's 0.91% (VSS) and the top's strap share of
-       1.98% (DR-11) add to 2.89% of the requirements' 3% a rail
+     - open: sign-off now counts each register file at the requirements' power. The signed-off slice (variant
+       ``eco7``) drops 0.65% (VDD) and 0.63% (VSS) against 1%, after the ECO stage moved the register files'
+       clock buffers from row ends fed from one side (1.02% on VSS before, variant ``eco4``); the fill/evict
+       partition's base drops 0.98% and 0.85%, and its sign-off layout is not yet read. A slice's 0.63% (VSS) and
+       the top's strap share of 1.98% on VSS (DR-11) add to 2.61% of the requirements' 3% a rail
    * - DR-19
      - The chip's M8 straps are assumed at 20 um (VDD) and 40 um (VSS) above the block's south edge, each every 40
        um. The top level's M7 VSS straps then carry the current of the lower slices and the fill/evict partition

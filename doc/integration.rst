@@ -562,9 +562,11 @@ still fails stands on its own row of ``signoff/pending`` with its figure and cau
   on long single-load wires. Their causes and fixes are in runs/fe_timing_causes.rst. Its repair round's detailed
   route stopped at a pin without an access point (DRT-1231). The swing in setup that its repair at global route
   once caused was not reproduced on the saved database, so its cause is not known.
-* IR drop. Sign-off refuses the locked negative macro power figures that bring each register file to the
-  requirements' power (pending row ``kite_zs:power``), so the IR rows of every level stand with the limit taken to
-  misstate the requirements. Sign-off's IR run of the top draws each partition's current at one node
+* IR drop. Sign-off reads each partition's register files at the requirements' power (the locked macro figures
+  on a register-file Liberty without power of its own, built by ``make regfile-libs``). The signed-off slice
+  reads 0.65% (VDD) and 0.63% (VSS) against its 1.0% share, the fill/evict partition's base 0.98% and 0.85%; the
+  worst points are the register files' clock buffers, which the ECO stage moves next to their rails' supply
+  feeds where a row ends at a macro. Sign-off's IR run of the top draws each partition's current at one node
   (runs/floorplan_56.rst), and the project's own ``make ir-strap-share``, which spreads it over the partition,
   stands in for the top's share (pending row ``kite_zc:ir``). The top grid's VSS along the
   south edge is fed from one end only, since the first assumed M8 VSS strap is 40 um above that edge. The fix may
