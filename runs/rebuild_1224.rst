@@ -266,6 +266,23 @@ new port-skew buffer, one row apart, for which the incremental global route had 
 ``eco_unrouted.odb`` and stopped. It now gives such a net a guide over its pins, and ``make eco-kite_fe
 ECO_RESUME=1`` routed the kept database again in three passes and wrote the round.
 
+The resumed route (3 passes, 3,502 s with the stage's tail) ended at 46 router markers. Sign-off of the round
+(run ``kite_fe_eco``, ``SIGNOFF FAIL``, 25 checks passed): power 3 of 3 (the partition's power at the workload
+is in runs/signoff.csv), IR 0.72% (VDD) and 0.57% (VSS) against 1.0%, DRC, LVS, equivalence, gatesim 20 of 20,
+bench, coverage, mutants, clocks, constraints and macros pass; failed or open are
+
+::
+
+    setup/func/SS  -7.2 ps  m_axi_arready to u_read.u_ar.out_data[25]/D; 22 of 13,501 endpoints, 64.1 ps in all
+    hold/func/FF   -5.8 ps  m_axi_rdata[152] to u_read.buffer_data[152]/D; 28 of 26,214 endpoints, 58.5 ps in all
+    slew/func/SS   4 pins over; worst g_slice[3].u_link.ev_q[205]/SI 150.5 ps, _49587_/A 150.2 ps
+    routing        2 Metal_Spacing on M3: VSS and net20231 at (33.833, 28.096) and (33.833, 28.604) um
+
+``net20231`` is a scan-enable branch from the repair buffer ``load_slew20233`` to 13 registers' SE pins; the
+detailed router reported both markers and did not mend them in three passes. The W path that bound before the
+round (-29.3 ps) no longer appears among the misses; the AR output register's load select, which the round did
+not delay, now binds. A second round (``eco2``, from ``eco``) repairs these on the extracted wires.
+
 
 The top on the new views
 ------------------------
@@ -280,3 +297,9 @@ tree reported setup -65.1 ps (TNS -8,129.6 ps) and hold +9.9 ps. Read at global 
 two are the same W path that the fill/evict partition's round changes and the slice's request input. Its
 detailed route was started on 10 threads and stopped after 12 minutes, to give the memory to the fill/evict
 partition's round (the two routes together need about 45 GB of the machine's 47 GB).
+
+In the next session this checkout was new, so every source file was newer than the top's saved databases, and
+``make route-kite_zc`` began the top again from synthesis by ORFS's file dates (its stage hashes were unchanged);
+it was stopped in synthesis and its partial output removed. The detailed route ran instead as ORFS's own steps
+from the saved global route (``do-5_2_route do-5_3_fillcell do-5_route``, 10 threads); its first pass stood at
+11,837 violations at 80% after 13.5 minutes (16.5 GB), and it was still running at that session's landing.

@@ -2,18 +2,19 @@ name,figure,value
 kite_fe,bench_cycles,3445
 kite_fe,bench_hit_latency_cycles,9
 kite_fe,bench_hit_pixels_per_cycle,32
-kite_fe,bench_random_pixels_per_cycle,20.92
-kite_fe,cell_area_um2,9313.28
+kite_fe,bench_random_pixels_per_cycle,20.58
+kite_fe,cell_area_um2,9407.96
 kite_fe,core_area_um2,19713.6
 kite_fe,die_area_um2,20366.5
 kite_fe,excepted_endpoints,12717
 kite_fe,exceptions,4
-kite_fe,hold_slack_ns,0.000583
+kite_fe,hold_slack_ns,-0.005843
 kite_fe,period_ns,0.943
-kite_fe,setup_slack_ns,-0.003325
+kite_fe,power_mw,20.8973
+kite_fe,setup_slack_ns,-0.00717
 kite_fe,synth_cells,40769
 kite_fe,timed_endpoints,42541
-kite_fe,wire_length_um,552496
+kite_fe,wire_length_um,555684
 kite_zc,bench_cycles,3445
 kite_zc,bench_hit_latency_cycles,9
 kite_zc,bench_hit_pixels_per_cycle,32

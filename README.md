@@ -17,14 +17,15 @@ The documents are in `doc/`: the specification (`specification.rst`), the interf
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix and bench case in, its layouts and sign-off in progress; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. The build folder was lost with its machine twice, and both partitions ran again from synthesis on this one. The slice's base and its rounds `eco` to `eco4` (flow/lib/eco.tcl of c9d16d9) are routed with 0 router violations; its sign-off variant `eco4` passes every check but transition, 2 pins over 150 ps at SS (worst 152.1 ps), with power and IR on their 'tool:' rows (setup +14.0 ps, hold +9.5 ps, port skew 29.2 ps; run `kite_zs_eco4`). `eco3` missed the limit by 0.4 ps at 2 pins and a fifth round, `eco5`, by 8.3 ps (runs `kite_zs_eco3`, `kite_zs_eco5`): three rounds have missed the transition limit by under 9 ps. The cause is now known: the ECO stage called `pin_access` after changing cells, and the detailed router then laid every net of the level again in each round (12,428 to 12,781 violations after its first pass; 21,455 of 38,227 nets of `eco4` differ in shape from `eco3`); without that call it kept the other nets' wires in probes on `eco4` (commit e547e2b; runs/rebuild_1224.rst). No slice round has run with that stage yet. The fill/evict partition was rebuilt with `m_axi_wready` in the middle of the W data pins; its base misses setup on that path (the ECO's reading -29.3 ps). Its first ECO round (one tree buffer after the W output register's gate, commit 6937762) routed to 0 violations in 9,071 s and then stopped on a net without wires, unnamed, its database lost; the stage now names such nets and keeps the database, and the round was running again with the stage of e547e2b at this landing (first pass 2,613 violations against 19,567; restarted once by the stage's DRT-1231 loop on a register pin without an access point). The top's flow ran on the new views (the slice's `eco4`, the fill/evict partition's `base`, commit 0407fcb) to global route with no overflow (setup -65.1 ps after the tree; runs/rebuild_1224.rst); its detailed route was stopped to give the memory to the fill/evict round, so the top has no routed layout of the new RTL. The top's figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps, 46 nets on M8, which the ECO stage now keeps off by covering the layers above M7 for the detailed route, not yet run). No level reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
+**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix, bench case and slice sign-off in, the fill/evict partition's and the top's layouts and sign-off in progress; issue 28's checks run; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. The slice after the fix is signed off: its variant `eco7` (base, rounds `eco` to `eco4`, then `eco6` and `eco7`) reads SIGNOFF PASS (setup +15.9 ps, hold +8.1 ps at FF, no pin over 150 ps, port skew 26.4 ps, power 25.32 mW, IR 0.65% on VDD and 0.63% on VSS; run `kite_zs_eco7`). Power and IR now run at every partition (issue 28): the locked limits give the register files the requirements' power, and sign-off reads them from a register-file Liberty without power of its own (flow/regfile_lib.py). The slice's `eco4` read 1.02% on VSS at a register file's clock buffer at a row end fed from one side; the ECO stage now moves those buffers next to their rails' supply feeds. The fill/evict partition's base reads 0.98% and 0.85% (run `kite_fe_base_pwr`). The fill/evict partition's round `eco` (one tree buffer after each of the W and AW output gates, the supply-feed step; 400 cells added, 103 resized) ended its route with one net without a guide and was routed again from its kept database (`make eco-kite_fe ECO_RESUME=1`); its sign-off (run `kite_fe_eco`) passes power (IR 0.72% and 0.57%), LVS, equivalence and the bench and fails setup by 7.2 ps (22 endpoints, `m_axi_arready` into the AR output register), hold by 5.8 ps at FF (28 endpoints, `m_axi_rdata` into the read buffer), 4 pins at up to 150.5 ps and 2 M3 spacing markers on a scan-enable net; its second round was queued behind the top's detailed route at this landing. The top's flow ran on the new views (the slice's `eco4`, the fill/evict partition's `base`, commit 0407fcb) to global route with no overflow (setup -65.1 ps after the tree); its detailed route from that global route (10 threads) was running at this landing, so the top has no routed layout of the new RTL. The top's figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps). No level but the slice reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
 
 ## Targets and measured results
 
 Figures come from the runs named, each at the commits its record in `runs/` gives. The layout figures of the
 slice and the fill/evict partition below are of the RTL and pin plan before 2026-12-24; the rebuilt partitions'
-figures are in runs/rebuild_1224.rst (slice after the interlock fix, `eco4`: setup +14.0 ps, hold +9.5 ps, 2
-pins over 150 ps at 152.1 ps, port skew 29.2 ps, clock-pin slew 53.0 ps; cells at synthesis 25,424). Otherwise: the partitions at 56% from
+figures are in runs/rebuild_1224.rst (slice after the interlock fix, `eco7`, SIGNOFF PASS: setup +15.9 ps, hold
++8.1 ps, no pin over 150 ps (worst 147.4 ps), port skew 26.4 ps, clock-pin slew 52.9 ps, power 25.32 mW, IR
+0.65% and 0.63%, utilization 56.7%; cells at synthesis 25,424). Otherwise: the partitions at 56% from
 their flows at commit ab5c1e3 and their ECO rounds (runs/partitions_56.rst), the top at 56% from its flow at
 commit 791c422 on the slice's `eco2` and the fill/evict partition's `eco` views (runs/top_56.rst), and the bench,
 coverage and mutant figures from `signoff run signoff/kite_zc.toml --only lock,design,bench,coverage,mutants` at
@@ -54,7 +55,7 @@ sign-off.
 | coverage 90% of lines and branches | 99.2% of lines, 99.1% of branches (passed) | signoff coverage of `kite_zc` |
 | global route without overflow | `kite_zs` and `kite_fe` at 56%: detailed route ended at 0 violations (ab5c1e3); the top at 56%: no overflow, 0 violations after detailed route (791c422) | runs/partitions_56.rst, runs/top_56.rst |
 | hold buffers under 10% of cell area | `kite_zs` 8.43% routed (base); `kite_fe` 6.80% (base); the top at 56% 3.64% | check-final |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | at 56%: `kite_zs` `eco4` every check passes except power and IR ('tool:' rows: sign-off stops on the locked negative macro figures); `kite_fe` `eco2`: DRC, LVS, equivalence, gatesim, bench and clocks pass, setup -2.4 ps and 9 pins over 150 ps (157.7 ps) open, power and IR 'tool:' rows; the top `base`: LVS (with the via-cell fix), DRC (0 judged markers), IR (0.48% and 0.53%, the top's own current; `make ir-strap-share` 0.68% and 0.73% for the partitions' share) and macros pass, setup, hold, 395 pins over 150 ps and port skew 99.2 ps open | runs/partitions_56.rst, runs/top_56.rst |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | after the interlock fix: `kite_zs` `eco7` SIGNOFF PASS (every check, IR 0.65% and 0.63% against 1.0%); `kite_fe` `eco` (run `kite_fe_eco`): power, IR (0.72% and 0.57%), LVS, equivalence and bench pass, setup -7.2 ps, hold -5.8 ps at FF, 4 pins at up to 150.5 ps and 2 M3 spacing markers open; at 56% on the old RTL the top `base`: LVS (with the via-cell fix), DRC (0 judged markers), IR (0.48% and 0.53%, the top's own current; `make ir-strap-share` 0.68% and 0.73% for the partitions' share) and macros pass, setup, hold, 395 pins over 150 ps and port skew 99.2 ps open | runs/rebuild_1224.rst, runs/top_56.rst |
 
 ## Status
 
@@ -67,7 +68,15 @@ the frozen RTL (latency 11 for 10 at `LANES` = 8, 14 for 13 at 4) and passes on 
 from 2026-12-24 on (runs/rebuild_1224.rst) come from it; the fill/evict partition and the top are unchanged.
 
 Closed:
-- Issue 24, its RTL and bench part (the slice's layouts and the sign-off of every level on them are open): the interlock's late read (commit 121252a), with the bench case `interlock` (pairs at spacings 1 to 4
+- Issue 24, the slice: signed off on variant `eco7` (SIGNOFF PASS, run `kite_zs_eco7`; check-final passes at 56.7%).
+  The rounds `eco6` (from `eco4`) and `eco7` ran with the ECO stage that routes only the nets it changes: `eco6`
+  mended the two pins over 150 ps and missed hold by 3.6 ps at one endpoint, `eco7` mended that (runs/rebuild_1224.rst).
+- Issue 28, the partitions' power and IR: the locked limits files are copied unchanged, sign-off reads each
+  register file at the locked figure from a Liberty without power of its own (flow/regfile_lib.py, `make
+  regfile-libs`), and the checks run: slice `eco7` 25.32 mW, 0.65% and 0.63%; fill/evict `base` 20.87 mW, 0.98%
+  and 0.85% (run `kite_fe_base_pwr`), `eco` 0.72% and 0.57% (run `kite_fe_eco`). The eight 'tool:' rows are gone;
+  the revisions' power and IR wait for the revisions on the new layouts.
+- Issue 24, its RTL and bench part: the interlock's late read (commit 121252a), with the bench case `interlock` (pairs at spacings 1 to 4
   with latencies 12, 11, 10 and 9 cycles, streams taken every 3 cycles at one mask every 4 cycles, in every
   slice) in the signoff bench run after `hazards`, and `make sim-lanes4` (part of `make test`) at `LANES` = 4.
   The top's function checks pass on it (run `kite_zc_function`: lock, design, bench, coverage and mutants).
@@ -121,24 +130,22 @@ Closed:
   transfer a cycle on `fr`, `ev` or `fd`.
 
 Open:
-- The slice after the interlock fix (runs/rebuild_1224.rst): `eco4`, which `mk/flow.mk` names and `make signoff`
-  builds, fails sign-off on 2 pins over 150 ps at SS (`u_pipe.rd_pixels[148]/D` 152.1 ps behind an OA21x2 on a
-  setup path, `u_fill.fill_data[64]/D` 150.8 ps behind a BUFx3; run `kite_zs_eco4`). Best figure: `eco3`, 2 pins at
-  150.4 ps. Three rounds (`eco3`, `eco4`, `eco5`) missed by under 9 ps: each round's detailed route laid every net
-  of the level again, because the stage called `pin_access` after changing cells, and a wider selection of nets
-  for the weak-driver step (`eco5`) made it worse (158.3 ps) and was reverted. The call is gone (commit e547e2b),
-  so a round now routes only the nets it changes; the next round from `eco4` has not run.
-  Its check-final, scan shift, reset simulation and hand-off set are not done on the new layout.
-- The fill/evict partition rebuilt with the new pin plan: its base misses setup on `m_axi_wready` into the W
-  output register (the ECO's reading -29.3 ps, TNS -2,140.6 ps; hold -7.6 ps at FF; 68 pins over 150 ps). The
-  register is clocked only 18 ps before the mean, but the input budget counts from the reference register's
-  late arrival and the capture from the gated register's early one, and the two branches part 189 ps from the
-  clock pin. Its first ECO round (flow/lib/eco.tcl of 0f3ae05) gives the W and AW output gates one tree buffer
-  each; it routed to 0 violations and stopped on an unnamed net without wires (runs/rebuild_1224.rst), and was
-  running again with the stage of e547e2b at this landing; its sign-off is not done.
+- The slice after the interlock fix: scan shift, reset simulation and the hand-off set are not redone on `eco7`.
+  Every round's detailed router ends with markers between the clock-tree root nets and the supply rails (193 in
+  `eco6`, 118 in `eco7`) that sign-off's routing check, DRC and LVS do not find; the same count appears when
+  `eco4` is read back and routed with one net changed, so they come from the router's reading of the level.
+- The fill/evict partition rebuilt with the new pin plan (runs/rebuild_1224.rst): its round `eco` misses setup by
+  7.2 ps at 22 endpoints (`m_axi_arready` into `u_read.u_ar.out_data`, the AR output register's load select, now
+  the worst where the W register was before the round), hold by 5.8 ps at FF at 28 endpoints (`m_axi_rdata` into
+  `u_read.buffer_data`), has 4 pins over 150 ps (worst 150.5 ps), and 2 M3 spacing markers between VSS and `net20231` (a
+  scan-enable branch from a repair buffer to 13 SE pins) at (33.83, 28.1) um; the router reported them and did not
+  mend them in the resumed route's three passes. Its second round (`make eco-kite_fe ECO_FROM=eco
+  ECO_VARIANT=eco2`) was queued behind the top's detailed route at this landing. Its route took 3 attempts
+  (DRT-1231 twice on unchanged registers' pins) and 4,346 s plus 3,502 s for the resumed route.
 - The top on the new partition views: its flow reached global route with no overflow (setup -65.1 ps after the
   tree; worst at `u_fe/m_axi_wready` and `u_zs2/in_valid`, hold -24 ps at the input queue's `stored_qp`); its
-  detailed route, ECO and sign-off are not done. The ECO stage's cover of M8 and above for the top's detailed
+  detailed route was running at this landing (ORFS's own steps from the saved global route, since this
+  checkout's newer file dates make ORFS run the top again from synthesis); its ECO and sign-off are not done. The ECO stage's cover of M8 and above for the top's detailed
   route (commit 1ed4866) has not run on the top.
 - The random window of `random_a` reads 20.58 pixels a cycle against 20.92 before the interlock fix: the inputs
   are taken at the same cycles and the masks return later (runs/rebuild_1224.rst). In the traced cycles the new
@@ -166,11 +173,6 @@ Open:
 - The fill/evict partition at 56% (variant `eco2`): setup -2.4 ps at 5 endpoints (`m_axi_wready` into
   `u_write.u_w.out_data`, a load select over the register's whole width) and 9 pins over 150 ps (worst 157.7 ps)
   left by the round's route. Its `ev_data` input registers are not yet placed at their pins.
-- Power and IR of both partitions: sign-off 1.6d stops on the locked negative `macro_mw` figures ('must be a
-  macro of the layout, with a power above zero'), tried again in this session (run `probe_power_zs`), so the
-  register files' power and the drop cannot be read. The rows `kite_zs:power`, `kite_fe:power`, `kite_zs:ir` and
-  `kite_fe:ir` start with 'tool:'. The last drop read, on the previous outline with the older positive figures,
-  was 0.82% and 0.91% (slice) and 0.60% and 0.58% (fill/evict partition) with the requirements' macro powers.
 - The top at 56% (run `kite_zc_base`, runs/top_56.rst): setup -92.9 ps, hold -24.2 ps (SS) and -10.6 ps (FF),
   395 pins over 150 ps, port skew 99.2 ps and one clock pin at 75.2 ps. The worst nets run from the strip's port
   buffers (BUFx4) to the lower slices' north pins; 32 of them are routed globally through the 1.08 um core margin
@@ -188,7 +190,8 @@ Open:
   no overflow on any layer).
 - Every level is above its cell estimate: the slice by 33%, the fill/evict partition by 115% and the top by 95%.
   The extra cells are storage and timing copies, not padding (runs/cell_counts.rst).
-- DR-11 and DR-18 stay open on the partitions' IR figures above.
+- DR-11 and DR-18 stay open: the fill/evict partition's `eco` reads 0.72% and 0.57% but is not signed off, and the
+  top's share on the new views is not read.
 - Mutants: `make equiv-mutants` holds bounded equivalence checks, none of them a full proof: mutant 6 (8 cycles
   from reset), 108 and 111 (numbered 107 and 110 before the slice's RTL change; 14 cycles, under the interface's rules for releases and credits), 22 (24 cycles, one
   line on `fd` at a time per slice) and 27 (8 cycles, grant timing only, since the write order it changes is
@@ -201,13 +204,16 @@ Open:
   whose port-skew step (input-port setup misses) and clock-branch cut came later (6937762, 0f3ae05); on the
   slice's recorded rounds neither acts where the older stage did nothing (no input setup miss; the one clock
   split came in `eco` and `eco2`), but the `eco` round's split would now cut differently, so a clean rebuild of
-  the slice can differ from the recorded rounds. The top's recorded layout was built on the
-  partitions' `eco2` and `eco` views, while the Makefile now takes `eco4` and `eco2`.
+  the slice can differ from the recorded rounds. `eco6` and `eco7` ran with the stage of 048cf8b, whose
+  supply-feed step a rebuild would run in the first round already, and without the later guide step (no
+  net lacked a guide in them). The top's recorded layout was built on the partitions' `eco2` and `eco` views;
+  the top's flow now takes the slice's `eco4` and the fill/evict partition's `base` views, its ECO stage and
+  sign-off the slice's `eco7` and the fill/evict partition's `eco`.
 - The flow's stage inputs: `mk/flow.mk` and each level's configuration are inputs of the floorplan stage, so a
   change to either runs the level again from its floorplan; ORFS's own stages of the top follow the partitions'
   view files by date.
 
-Nothing is signed off: no level has a SIGNOFF PASS. The slice's `eco4` has only its 'tool:' rows left.
+Signed off: the slice, variant `eco7` (SIGNOFF PASS). The fill/evict partition and the top are not.
 
 
 ## Tools
@@ -229,10 +235,10 @@ level off), OpenROAD-flow-scripts at `$FLOW_HOME` with the asap7 platform, OpenR
 | `make -f mk/flow.mk place-all` | synthesis, floorplan, scan and global placement of every level, partitions first |
 | `make -f mk/flow.mk grt-LEVEL` | a level through global route alone, to judge a run before detailed routing |
 | `make -f mk/flow.mk final-LEVEL` | a level through clock tree, routing and GDS (the top on its partitions' routed views; give the top `ADDITIONAL_GDS` with the partitions' GDS files, as `make signoff` does) |
-| `make signoff` | every level to GDS with the ECO rounds that sign-off reads (slice `eco4`, fill/evict `eco2`, top `eco`), `signoff run` of each level (both modes) and the project's own checks (hours) |
+| `make signoff` | every level to GDS with the ECO rounds that sign-off reads (slice `eco7`, fill/evict `eco`, top `eco`), `signoff run` of each level (both modes) and the project's own checks (hours) |
 | `make ir-strap-share` | the project's check of the top's M7 strap drop with each partition's current spread over its area (requirements' macro powers) |
 | `make scan-sim`, `make reset-sim`, `make reset-sim-registers` | the scan shift simulation of every chain, the four-state reset simulation, and the same with every register file starting random or all-ones |
 | `make -f mk/flow.mk check-final-LEVEL`, `flat-timing` | the final checks of a routed level, and flat timing of the assembled block |
-| `make eco-LEVEL` | the timing and transition ECO of a routed level into the `eco` variant, with its report and GDS; `ECO_FROM=eco ECO_VARIANT=eco2` runs a second round from the first, `ECO_TRIAL=1` runs the transition steps alone and writes nothing; `signoff run signoff/LEVEL.toml -D variant=eco2` signs a variant off; the top's round is timed on its partitions' sign-off views and takes their obstructions (`signoff run signoff/kite_zc.toml -D top_variant=eco`) |
+| `make eco-LEVEL` | the timing and transition ECO of a routed level into the `eco` variant, with its report and GDS; `ECO_FROM=eco ECO_VARIANT=eco2` runs a second round from the first, `ECO_TRIAL=1` runs the transition steps alone and writes nothing; `ECO_RESUME=1` routes a round's kept `eco_unrouted.odb` again and writes the round; `signoff run signoff/LEVEL.toml -D variant=eco2` signs a variant off; the top's round is timed on its partitions' sign-off views and takes their obstructions (`signoff run signoff/kite_zc.toml -D top_variant=eco`) |
 | `make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=base`, `eco` or `eco2` | a partition's timing and layout views for the top's sign-off, from its final database (`signoff run signoff/kite_zc.toml -D zs_variant=eco2` takes the slice's second ECO layout) |
 | `make -f mk/flow.mk picture-LEVEL` | the picture of a routed level (routing and supply grid, macro outlines) |
