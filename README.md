@@ -40,8 +40,8 @@ sign-off.
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.58 and 20.41 pixels a cycle (20.92 and 20.41 before the interlock fix; runs/rebuild_1224.rst) | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | at 56%, sign-off: `kite_zs` `eco4` +13.7 ps (`eco2` +15.5, `eco3` -12.3, base -64.0 ps); `kite_fe` `eco2` -2.4 ps (5 endpoints, `m_axi_wready` into the W output register; `eco` -0.5, base -32.9 ps); the top `base` on the views -92.9 ps (438 endpoints, reset and configuration enable into the lower slices); flat: -77.5 ps at SS | runs/partitions_56.rst, runs/top_56.rst |
-| hold at FF, 5 ps uncertainty | at 56%, sign-off: `kite_zs` `eco4` +5.0 ps; `kite_fe` `eco2` +0.8 ps; the top `base` -10.6 ps at FF and -24.2 ps at SS (`rp*_qp` inputs); flat: -29.5 ps at FF (-20.4 ps register to register, into the slice's late branch of `eco2`) | runs/partitions_56.rst, runs/top_56.rst |
+| core clock 1.06 GHz (0.943 ns) | after the interlock fix, sign-off: `kite_zs` `eco7` +15.9 ps (run `kite_zs_eco7`), `kite_fe` `eco` -7.2 ps (run `kite_fe_eco`); before it, at 56%, sign-off: `kite_zs` `eco4` +13.7 ps (`eco2` +15.5, `eco3` -12.3, base -64.0 ps); `kite_fe` `eco2` -2.4 ps (5 endpoints, `m_axi_wready` into the W output register; `eco` -0.5, base -32.9 ps); the top `base` on the views -92.9 ps (438 endpoints, reset and configuration enable into the lower slices); flat: -77.5 ps at SS | runs/partitions_56.rst, runs/top_56.rst |
+| hold at FF, 5 ps uncertainty | after the interlock fix, sign-off: `kite_zs` `eco7` +8.1 ps, `kite_fe` `eco` -5.8 ps; before it, at 56%, sign-off: `kite_zs` `eco4` +5.0 ps; `kite_fe` `eco2` +0.8 ps; the top `base` -10.6 ps at FF and -24.2 ps at SS (`rp*_qp` inputs); flat: -29.5 ps at FF (-20.4 ps register to register, into the slice's late branch of `eco2`) | runs/partitions_56.rst, runs/top_56.rst |
 | about 19,000 cells per slice | 25,315 at synthesis (`LANES` = 8) | signoff of `kite_zs`, runs/cell_counts.rst |
 | about 19,000 cells in the fill/evict partition | 40,777 at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
