@@ -8,6 +8,9 @@ eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 eco_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)/$(eco_stem).log
 # ECO_RESUME=1 routes the round's kept database (eco_unrouted.odb) again and writes the round, into its own log
 eco_stem = $(if $(ECO_RESUME),eco_resume,eco)
+# ECO_REROUTE names nets whose wires the round destroys and routes again with the changed nets, such as the nets
+# of the markers that the source round's router left (its reports/.../eco_route_drc.rpt).
+ECO_REROUTE ?=
 
 .PHONY: $(addprefix eco-,$(FLOW_LEVELS))
 
@@ -24,6 +27,7 @@ eco-$(1): $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)/6_final.odb
 	cp flow/lib/eco.tcl $(call eco_script,$(1))
 	$(call orfs,$(1),run FLOW_VARIANT=$(ECO_VARIANT) KITE_ECO_SOURCE=$(abspath $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)) \
 	  $(if $(ECO_TRIAL),KITE_ECO_TRIAL=1) $(if $(ECO_RESUME),KITE_ECO_RESUME=1) \
+	  $(if $(ECO_REROUTE),KITE_ECO_REROUTE_NETS="$(ECO_REROUTE)") \
 	  $(if $(filter kite_zc,$(1)),KITE_ECO_VIEW_FOLDER=signoff_views) \
 	  RUN_SCRIPT=$(abspath $(call eco_script,$(1))) RUN_LOG_NAME_STEM=$(eco_stem))
 	$(if $(ECO_TRIAL),@grep -q '^eco: trial: ' $(call eco_log,$(1)) || { echo "eco-$(1): the ECO trial did not finish"; exit 1; },

@@ -6,6 +6,8 @@
 REVB_FROM ?= base
 revb_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/revb
 revb_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/revb/eco.log
+# the revision, like an ECO round, runs a copy of the ECO script taken at its start (mk/eco.mk)
+revb_script = $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/revb/eco_stage.tcl
 revb_sdc = $(abspath constraints/$(1)_revb_$(2).sdc)
 revb_view_dir = $(FLOW_BUILD)/$(1)/revb_views
 revb_views = $(call revb_view_dir,$(1))/$(1).lef \
@@ -18,9 +20,11 @@ REVB_BLOCK_GDS = $(abspath $(call revb_results,kite_zs)/6_final_merge.gds $(call
 define revb_level
 revb-$(1): $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(REVB_FROM)/6_final.odb $(if $(filter kite_zc,$(1)),$(call revb_views,kite_zs) $(call revb_views,kite_fe))
 	rm -f $(call revb_log,$(1))
+	mkdir -p $$(dir $(call revb_script,$(1)))
+	cp flow/lib/eco.tcl $(call revb_script,$(1))
 	$(call orfs,$(1),run FLOW_VARIANT=revb KITE_ECO_SOURCE=$(abspath $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(REVB_FROM)) \
 	  KITE_ECO_REVISION=1 KITE_ECO_SDC=$(call revb_sdc,$(1),func) $(if $(REVB_TRIAL),KITE_ECO_TRIAL=1) \
-	  $(if $(filter kite_zc,$(1)),KITE_ECO_VIEW_FOLDER=revb_views) RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco)
+	  $(if $(filter kite_zc,$(1)),KITE_ECO_VIEW_FOLDER=revb_views) RUN_SCRIPT=$(abspath $(call revb_script,$(1))) RUN_LOG_NAME_STEM=eco)
 	$(if $(REVB_TRIAL),@grep -q '^eco: trial: ' $(call revb_log,$(1)) || { echo "revb-$(1): the revision's trial did not finish"; exit 1; },
 	@grep -q '^eco: wrote ' $(call revb_log,$(1)) || { echo "revb-$(1): the revision's ECO script did not finish"; exit 1; }
 	cp $(call revb_results,$(1))/6_1_fill.sdc $(call revb_results,$(1))/6_final.sdc

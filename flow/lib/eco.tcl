@@ -1138,6 +1138,15 @@ if {$resume} {
   log_cmd read_db $source/6_final.odb
 }
 set block [ord::get_db_block]
+# the nets named to be routed again must be the level's signal nets
+if {[env_var_exists_and_non_empty KITE_ECO_REROUTE_NETS]} {
+  foreach name $::env(KITE_ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "eco: KITE_ECO_REROUTE_NETS names $name, which is no signal net of the level"
+    }
+  }
+}
 
 # The top's flow stages took its partitions' layout views from an earlier stage of theirs. A routed partition's
 # obstructions reach further: the routed slice's reach 1.0 um further south, where its own wires run to its
@@ -1659,6 +1668,7 @@ if {$revision && $trial} {
 
 # Destroy the wires of every net whose pins changed or moved, and route those nets again.
 set unrouted 0
+set routed_again {}
 dict for {name old} $terminals {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -1673,6 +1683,21 @@ dict for {name old} $terminals {
   if {$touched} {
     kite_eco_unroute $net
     incr unrouted
+    dict set routed_again $name 1
+  }
+}
+# Nets named in KITE_ECO_REROUTE_NETS, such as those of the source round's router markers, are routed again too.
+if {[env_var_exists_and_non_empty KITE_ECO_REROUTE_NETS]} {
+  foreach name $::env(KITE_ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: KITE_ECO_REROUTE_NETS names $name, which the repair removed"
+    }
+    if {![dict exists $routed_again $name]} {
+      kite_eco_unroute $net
+      incr unrouted
+      puts "eco: $name routed again as named"
+    }
   }
 }
 puts "eco: $unrouted nets to route again"
