@@ -4,6 +4,14 @@
 # hold margin and transition limit of its own constraints. REVB_TRIAL=1 runs every repair step, reports, and
 # writes nothing. The top is timed on its partitions' revision views and takes their revision GDS.
 REVB_FROM ?= base
+# The revision repairs hold to a margin of 2 ps over its constraints' revised hold uncertainty, where the rounds
+# take the flow's 10 ps (HOLD_SLACK_MARGIN). The ECO stage times the level on its extracted parasitics, and on
+# the slice's round eco6 its fast-corner hold (-3.6 ps at one endpoint) equalled sign-off's (run kite_zs_eco6).
+# The revision keeps every register, macro and clock net, and its changed nets are timed on their global routes,
+# which read shorter than their wires, so their data paths read early, not late. At 10 ps the revision of the
+# slice's eco7 put 880 hold buffers on 952 endpoints that passed the revised constraints, and its 1,043 added
+# and 196 resized cells came to 3.31% of the cells, over the specification's 3%.
+REVB_HOLD_MARGIN ?= 2
 revb_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/revb
 revb_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/revb/eco.log
 # the revision, like an ECO round, runs a copy of the ECO script taken at its start (mk/eco.mk)
@@ -23,7 +31,8 @@ revb-$(1): $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(REVB_FROM)/6_final.odb $(if $
 	mkdir -p $$(dir $(call revb_script,$(1)))
 	cp flow/lib/eco.tcl $(call revb_script,$(1))
 	$(call orfs,$(1),run FLOW_VARIANT=revb KITE_ECO_SOURCE=$(abspath $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(REVB_FROM)) \
-	  KITE_ECO_REVISION=1 KITE_ECO_SDC=$(call revb_sdc,$(1),func) $(if $(REVB_TRIAL),KITE_ECO_TRIAL=1) \
+	  KITE_ECO_REVISION=1 KITE_ECO_SDC=$(call revb_sdc,$(1),func) HOLD_SLACK_MARGIN=$(REVB_HOLD_MARGIN) \
+	  $(if $(REVB_TRIAL),KITE_ECO_TRIAL=1) \
 	  $(if $(filter kite_zc,$(1)),KITE_ECO_VIEW_FOLDER=revb_views) RUN_SCRIPT=$(abspath $(call revb_script,$(1))) RUN_LOG_NAME_STEM=eco)
 	$(if $(REVB_TRIAL),@grep -q '^eco: trial: ' $(call revb_log,$(1)) || { echo "revb-$(1): the revision's trial did not finish"; exit 1; },
 	@grep -q '^eco: wrote ' $(call revb_log,$(1)) || { echo "revb-$(1): the revision's ECO script did not finish"; exit 1; }

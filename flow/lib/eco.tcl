@@ -185,6 +185,14 @@ proc kite_eco_clock_branches {limit} {
       incr count
     } else {
       replace_cell $inst $cell_name
+      # A net with one load has nothing to split. The top's first round after the interlock fix stopped on one
+      # with a division by zero in the split.
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+      if {$loads < 2} {
+        puts [format "eco: clock net %s reads %.1f ps behind %s with %d load, which no larger buffer mends; left" \
+          $name $before $cell_name $loads]
+        continue
+      }
       kite_eco_split_clock_net [sta::sta_to_db_net $net] $before
       incr split
     }
