@@ -1548,10 +1548,38 @@ if {!$revision} {
     kite_eco_port_skew
   }
 }
-# On a level routed globally again from its detailed wires (a second round), the resizer stopped once with
-# RSZ-0074, a net whose global route reached one of its two pins. The transition steps above have repaired the
-# pins over the limit on the extracted wires, so such a stop ends this repair alone, and the report after the
-# route counts what is left.
+# On a level routed globally again from its detailed wires (a second round), the resizer stops with RSZ-0074
+# where a net's global route reaches fewer pins than the net has. It stopped the revision of the slice's eco7 in
+# repair_design (net _01100_, 2 of 3 pins), which left 37 pins over the revised limit at sign-off (run
+# kite_zs_revb), and the fill/evict partition's round eco2 in the setup repair (net _28402_, 5 of 6 pins). Each
+# repair therefore runs again with such a net held (dont_touch), up to 20 times, and the nets are freed after it.
+proc kite_eco_repair {args} {
+  set block [ord::get_db_block]
+  set held {}
+  for {set attempt 1} {$attempt <= 20} {incr attempt} {
+    # the error's message holds only its code, so the net's name is read from the logged error
+    set output ""
+    if {![catch {tee -variable output $args} message]} {
+      break
+    }
+    if {![regexp {RSZ-0074\] [^\n]*net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      error "eco: [lindex $args 0] stopped on RSZ-0074 at $name again: $message"
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+    puts "eco: [join $args] stopped on RSZ-0074 at net $name (its global route misses a pin); held and run again"
+  }
+  if {$attempt > 20} {
+    error "eco: [join $args] stopped on RSZ-0074 twenty times"
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
 if {$revision} {
   kite_eco_hold_kept 0
   # The resizer times a changed net on its global route, which reads lower than the extracted wire: on the
@@ -1563,18 +1591,13 @@ if {$revision} {
     puts "eco: revision: repair_design with a slew margin of $::env(SLEW_MARGIN)%"
   }
 }
-if {[catch {repair_design_helper} message]} {
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  puts "eco: repair_design stopped: $message"
-}
+kite_eco_repair repair_design_helper
 # The resizer's buffer removal crashed the slice's second round after the new RTL (signal 11 in
 # UnbufferMove, estimateSlewsAfterBufferRemoval, on its first endpoint), so the setup repair here resizes,
 # swaps and inserts only.
 set ::env(SKIP_BUFFER_REMOVAL) 1
-repair_timing_helper -setup
-repair_timing_helper -hold
+kite_eco_repair repair_timing_helper -setup
+kite_eco_repair repair_timing_helper -hold
 if {$revision} {
   kite_eco_hold_kept 1
   puts "eco: every register and macro kept its cell"
