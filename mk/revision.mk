@@ -4,14 +4,13 @@
 # hold margin and transition limit of its own constraints. REVB_TRIAL=1 runs every repair step, reports, and
 # writes nothing. The top is timed on its partitions' revision views and takes their revision GDS.
 REVB_FROM ?= base
-# The revision repairs hold to a margin of 2 ps over its constraints' revised hold uncertainty, where the rounds
-# take the flow's 10 ps (HOLD_SLACK_MARGIN). The ECO stage times the level on its extracted parasitics, and on
-# the slice's round eco6 its fast-corner hold (-3.6 ps at one endpoint) equalled sign-off's (run kite_zs_eco6).
-# The revision keeps every register, macro and clock net, and its changed nets are timed on their global routes,
-# which read shorter than their wires, so their data paths read early, not late. At 10 ps the revision of the
-# slice's eco7 put 880 hold buffers on 952 endpoints that passed the revised constraints, and its 1,043 added
-# and 196 resized cells came to 3.31% of the cells, over the specification's 3%.
-REVB_HOLD_MARGIN ?= 2
+# The revision repairs hold to a margin of 5 ps over its constraints' revised hold uncertainty, where the rounds
+# take the flow's 10 ps (HOLD_SLACK_MARGIN). The revision keeps every register, macro and clock net and changes
+# few nets: at 10 ps the revision of the slice's eco7 put 880 hold buffers on 952 endpoints that passed the
+# revised constraints, and its 1,043 added and 196 resized cells came to 3.31% of the cells, over the
+# specification's 3%. At 2 ps it changed 0.90% and read -2.0 ps of hold at FF at one endpoint at sign-off
+# (run kite_zs_revb of that attempt), so the repair's reading lies about 4 ps above sign-off's there.
+REVB_HOLD_MARGIN ?= 5
 revb_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/revb
 revb_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/revb/eco.log
 # the revision, like an ECO round, runs a copy of the ECO script taken at its start (mk/eco.mk)
