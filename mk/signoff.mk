@@ -38,13 +38,14 @@ test-early: test-flow
 
 # Every level from a clean checkout to GDS with the ECO rounds that its sign-off reads, then the sign-off run of
 # each level (partitions first) and the project's own checks. The slice is signed off after six ECO rounds
-# (eco to eco4 in a row, then eco6 from eco4 and eco7 from eco6; variant eco7), the fill/evict partition after one
-# (eco), and the top after one (eco), timed on their views and
+# (eco to eco4 in a row, then eco6 from eco4 and eco7 from eco6; variant eco7), the fill/evict partition after two
+# (eco, then eco2, which routes again the scan-enable net of the markers that eco's router left), and the top after
+# one (eco), timed on their views and
 # holding their GDS. It takes hours and runs outside CI. Every step runs even when an earlier one fails, and the target fails if any
 # did. A partition's run goes to build/signoff/LEVEL_VARIANT, where the top's levels check reads it.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ZS_VARIANT := eco7
-SIGNOFF_FE_VARIANT := eco
+SIGNOFF_FE_VARIANT := eco2
 signoff_gds = $(abspath build/flow/$(1)/results/asap7/$(1)/$(2)/6_final_merge.gds)
 # The top's GDS holds each partition's GDS (ORFS merges ADDITIONAL_GDS into it), from the variant that the
 # top's sign-off reads; without them the merge stops on the partitions' empty cells. Each enters as a copy whose
@@ -63,6 +64,7 @@ signoff: regfile-libs
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco4 ECO_VARIANT=eco6 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_zs ECO_FROM=eco6 ECO_VARIANT=eco7 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-kite_fe FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-kite_fe ECO_FROM=eco ECO_VARIANT=eco2 ECO_REROUTE=net20231 FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory $(TOP_BLOCK_GDS)
 	$(MAKE) --no-print-directory final-kite_zc FLOW_THREADS=$(SIGNOFF_THREADS) ADDITIONAL_GDS="$(TOP_BLOCK_GDS)"
 	$(MAKE) --no-print-directory signoff-views-kite_zs SIGNOFF_VIEW_VARIANT=$(SIGNOFF_ZS_VARIANT)
@@ -83,20 +85,21 @@ signoff: regfile-libs
 	done; \
 	exit $$status
 
-# The top's share of the IR drop on its M7 straps with each partition's current spread over its area (sign-off
-# puts each partition's current at one node). Powers at the workload with the requirements' macro figures: a
-# slice 6.7 mW of logic (its sign-off: 112.5 mW, register files 105.8 mW) and 18.2 mW of register files (8 x 1.5,
-# 5 x 1.0, 2 x 0.6 mW); the fill/evict partition 12.2 mW of logic (67.2 mW less 8 register files at 6.85 to 6.91
-# mW) and 8 x 1.0 mW; the top's strip 8.0 mW (the top's sign-off: 458 mW less 4 x 112.5 mW). Outline and
-# partition boxes of the top's floorplan at 56% (its 2_floorplan.odb, flow 791c422), straps and the M8 feed
-# offsets from flow/power.mk; M7 0.401 ohm per square and V6 8.2 ohm a cut as the sign-off's IR run takes them.
-# On that floorplan it reads 0.68% on VDD and 0.73% on VSS against 2.0%. The first VDD strap lies at x = 3.348
-# um, VSS half a pitch east of it.
+# The top's share of the IR drop on its M7 straps with each partition's current spread over its area. Sign-off's IR
+# check injects each partition's whole current at one node at the instance's centre (u_zs2 at (84.591, 54.087)
+# um, where both rails read their worst drop in run kite_zc_eco), so this check stands in for the partitions'
+# share. Powers at the workload with the requirements' macro figures, from the sign-off runs of the layouts that
+# the top's ECO round reads: a slice 25.32 mW (run kite_zs_eco7: 7.07 mW of logic, 18.25 mW of register files),
+# the fill/evict partition 20.90 mW (run kite_fe_eco), the top's strip 8.2 mW (run kite_zc_eco: 130.4 mW less the
+# partitions' 122.2 mW). Outline and partition boxes of the top's floorplan at 56% (its 2_floorplan.odb, flow
+# 791c422, unchanged since), straps and the M8 feed offsets from flow/power.mk; M7 0.401 ohm per square and V6
+# 8.2 ohm a cut as the sign-off's IR run takes them. The first VDD strap lies at x = 3.348 um, VSS half a pitch
+# east of it.
 IR_SHARE := --die 449.496:272.430 --strap-pitch $(KITE_M7_PITCH) --width $(KITE_M7_WIDTH) --feed-pitch $(KITE_M8_PITCH) \
   --ohms 0.401 --via-ohms 8.2 --cuts 2 --m6-pitch 5.4 --volts 0.63 --limit 2.0 \
-  --load u_zs0:1.080:168.102:113.682:211.422:24.9 --load u_zs1:281.394:448.416:113.682:211.422:24.9 \
-  --load u_zs2:1.080:168.102:6.210:103.950:24.9 --load u_zs3:281.394:448.416:6.210:103.950:24.9 \
-  --load u_fe:173.880:273.132:6.210:211.410:20.2 --load strip:0.5:449.0:211.422:271.930:8.0
+  --load u_zs0:1.080:168.102:113.682:211.422:25.32 --load u_zs1:281.394:448.416:113.682:211.422:25.32 \
+  --load u_zs2:1.080:168.102:6.210:103.950:25.32 --load u_zs3:281.394:448.416:6.210:103.950:25.32 \
+  --load u_fe:173.880:273.132:6.210:211.410:20.90 --load strip:0.5:449.0:211.422:271.930:8.2
 .PHONY: ir-strap-share
 ir-strap-share:
 	python3 flow/ir_strap_share.py --net VDD --strap-offset 3.348 --feed-offset $(KITE_M8_VDD_OFFSET) $(IR_SHARE)

@@ -303,3 +303,115 @@ In the next session this checkout was new, so every source file was newer than t
 it was stopped in synthesis and its partial output removed. The detailed route ran instead as ORFS's own steps
 from the saved global route (``do-5_2_route do-5_3_fillcell do-5_route``, 10 threads); its first pass stood at
 11,837 violations at 80% after 13.5 minutes (16.5 GB), and it was still running at that session's landing.
+
+The top routed and repaired on the new views
+--------------------------------------------
+
+The top's detailed route ran from its saved global route as ORFS's own steps (``do-5_2_route do-5_3_fillcell
+do-5_route``, 11 threads, commit ``ceccfe7``): 51 minutes, 21.2 GB peak, violations after each pass 16,642, 3,000,
+2,130, 26, 13, 11, 11 and 0. Its fill and final report (``do-finish``) took 5 minutes.
+
+Its ECO round (``make eco-kite_zc FLOW_THREADS=10``, flow/lib/eco.tcl of ``e4ed077``, 4,081 s) read the slice's
+``eco7`` and the fill/evict partition's ``eco`` sign-off views and took their GDS. The first attempt stopped in
+the clock-branch step with a division by zero: a clock net with one load (``net29795``, 154.3 ps behind a
+BUFx6f) has nothing to split, and the step now leaves such a net with a message. The round's own readings:
+
+==========================  ===================================  ===================================
+figure (ECO stage)          before                               after
+==========================  ===================================  ===================================
+setup WNS, TNS at SS        -168.9 ps, -10,091.7 ps              -52.6 ps, -8,247.4 ps
+hold WNS at SS / FF         -24.5 / -17.7 ps                     0.0 / -0.4 ps
+pins over 150 ps SS / FF    516 / 245                            86 / 30
+==========================  ===================================  ===================================
+
+It resized 111 weak drivers, added 212 repeaters, split one clock leaf and one clock net, and changed 792 added and
+667 resized of 41,738 cells (1.90% and 1.60%). 1,930 nets were routed again with M8 and M9 covered (no wire
+above M7 after the route), and the route ended at 6 router markers (violations after each pass 8,638, 738, 554,
+69, then 6 for eleven passes).
+
+Sign-off of the round, every check (run ``kite_zc_eco``, ``-D zs_variant=eco7 -D fe_variant=eco -D
+top_variant=eco``, 6 jobs, 3,570 s): ``SIGNOFF FAIL``, 22 checks passed (DRC, equivalence, bench, coverage,
+mutants, gatesim 24 of 24, crossings, macros, power, placement, constraints), and
+
+::
+
+    setup/func/SS  -51.8 ps  m_axi_arready to u_fe/m_axi_arready; 287 of 8,365 endpoints, 8.08 ns in all
+                             (then m_axi_wready -46.5, gen_crossbar[2].u_port.in_qp[7] to u_zs2 -44.4,
+                             m_axi_rdata bits -43)
+    hold/func/FF   -5.7 ps   rp0_qp[114] to gen_input[0].u_input.gen_entry[0].stored_qp[114]; 2 endpoints
+    hold/func/SS   +7.7 ps
+    port skew      38.0 ps at SS (limit 47.15 ps), 0 of 2,162 port registers over; clock-pin slew 46.7 ps at TT
+    slew/func/SS   124 pins over 150 ps, worst wire32036/A 407.7 ps (the configuration bus to u_zs2 and u_zs3);
+                   1 pin over the capacitance limit (wire32037/Y 23.81 fF)
+    routing        3 shorts on V6 and 6 markers: kite_eco_repeater_net_14, _30 and _94 on M6 in the obstructions
+                   of u_zs0 and u_zs1 at y = 207.0 to 207.6 um, onto the supply vias there
+    lvs            the same 2 supply shorts
+    ir             VDD 2.93% (18.5 mV), VSS 1.87%, both at u_zs2 (84.591, 54.087) um
+    power          130.4 mW at the workload (each slice at its run's 25.32 mW, the fill/evict partition at 20.9 mW)
+
+The clock check passes at the top for the first time: the port skew that the old top missed at
+``gen_mask[0].u_port.pm_valid`` (99.2 ps) is 38.0 ps on this layout. The setup miss follows the AXI inputs into
+the fill/evict partition: after the top's input budget of 0.5 ns and 23 ps through its port buffer, the
+partition's own input path to the AR output register is 52 ps short, where that partition alone, on its own 30%
+budget, is 7.2 ps short (run ``kite_fe_eco``). The IR reading is sign-off's model, not the grid's: its script gives each partition's power
+to the instance with ``psm::set_inst_power``, and the solver puts the instance's whole current on one node at the
+instance's centre (``ir/VDD.voltage.csv`` holds one terminal of ``u_zs2``, on M1 at (84.591, 54.087) um), where
+the partition draws it over its area through its own grid; the worst point of both rails is that node. The
+project's strap check, ``make ir-strap-share`` with each partition's current spread over its area at these powers
+(slice 25.32 mW, fill/evict 20.90 mW, strip 8.2 mW), reads 0.69% on VDD and 0.74% on VSS against 2.0%. The
+shorts are the round's own: three repeaters at the upper slices' north edge were routed on M6 over the slices.
+Flat timing, the levels check with a passing fill/evict partition and a round to mend the shorts and the setup
+at the AXI inputs are not done.
+
+Flat timing of the assembled block (``make -f mk/flow.mk flat-timing``: the top's ``eco``, the slices' ``eco7``, the
+fill/evict partition's ``eco``; one joined SPEF; 4,582 unannotated drivers, the tree builder's dummy loads, unused
+register-file outputs and tie cells as before):
+
+==========================  ====================  ====================
+figure                      SS                    FF
+==========================  ====================  ====================
+setup WNS                   -59.1 ps              +105.8 ps
+hold WNS                    -91.2 ps              -40.3 ps
+register to register setup  -59.1 ps              +301.3 ps
+register to register hold   +11.5 ps              -7.3 ps
+==========================  ====================  ====================
+
+The worst setup path runs from ``u_regs.cfg_addr[7]`` to ``u_zs3/u_config.addr_q[7]``, on the configuration bus
+whose repair buffers break the transition limit (kite_zc:electrical); the worst hold paths start at the
+``rp*_qp`` inputs, whose budgets the flat run takes from the mean clock arrival of all registers, partitions'
+included (as in runs/flat_timing_gap.rst).
+
+The fill/evict partition's second round
+---------------------------------------
+
+``make eco-kite_fe ECO_FROM=eco ECO_VARIANT=eco2 ECO_REROUTE=net20231 FLOW_THREADS=8`` (flow/lib/eco.tcl of
+``f9f15c2``, 4,248 s). Its first attempt stopped in the setup repair on RSZ-0074 (net ``_28402_``, whose global
+route reached 5 of its 6 pins); the stage now runs a repair again with such a net held. In the second attempt the
+repairs held 10 nets in all (5 in ``repair_design``, 5 in the setup repair). It added 70 and resized 58 of 66,186
+cells, routed 183 nets again, ``net20231`` among them as named, and the route ended at 0 violations (999, 478,
+472, 40, 1, 1, 0). The stage read setup -6.2 ps before and -3.0 ps after at SS, hold -5.9 and -4.3 ps at FF: its
+hold repair stopped at -4.6 ps with 6 buffers (RSZ-0064), since each further buffer on ``m_axi_rdata`` broke the
+setup margin of the same input paths.
+
+Sign-off (run ``kite_fe_eco2``): ``SIGNOFF FAIL``, 25 checks passed, among them DRC, LVS, equivalence, gatesim 20
+of 20, power (20.91 mW) and IR (0.72% on VDD and 0.57% on VSS against 1.0%); the routing and transition checks
+now pass (their pending rows were removed), and the slack is open:
+
+::
+
+    setup/func/SS  -3.7 ps  m_axi_arready to u_read.u_ar.count[0]; 31 of 13,501 endpoints, 60.3 ps in all
+    hold/func/FF   -3.7 ps  m_axi_rdata[154] to u_read.buffer_data[154]; 11 of 26,214 endpoints, 17.2 ps in all
+
+The top's round and sign-off above read this partition's ``eco`` views and GDS, since ``eco2`` ended after them.
+
+Scan, reset and hand-off on the new layouts
+-------------------------------------------
+
+- ``make scan-sim-kite_zs`` on the slice's ``eco7`` netlist (6_final.v, 37,486 instances): 4 chains of 1,596
+  flops, each returns its 1,662 bits after 1,596 cycles; SCAN PASS.
+- ``make reset-sim reset-sim-kite_zs reset-sim-kite_fe reset-sim-registers``: the four-state reset simulation of
+  the top's RTL and of both partitions' synthesized netlists (from the RTL of ``121252a`` and the pin plan of
+  ``873b164``), with the register files unknown, random (seed 1) and all ones: RESET PASS in all nine runs.
+- ``make handoff-kite_zs HANDOFF_VARIANT=eco7 HANDOFF_SIGNOFF=build/signoff/kite_zs_eco7`` wrote the slice's set
+  (GDS, LEF, netlist, Liberty and SPEF at three corners, the func and shift SDC, SHA256SUMS) into
+  build/handoff/base/kite_zs; the SPEF is sign-off's, one extraction for every corner.

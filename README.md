@@ -17,7 +17,7 @@ The documents are in `doc/`: the specification (`specification.rst`), the interf
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
 (`integration.rst`) and the protocol models (`protocol_models.rst`).
 
-**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix, bench case and slice sign-off in, the fill/evict partition's and the top's layouts and sign-off in progress; issue 28's checks run; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. The slice after the fix is signed off: its variant `eco7` (base, rounds `eco` to `eco4`, then `eco6` and `eco7`) reads SIGNOFF PASS (setup +15.9 ps, hold +8.1 ps at FF, no pin over 150 ps, port skew 26.4 ps, power 25.32 mW, IR 0.65% on VDD and 0.63% on VSS; run `kite_zs_eco7`). Power and IR now run at every partition (issue 28): the locked limits give the register files the requirements' power, and sign-off reads them from a register-file Liberty without power of its own (flow/regfile_lib.py). The slice's `eco4` read 1.02% on VSS at a register file's clock buffer at a row end fed from one side; the ECO stage now moves those buffers next to their rails' supply feeds. The fill/evict partition's base reads 0.98% and 0.85% (run `kite_fe_base_pwr`). The fill/evict partition's round `eco` (one tree buffer after each of the W and AW output gates, the supply-feed step; 400 cells added, 103 resized) ended its route with one net without a guide and was routed again from its kept database (`make eco-kite_fe ECO_RESUME=1`); its sign-off (run `kite_fe_eco`) passes power (IR 0.72% and 0.57%), LVS, equivalence and the bench and fails setup by 7.2 ps (22 endpoints, `m_axi_arready` into the AR output register), hold by 5.8 ps at FF (28 endpoints, `m_axi_rdata` into the read buffer), 4 pins at up to 150.5 ps and 2 M3 spacing markers on a scan-enable net; its second round was queued behind the top's detailed route at this landing. The top's flow ran on the new views (the slice's `eco4`, the fill/evict partition's `base`, commit 0407fcb) to global route with no overflow (setup -65.1 ps after the tree); its detailed route from that global route (10 threads) was running at this landing, so the top has no routed layout of the new RTL. The top's figures below are of the old RTL's partitions (run `kite_zc_eco_t`, third attempt: setup -59.2 ps, 102 pins over 150 ps, port skew 136.4 ps). No level but the slice reads SIGNOFF PASS; the revisions, the ECO notes, the hand-off sets and release 1.0 are not done.
+**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix, bench case and slice sign-off in, the fill/evict partition's and the top's sign-off open; issue 28's partition checks run, the slice's revision read; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. The slice after the fix is signed off: its variant `eco7` reads SIGNOFF PASS (setup +15.9 ps, hold +8.1 ps at FF, no pin over 150 ps, port skew 26.4 ps, power 25.32 mW, IR 0.65% on VDD and 0.63% on VSS; run `kite_zs_eco7`), its scan chains shift on its final netlist and its hand-off set is written. The fill/evict partition's second round `eco2` (run `kite_fe_eco2`) passes every check but slack: setup -3.7 ps at SS (31 endpoints, `m_axi_arready` into the AR output register) and hold -3.7 ps at FF (11 endpoints, `m_axi_rdata` into the read buffer); power 20.91 mW, IR 0.72% and 0.57%. The top is routed on the new views (0 violations) and its ECO round ran on the slice's `eco7` and the fill/evict partition's `eco` views; its sign-off (run `kite_zc_eco`) reads SIGNOFF FAIL: setup -51.8 ps (AXI inputs into the fill/evict partition), hold -5.7 ps at FF (2 endpoints), 124 pins over 150 ps (the configuration bus to the lower slices), 3 supply shorts of the round's repeaters, and IR 2.93% on VDD, which is sign-off's one-node model of a partition's current (a 'tool:' row; `make ir-strap-share` reads 0.69% and 0.74%); the clock check (port skew 38.0 ps), DRC, equivalence, bench, gatesim and power pass. The slice's stepping-B revision on `eco7` reads power 25.32 mW and IR 0.65% and 0.63% (issue 28), and misses hold by 2.0 ps at FF at one endpoint and the 110 ps limit at 37 pins (first attempt, run `kite_zs_revb`). No level but the slice reads SIGNOFF PASS; the fill/evict partition's and the top's revisions, the ECO notes, the top's hand-off set and release 1.0 are not done.
 
 ## Targets and measured results
 
@@ -40,22 +40,22 @@ sign-off.
 | 32 pixels a cycle on hits (one quad pair per slice per cycle) | 32.00 | signoff bench of `kite_zc`, `+test=workload` |
 | hit latency at most 11 cycles | 9 cycles | same run |
 | random traffic (reported beside it) | 20.58 and 20.41 pixels a cycle (20.92 and 20.41 before the interlock fix; runs/rebuild_1224.rst) | `+test=random_a`, `+test=random_b` |
-| core clock 1.06 GHz (0.943 ns) | after the interlock fix, sign-off: `kite_zs` `eco7` +15.9 ps (run `kite_zs_eco7`), `kite_fe` `eco` -7.2 ps (run `kite_fe_eco`); before it, at 56%, sign-off: `kite_zs` `eco4` +13.7 ps (`eco2` +15.5, `eco3` -12.3, base -64.0 ps); `kite_fe` `eco2` -2.4 ps (5 endpoints, `m_axi_wready` into the W output register; `eco` -0.5, base -32.9 ps); the top `base` on the views -92.9 ps (438 endpoints, reset and configuration enable into the lower slices); flat: -77.5 ps at SS | runs/partitions_56.rst, runs/top_56.rst |
-| hold at FF, 5 ps uncertainty | after the interlock fix, sign-off: `kite_zs` `eco7` +8.1 ps, `kite_fe` `eco` -5.8 ps; before it, at 56%, sign-off: `kite_zs` `eco4` +5.0 ps; `kite_fe` `eco2` +0.8 ps; the top `base` -10.6 ps at FF and -24.2 ps at SS (`rp*_qp` inputs); flat: -29.5 ps at FF (-20.4 ps register to register, into the slice's late branch of `eco2`) | runs/partitions_56.rst, runs/top_56.rst |
+| core clock 1.06 GHz (0.943 ns) | after the interlock fix, sign-off: `kite_zs` `eco7` +15.9 ps (run `kite_zs_eco7`); `kite_fe` `eco2` -3.7 ps (31 endpoints, `m_axi_arready` into the AR output register; `eco` -7.2 ps); the top `eco` on the slice's `eco7` and the fill/evict partition's `eco` views -51.8 ps (287 endpoints, the AXI inputs into the fill/evict partition, then the crossbar into `u_zs2`; run `kite_zc_eco`); flat: -59.1 ps at SS (register to register, the configuration bus to `u_zs3`); before it, at 56%: the top `base` -92.9 ps, flat -77.5 ps | runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst |
+| hold at FF, 5 ps uncertainty | after the interlock fix, sign-off: `kite_zs` `eco7` +8.1 ps; `kite_fe` `eco2` -3.7 ps (11 endpoints, `m_axi_rdata` into the read buffer; `eco` -5.8 ps); the top `eco` -5.7 ps at FF (2 endpoints, `rp0_qp` inputs) and +7.7 ps at SS; flat: -40.3 ps at FF at the `rp*_qp` inputs, -7.3 ps register to register | runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst |
 | about 19,000 cells per slice | 25,315 at synthesis (`LANES` = 8) | signoff of `kite_zs`, runs/cell_counts.rst |
 | about 19,000 cells in the fill/evict partition | 40,777 at synthesis | runs/cell_counts.rst |
 | about 12,000 cells in the top | 23,424 at synthesis, 31,499 placed | runs/cell_counts.rst |
-| utilization 56% in both partitions | `kite_zs` 56.4% routed, `kite_fe` 57.1% routed (check-final passes, 56 +- 2) | check-final, runs/partitions_56.rst |
-| SLVT at most 28% of cells | `kite_zs` 0.17% routed (base); `kite_fe` 1.63% routed (base); the top at 56% 7.85% | check-final |
+| utilization 56% in both partitions | after the interlock fix: `kite_zs` `eco7` 56.7%, `kite_fe` `eco2` 57.7% (check-final passes, 56 +- 2); before it `kite_zs` 56.4%, `kite_fe` 57.1% | check-final, runs/rebuild_1224.rst |
+| SLVT at most 28% of cells | after the interlock fix: `kite_zs` `eco7` 0.83%; `kite_fe` `eco2` 2.87%; the top `eco` 6.32% | check-final |
 | die outline about 1.6:1 | 449.496 x 272.430 um (1.650:1, inside 1.6 +- 0.05) | check-final of the routed top at 56% |
 | channels between partitions at most 10 um | 9 gaps, widest 9.73 um (between the slice rows) | check-final of the routed top at 56% |
 | 68 macros: per slice 8 + 2 + 5, fill/evict 8 | 68, placed R0/MY | placement checks |
 | protocol models pass | 19 runs, 16 seeded faults each caught | `make model` |
 | mutants 26 of 30 (all), 14 of 20 (control) | 26 of 30, 18 of 20 (passed) | signoff mutants of `kite_zc` |
 | coverage 90% of lines and branches | 99.2% of lines, 99.1% of branches (passed) | signoff coverage of `kite_zc` |
-| global route without overflow | `kite_zs` and `kite_fe` at 56%: detailed route ended at 0 violations (ab5c1e3); the top at 56%: no overflow, 0 violations after detailed route (791c422) | runs/partitions_56.rst, runs/top_56.rst |
-| hold buffers under 10% of cell area | `kite_zs` 8.43% routed (base); `kite_fe` 6.80% (base); the top at 56% 3.64% | check-final |
-| setup and hold after routing, IR drop, DRC, LVS, max transition | after the interlock fix: `kite_zs` `eco7` SIGNOFF PASS (every check, IR 0.65% and 0.63% against 1.0%); `kite_fe` `eco` (run `kite_fe_eco`): power, IR (0.72% and 0.57%), LVS, equivalence and bench pass, setup -7.2 ps, hold -5.8 ps at FF, 4 pins at up to 150.5 ps and 2 M3 spacing markers open; at 56% on the old RTL the top `base`: LVS (with the via-cell fix), DRC (0 judged markers), IR (0.48% and 0.53%, the top's own current; `make ir-strap-share` 0.68% and 0.73% for the partitions' share) and macros pass, setup, hold, 395 pins over 150 ps and port skew 99.2 ps open | runs/rebuild_1224.rst, runs/top_56.rst |
+| global route without overflow | after the interlock fix: the slice's and the fill/evict partition's flows and rounds end at 0 router violations (`kite_fe` `eco2`: 0); the top on the new views: no overflow, 0 violations after its detailed route (51 minutes on 11 threads), 6 markers after its ECO round's route; before it, at 56%: every level at 0 violations | runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst |
+| hold buffers under 10% of cell area | after the interlock fix: `kite_zs` `eco7` 8.84%; `kite_fe` `eco2` 7.66%; the top `eco` 3.58% | check-final |
+| setup and hold after routing, IR drop, DRC, LVS, max transition | after the interlock fix: `kite_zs` `eco7` SIGNOFF PASS (every check, IR 0.65% and 0.63% against 1.0%); `kite_fe` `eco2` (run `kite_fe_eco2`): every check but slack passes (IR 0.72% and 0.57%, DRC, LVS, no pin over 150 ps, no router marker); the top `eco` (run `kite_zc_eco`): DRC, equivalence, clocks and power pass; setup, hold, 124 pins over 150 ps, 3 supply shorts (routing and LVS) and IR 2.93% on VDD at sign-off's one-node partition current open (`make ir-strap-share` 0.69% and 0.74% against 2.0%) | runs/rebuild_1224.rst |
 
 ## Status
 
@@ -71,6 +71,15 @@ Closed:
 - Issue 24, the slice: signed off on variant `eco7` (SIGNOFF PASS, run `kite_zs_eco7`; check-final passes at 56.7%).
   The rounds `eco6` (from `eco4`) and `eco7` ran with the ECO stage that routes only the nets it changes: `eco6`
   mended the two pins over 150 ps and missed hold by 3.6 ps at one endpoint, `eco7` mended that (runs/rebuild_1224.rst).
+  Its 4 scan chains shift on the `eco7` netlist (`make scan-sim-kite_zs`), the four-state reset simulations pass on
+  the new RTL and both partitions' netlists (`make reset-sim reset-sim-kite_zs reset-sim-kite_fe
+  reset-sim-registers`, nine runs), and its hand-off set is written (`make handoff-kite_zs HANDOFF_VARIANT=eco7
+  HANDOFF_SIGNOFF=build/signoff/kite_zs_eco7`).
+- The fill/evict partition's transition and routing misses: its round `eco2` (with the ECO stage's `ECO_REROUTE`
+  routing the scan-enable net of `eco`'s two markers again) has no pin over 150 ps and no router marker (run
+  `kite_fe_eco2`).
+- The top on the new views: routed with 0 violations, and its clock check passes after its ECO round (port skew
+  38.0 ps against 47.15 ps, clock-pin slew 46.7 ps; run `kite_zc_eco`).
 - Issue 28, the partitions' power and IR: the locked limits files are copied unchanged, sign-off reads each
   register file at the locked figure from a Liberty without power of its own (flow/regfile_lib.py, `make
   regfile-libs`), and the checks run: slice `eco7` 25.32 mW, 0.65% and 0.63%; fill/evict `base` 20.87 mW, 0.98%
@@ -130,29 +139,34 @@ Closed:
   transfer a cycle on `fr`, `ev` or `fd`.
 
 Open:
-- The slice after the interlock fix: scan shift, reset simulation and the hand-off set are not redone on `eco7`.
-  Every round's detailed router ends with markers between the clock-tree root nets and the supply rails (193 in
-  `eco6`, 118 in `eco7`) that sign-off's routing check, DRC and LVS do not find; the same count appears when
-  `eco4` is read back and routed with one net changed, so they come from the router's reading of the level.
-- The fill/evict partition rebuilt with the new pin plan (runs/rebuild_1224.rst): its round `eco` misses setup by
-  7.2 ps at 22 endpoints (`m_axi_arready` into `u_read.u_ar.out_data`, the AR output register's load select, now
-  the worst where the W register was before the round), hold by 5.8 ps at FF at 28 endpoints (`m_axi_rdata` into
-  `u_read.buffer_data`), has 4 pins over 150 ps (worst 150.5 ps), and 2 M3 spacing markers between VSS and `net20231` (a
-  scan-enable branch from a repair buffer to 13 SE pins) at (33.83, 28.1) um; the router reported them and did not
-  mend them in the resumed route's three passes. Its second round (`make eco-kite_fe ECO_FROM=eco
-  ECO_VARIANT=eco2`) was queued behind the top's detailed route at this landing. Its route took 3 attempts
-  (DRT-1231 twice on unchanged registers' pins) and 4,346 s plus 3,502 s for the resumed route.
-- The top on the new partition views: its flow reached global route with no overflow (setup -65.1 ps after the
-  tree; worst at `u_fe/m_axi_wready` and `u_zs2/in_valid`, hold -24 ps at the input queue's `stored_qp`); its
-  detailed route was running at this landing (ORFS's own steps from the saved global route, since this
-  checkout's newer file dates make ORFS run the top again from synthesis); its ECO and sign-off are not done. The ECO stage's cover of M8 and above for the top's detailed
-  route (commit 1ed4866) has not run on the top.
+- The slice: every round's detailed router ends with markers between the clock-tree root nets and the supply
+  rails (193 in `eco6`, 118 in `eco7`, 199 and 198 in the two revision runs) that sign-off's routing check, DRC and
+  LVS do not find; the same count appears when `eco4` is read back and routed with one net changed, so they come
+  from the router's reading of the level.
+- The fill/evict partition rebuilt with the new pin plan (runs/rebuild_1224.rst): its round `eco2` misses setup by
+  3.7 ps at 31 endpoints (`m_axi_arready` into `u_read.u_ar.count` and the AR output register's load select) and
+  hold by 3.7 ps at FF at 11 endpoints (`m_axi_rdata` into `u_read.buffer_data`); the round's hold repair stopped
+  at -4.6 ps on its own reading, since each further buffer on those inputs broke their setup margin, so the input
+  budgets of these AXI paths leave a window narrower than an ECO round can meet. Its route now ends at 0
+  violations; a round's resizer can stop on RSZ-0074 (a net whose global route misses a pin), which the stage now
+  meets by holding that net and repairing again (10 nets held in `eco2`).
+- The top on the new views (runs/rebuild_1224.rst): its ECO round on the slice's `eco7` and the fill/evict
+  partition's `eco` views (792 cells added and 667 resized of 41,738, 3.50%) and its sign-off (run `kite_zc_eco`,
+  SIGNOFF FAIL) leave setup -51.8 ps at 287 endpoints (the AXI inputs into the fill/evict partition after the top's
+  0.5 ns input budget, then the crossbar's `in_qp` registers into `u_zs2`), hold -5.7 ps at FF at 2 `rp0_qp`
+  inputs, 124 pins over 150 ps and one over the capacitance limit (repair buffers of the configuration bus to
+  `u_zs2` and `u_zs3`), and 3 shorts on V6 (routing and LVS): the nets of three repeaters that the round placed at
+  the upper slices' north edge are routed on M6 over `u_zs0` and `u_zs1`. The round read the fill/evict
+  partition's `eco`, since `eco2` ended later; its next round reads `eco2` (whose views are written). The top's
+  levels check fails on the fill/evict partition. Flat timing on these layouts: setup -59.1 ps at SS (register to
+  register, the configuration bus to `u_zs3`), hold -91.2 ps at SS and -40.3 ps at FF at the `rp*_qp` inputs,
+  -7.3 ps register to register at FF.
 - The random window of `random_a` reads 20.58 pixels a cycle against 20.92 before the interlock fix: the inputs
   are taken at the same cycles and the masks return later (runs/rebuild_1224.rst). In the traced cycles the new
   path was taken twice, and a slice that took it not at all saw its result credits come back with gaps, which
   points to the order in which the pipes take the four slices' masks; no fault of the new path was found, and
   nothing was changed for it.
-- The top's ECO round: its first attempt (run `kite_zc_eco_t` of the first attempt, runs/eco_rounds_1223.rst)
+- Before the interlock fix, the top's ECO round: its first attempt (run `kite_zc_eco_t` of the first attempt, runs/eco_rounds_1223.rst)
   gave `u_fe/clk` a leaf buffer (hold -65.2 ps at FF), moved two register-tree buffers (port skew 164 ps) and
   routed 52 nets on M8; the ECO stage now leaves partition clock pins and the top's register tree alone and lays
   high guides on M7. The third attempt (run `kite_zc_eco_t`) reads setup -59.2 ps (178 endpoints), hold -2.2 ps at FF
@@ -170,28 +184,29 @@ Open:
   written with `make handoff-kite_zs HANDOFF_VARIANT=eco4 HANDOFF_SIGNOFF=build/signoff/kite_zs_eco4`), flat
   timing on the `eco4`, `eco2` and top `eco` layouts, and release 1.0 (`make signoff` from a clean checkout takes
   longer than a session).
-- The fill/evict partition at 56% (variant `eco2`): setup -2.4 ps at 5 endpoints (`m_axi_wready` into
+- Before the W pin change, the fill/evict partition at 56% (variant `eco2`): setup -2.4 ps at 5 endpoints (`m_axi_wready` into
   `u_write.u_w.out_data`, a load select over the register's whole width) and 9 pins over 150 ps (worst 157.7 ps)
   left by the round's route. Its `ev_data` input registers are not yet placed at their pins.
-- The top at 56% (run `kite_zc_base`, runs/top_56.rst): setup -92.9 ps, hold -24.2 ps (SS) and -10.6 ps (FF),
+- Before the interlock fix, the top at 56% (run `kite_zc_base`, runs/top_56.rst): setup -92.9 ps, hold -24.2 ps (SS) and -10.6 ps (FF),
   395 pins over 150 ps, port skew 99.2 ps and one clock pin at 75.2 ps. The worst nets run from the strip's port
   buffers (BUFx4) to the lower slices' north pins; 32 of them are routed globally through the 1.08 um core margin
   at the die's edges on M2 and M3 instead of M7 over the upper slices. The entry clock gates of `gen_input[3]`
   miss on the 5% derate of a 700 ps trunk. These are the base layout's figures (its ECO round is the first open item); its sign-off read the
   partitions' `eco2` and `eco` views, not the newer `eco4` and `eco2`.
-- The top's IR figure from sign-off (0.48% and 0.53%) covers the top's own 8.34 mW alone: the locked limits no
-  longer give the partitions a power, and their views carry none. `make ir-strap-share` stands in for the
-  partitions' share (0.68% and 0.73%).
-- Flat timing at SS reads -91.0 ps of hold at the `rp*_qp` ports where the top's sign-off reads -24.2 ps: the
-  flat run's mean clock arrival, which the input budgets reference, takes in the partitions' registers too.
-  Register to register it reads +10.8 ps at SS and -20.4 ps at FF (into the slice's late branch of `eco2`, which
-  `eco4` moved earlier). Not yet run on `eco4` and `eco2`.
+- The top's IR: sign-off now counts each partition at its own run's power (130.4 mW in all) and reads 2.93% on VDD
+  and 1.87% on VSS against 2.0%, both at `u_zs2`'s centre: its script gives the partition's power to the instance,
+  and the solver puts that whole current on one node there (a pending row with a 'tool:' reason). `make
+  ir-strap-share` stands in, with each partition's current spread over its area at the sign-off powers: 0.69% on
+  VDD and 0.74% on VSS.
+- Flat timing reads hold at the `rp*_qp` ports (-91.2 ps at SS on the new layouts) where the top's sign-off reads
+  +7.7 ps at SS: the flat run's mean clock arrival, which the input budgets reference, takes in the partitions'
+  registers too.
 - DR-21: the per-gcell congestion of the channel between the slice rows was not read (the top's global route had
   no overflow on any layer).
 - Every level is above its cell estimate: the slice by 33%, the fill/evict partition by 115% and the top by 95%.
   The extra cells are storage and timing copies, not padding (runs/cell_counts.rst).
-- DR-11 and DR-18 stay open: the fill/evict partition's `eco` reads 0.72% and 0.57% but is not signed off, and the
-  top's share on the new views is not read.
+- DR-11 and DR-18 stay open: the fill/evict partition's `eco2` reads 0.72% and 0.57% but is not signed off, and the
+  top's share is read only by the project's strap check.
 - Mutants: `make equiv-mutants` holds bounded equivalence checks, none of them a full proof: mutant 6 (8 cycles
   from reset), 108 and 111 (numbered 107 and 110 before the slice's RTL change; 14 cycles, under the interface's rules for releases and credits), 22 (24 cycles, one
   line on `fd` at a time per slice) and 27 (8 cycles, grant timing only, since the write order it changes is
