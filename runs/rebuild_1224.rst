@@ -415,3 +415,37 @@ Scan, reset and hand-off on the new layouts
 - ``make handoff-kite_zs HANDOFF_VARIANT=eco7 HANDOFF_SIGNOFF=build/signoff/kite_zs_eco7`` wrote the slice's set
   (GDS, LEF, netlist, Liberty and SPEF at three corners, the func and shift SDC, SHA256SUMS) into
   build/handoff/base/kite_zs; the SPEF is sign-off's, one extraction for every corner.
+
+The slice's revision on ``eco7``
+--------------------------------
+
+``make revb-kite_zs REVB_FROM=eco7`` (the stepping-B revision to the revised hold uncertainty of 10 ps and
+transition limit of 110 ps; registers, macros and the clock tree kept), signed off with ``signoff run
+signoff/kite_zs_revb.toml -D base_variant=eco7 -D base_setup_slack_ns=0.0159``:
+
+============================  ==========================  ==========================  ==========================
+figure                        hold margin 10 ps           hold margin 2 ps            hold margin 5 ps
+                              (stage of ``e4ed077``)      (stage of ``e4ed077``)      (stage of ``f9f15c2``)
+============================  ==========================  ==========================  ==========================
+before the repair             927 pins over 110 ps at SS, hold met at the revised uncertainty
+hold repair                   880 buffers, 952 endpoints  (not logged apart)          3 buffers, 13 endpoints
+cells added / resized         1,043 / 196 (3.31%):        142 / 196 (0.90%)           145 / 196 (0.91%)
+                              stopped before the route
+router markers after route    --                          199                         198
+setup (sign-off)              --                          +17.4 ps                    +17.1 ps
+hold at FF (sign-off)         --                          -2.0 ps, 1 endpoint         -1.7 ps, 1 endpoint
+pins over 110 ps at SS        --                          37 (182.0 ps)               36 (182.0 ps)
+power, IR VDD / VSS           --                          25.32 mW, 0.65% / 0.63%     25.32 mW, 0.65% / 0.63%
+run                           log only                    ``kite_zs_revb`` (first)    ``kite_zs_revb``
+============================  ==========================  ==========================  ==========================
+
+Every other check passes in both signed runs: DRC, LVS, equivalence, frozen logic, gatesim 20 of 20, port skew
+(25.9 ps), clock-pin slew, the cell limits (0.91% added or resized, 0.23% moved) and the goal of no setup loss
+(+1.2 ps). The repair of the first routed attempt stopped in ``repair_design`` on RSZ-0074 (net ``_01100_``,
+whose global route reached 2 of its 3 pins); the stage now holds such a net and repairs again (five nets in the
+second attempt), but ``repair_design`` then changed no cell on the 33 nets it found. The worst pin,
+``wire19458/A`` at 182.0 ps, follows ``wire19459``, an HB1xp67 delay cell that the flow placed on a hold path;
+every HB size is barred by the platform's ``*xp*`` pattern, so no step can size it. 12 of the 36 pins (112.6 to
+122.0 ps) are inputs of clock-tree leaf buffers of ``u_tag.stage_clk`` and ``u_fifo.head_clk``, which the
+revision keeps with the frozen clock tree. The hold miss is at ``g_data_bank[3].u_data_bank.u_macro/wdata_in[47]``
+from ``g_lanes[1].u_lanes.tb_depth[3][15]``, where the stage's own reading after the route was -10.7 ps.

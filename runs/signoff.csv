@@ -52,18 +52,18 @@ kite_zs_revb,bench_cycles,3445
 kite_zs_revb,bench_hit_latency_cycles,9
 kite_zs_revb,bench_hit_pixels_per_cycle,32
 kite_zs_revb,bench_random_pixels_per_cycle,20.58
-kite_zs_revb,cell_area_um2,5233.59
+kite_zs_revb,cell_area_um2,5233.81
 kite_zs_revb,core_area_um2,15757.5
 kite_zs_revb,die_area_um2,16324.7
 kite_zs_revb,excepted_endpoints,6388
 kite_zs_revb,exceptions,4
-kite_zs_revb,hold_slack_ns,-0.001991
+kite_zs_revb,hold_slack_ns,-0.001671
 kite_zs_revb,period_ns,0.943
-kite_zs_revb,power_mw,25.3197
-kite_zs_revb,revb_changed_pct,0.898625
-kite_zs_revb,revb_moved_pct,0.225986
-kite_zs_revb,revb_setup_change_ns,0.001489
-kite_zs_revb,setup_slack_ns,0.017389
+kite_zs_revb,power_mw,25.32
+kite_zs_revb,revb_changed_pct,0.906529
+kite_zs_revb,revb_moved_pct,0.225968
+kite_zs_revb,revb_setup_change_ns,0.001225
+kite_zs_revb,setup_slack_ns,0.017125
 kite_zs_revb,synth_cells,25424
 kite_zs_revb,timed_endpoints,23360
-kite_zs_revb,wire_length_um,324781
+kite_zs_revb,wire_length_um,324784

@@ -11,7 +11,7 @@ to L2 and writes back dirty victims, with up to 32 fills and 32 evictions outsta
 The hierarchy is the top `kite_zc` with four `kite_zs` slice partitions (15 register-file macros each) and
 one `kite_fe` fill/evict partition (8 macros), 68 macros in all.
 
-![kite_zc routed at 56%](runs/kite_zc_routed_56.png)
+![kite_zc after its ECO round on the slice eco7 and fill/evict eco views (run kite_zc_eco): routing in the top strip and channels, partitions as outlines](runs/kite_zc_routed_eco.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface at the ports and
 registers (`interface.rst`), the review table (`design_review.rst`), integration notes
@@ -82,9 +82,9 @@ Closed:
   38.0 ps against 47.15 ps, clock-pin slew 46.7 ps; run `kite_zc_eco`).
 - Issue 28, the partitions' power and IR: the locked limits files are copied unchanged, sign-off reads each
   register file at the locked figure from a Liberty without power of its own (flow/regfile_lib.py, `make
-  regfile-libs`), and the checks run: slice `eco7` 25.32 mW, 0.65% and 0.63%; fill/evict `base` 20.87 mW, 0.98%
-  and 0.85% (run `kite_fe_base_pwr`), `eco` 0.72% and 0.57% (run `kite_fe_eco`). The eight 'tool:' rows are gone;
-  the revisions' power and IR wait for the revisions on the new layouts.
+  regfile-libs`), and the checks run: slice `eco7` 25.32 mW, 0.65% and 0.63%; fill/evict `eco2` 20.91 mW, 0.72%
+  and 0.57% (run `kite_fe_eco2`); the slice's revision on `eco7` 25.32 mW, 0.65% and 0.63% (run `kite_zs_revb`).
+  The eight 'tool:' rows are gone; the fill/evict partition's revision waits for a signed-off base.
 - Issue 24, its RTL and bench part: the interlock's late read (commit 121252a), with the bench case `interlock` (pairs at spacings 1 to 4
   with latencies 12, 11, 10 and 9 cycles, streams taken every 3 cycles at one mask every 4 cycles, in every
   slice) in the signoff bench run after `hazards`, and `make sim-lanes4` (part of `make test`) at `LANES` = 4.
@@ -174,16 +174,15 @@ Open:
   nets still on M8, laid by the detailed router at the strip's south edge; LVS and DRC were not run on it. The setup miss is in the crossbar: the registers behind the crossbar and entry clock
   gates are clocked about 200 ps before the top's ungated registers, whose branch carries 24 delay buffers to
   meet the partitions' latency; that balance is the clock tree's, which an ECO round does not rebuild.
-- The slice's revision `revb`: the first run (2.36% of cells changed) missed setup by 7.2 ps (a repeater on a
-  setup path), left 196 pins over 110 ps and 2 router markers; the stage was fixed and the second run (run `kite_zs_revb`) passes
-  setup, hold, the cell limits and the no-setup-loss goal, frozen logic, equivalence, LVS and DRC, and fails on 91
-  pins over 110 ps (130.6 ps), one clock pin at 60.5 ps at TT and the same 2 router markers (runs/eco_rounds_1223.rst).
-- Not run: the fill/evict partition's and the top's revisions (the fill/evict partition's base is not signed
-  off, and its rounds take two hours each), the ECO notes (`make eco-note-LEVEL`; the generator flow/eco_note.py
-  and its test are in), the hand-off sets of the fill/evict partition and the top (the slice's base set was
-  written with `make handoff-kite_zs HANDOFF_VARIANT=eco4 HANDOFF_SIGNOFF=build/signoff/kite_zs_eco4`), flat
-  timing on the `eco4`, `eco2` and top `eco` layouts, and release 1.0 (`make signoff` from a clean checkout takes
-  longer than a session).
+- The slice's revision `revb` on `eco7` (runs/rebuild_1224.rst): 0.91% of cells changed, setup +17.1 ps (no loss
+  against the base), power 25.32 mW and IR 0.65% and 0.63% pass; it misses hold by 1.7 ps at FF at one endpoint
+  (`tb_depth` into a data bank's `wdata_in`) and the 110 ps limit at 36 pins (worst 182.0 ps behind an HB1xp67
+  delay cell that no allowed cell can replace, 12 of them clock-tree leaf inputs that the frozen tree keeps; run
+  `kite_zs_revb`, second attempt). With the flow's 10 ps hold margin the revision changed 3.31% of cells, over the
+  3% limit; it now repairs to 5 ps. Before the interlock fix, on `eco4`, it read 91 pins over 110 ps.
+- Not run: the fill/evict partition's and the top's revisions (neither base is signed off), the ECO notes (`make
+  eco-note-LEVEL`; the generator flow/eco_note.py and its test are in), the hand-off sets of the fill/evict
+  partition and the top, and release 1.0 (`make signoff` from a clean checkout takes longer than a session).
 - Before the W pin change, the fill/evict partition at 56% (variant `eco2`): setup -2.4 ps at 5 endpoints (`m_axi_wready` into
   `u_write.u_w.out_data`, a load select over the register's whole width) and 9 pins over 150 ps (worst 157.7 ps)
   left by the round's route. Its `ev_data` input registers are not yet placed at their pins.
@@ -223,7 +222,9 @@ Open:
   supply-feed step a rebuild would run in the first round already, and without the later guide step (no
   net lacked a guide in them). The top's recorded layout was built on the partitions' `eco2` and `eco` views;
   the top's flow now takes the slice's `eco4` and the fill/evict partition's `base` views, its ECO stage and
-  sign-off the slice's `eco7` and the fill/evict partition's `eco`.
+  sign-off the slice's `eco7` and the fill/evict partition's `eco2` (the recorded top round `eco` read `eco`).
+  The recorded top round ran with flow/lib/eco.tcl of e4ed077, the fill/evict partition's `eco2` and the slice's
+  revision with that of f9f15c2 (the revision at the hold margin of 1bd63f7).
 - The flow's stage inputs: `mk/flow.mk` and each level's configuration are inputs of the floorplan stage, so a
   change to either runs the level again from its floorplan; ORFS's own stages of the top follow the partitions'
   view files by date.
@@ -250,10 +251,12 @@ level off), OpenROAD-flow-scripts at `$FLOW_HOME` with the asap7 platform, OpenR
 | `make -f mk/flow.mk place-all` | synthesis, floorplan, scan and global placement of every level, partitions first |
 | `make -f mk/flow.mk grt-LEVEL` | a level through global route alone, to judge a run before detailed routing |
 | `make -f mk/flow.mk final-LEVEL` | a level through clock tree, routing and GDS (the top on its partitions' routed views; give the top `ADDITIONAL_GDS` with the partitions' GDS files, as `make signoff` does) |
-| `make signoff` | every level to GDS with the ECO rounds that sign-off reads (slice `eco7`, fill/evict `eco`, top `eco`), `signoff run` of each level (both modes) and the project's own checks (hours) |
+| `make signoff` | every level to GDS with the ECO rounds that sign-off reads (slice `eco7`, fill/evict `eco2`, top `eco`), `signoff run` of each level (both modes) and the project's own checks (hours) |
 | `make ir-strap-share` | the project's check of the top's M7 strap drop with each partition's current spread over its area (requirements' macro powers) |
 | `make scan-sim`, `make reset-sim`, `make reset-sim-registers` | the scan shift simulation of every chain, the four-state reset simulation, and the same with every register file starting random or all-ones |
 | `make -f mk/flow.mk check-final-LEVEL`, `flat-timing` | the final checks of a routed level, and flat timing of the assembled block |
-| `make eco-LEVEL` | the timing and transition ECO of a routed level into the `eco` variant, with its report and GDS; `ECO_FROM=eco ECO_VARIANT=eco2` runs a second round from the first, `ECO_TRIAL=1` runs the transition steps alone and writes nothing; `ECO_RESUME=1` routes a round's kept `eco_unrouted.odb` again and writes the round; `signoff run signoff/LEVEL.toml -D variant=eco2` signs a variant off; the top's round is timed on its partitions' sign-off views and takes their obstructions (`signoff run signoff/kite_zc.toml -D top_variant=eco`) |
+| `make eco-LEVEL` | the timing and transition ECO of a routed level into the `eco` variant, with its report and GDS; `ECO_FROM=eco ECO_VARIANT=eco2` runs a second round from the first, `ECO_TRIAL=1` runs the transition steps alone and writes nothing; `ECO_RESUME=1` routes a round's kept `eco_unrouted.odb` again and writes the round; `ECO_REROUTE="NET ..."` routes the named nets again with the changed ones (the source round's router markers); `signoff run signoff/LEVEL.toml -D variant=eco2` signs a variant off; the top's round is timed on its partitions' sign-off views and takes their obstructions (`signoff run signoff/kite_zc.toml -D top_variant=eco`) |
 | `make signoff-views-LEVEL SIGNOFF_VIEW_VARIANT=base`, `eco` or `eco2` | a partition's timing and layout views for the top's sign-off, from its final database (`signoff run signoff/kite_zc.toml -D zs_variant=eco2` takes the slice's second ECO layout) |
 | `make -f mk/flow.mk picture-LEVEL` | the picture of a routed level (routing and supply grid, macro outlines) |
+| `make revb-LEVEL REVB_FROM=eco7` | the stepping-B revision of a level's signed-off layout to its revised constraints (hold repaired to `REVB_HOLD_MARGIN`, 5 ps, over the revised uncertainty; registers, macros and clock tree kept), signed off with `signoff run signoff/LEVEL_revb.toml -D base_variant=eco7 -D base_setup_slack_ns=0.0159` |
+| `make handoff-LEVEL HANDOFF_VARIANT=eco7 HANDOFF_SIGNOFF=build/signoff/kite_zs_eco7` | a level's hand-off set (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, checksums) into build/handoff |
