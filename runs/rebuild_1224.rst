@@ -440,7 +440,7 @@ run                           log only                    ``kite_zs_revb`` (firs
 ============================  ==========================  ==========================  ==========================
 
 Every other check passes in both signed runs: DRC, LVS, equivalence, frozen logic, gatesim 20 of 20, port skew
-(25.9 ps), clock-pin slew, the cell limits (0.91% added or resized, 0.23% moved) and the goal of no setup loss
+(25.8 ps), clock-pin slew, the cell limits (0.91% added or resized, 0.23% moved) and the goal of no setup loss
 (+1.2 ps). The repair of the first routed attempt stopped in ``repair_design`` on RSZ-0074 (net ``_01100_``,
 whose global route reached 2 of its 3 pins); the stage now holds such a net and repairs again (five nets in the
 second attempt), but ``repair_design`` then changed no cell on the 33 nets it found. The worst pin,
@@ -448,4 +448,7 @@ second attempt), but ``repair_design`` then changed no cell on the 33 nets it fo
 every HB size is barred by the platform's ``*xp*`` pattern, so no step can size it. 12 of the 36 pins (112.6 to
 122.0 ps) are inputs of clock-tree leaf buffers of ``u_tag.stage_clk`` and ``u_fifo.head_clk``, which the
 revision keeps with the frozen clock tree. The hold miss is at ``g_data_bank[3].u_data_bank.u_macro/wdata_in[47]``
-from ``g_lanes[1].u_lanes.tb_depth[3][15]``, where the stage's own reading after the route was -10.7 ps.
+from ``g_lanes[1].u_lanes.tb_depth[3][15]``, where the stage's own reading after the route was -10.7 ps; the base ``eco7`` timed at the revised margins reads
++3.1 ps of hold at FF (run ``kite_zs_eco7_revised``), so the miss comes from the revision's own changes. The ECO
+note of the slice (doc/eco_kite_zs.rst, ``make eco-note-kite_zs ECO_NOTE_COMMITS="048cf8b 1bd63f7"``) sets the
+base and the revision side by side: 927 pins over 110 ps before and 36 after.

@@ -180,8 +180,8 @@ Open:
   delay cell that no allowed cell can replace, 12 of them clock-tree leaf inputs that the frozen tree keeps; run
   `kite_zs_revb`, second attempt). With the flow's 10 ps hold margin the revision changed 3.31% of cells, over the
   3% limit; it now repairs to 5 ps. Before the interlock fix, on `eco4`, it read 91 pins over 110 ps.
-- Not run: the fill/evict partition's and the top's revisions (neither base is signed off), the ECO notes (`make
-  eco-note-LEVEL`; the generator flow/eco_note.py and its test are in), the hand-off sets of the fill/evict
+- Not run: the fill/evict partition's and the top's revisions (neither base is signed off), the ECO notes of the fill/evict
+  partition and the top (the slice's is doc/eco_kite_zs.rst, from `make eco-note-kite_zs`), the hand-off sets of the fill/evict
   partition and the top, and release 1.0 (`make signoff` from a clean checkout takes longer than a session).
 - Before the W pin change, the fill/evict partition at 56% (variant `eco2`): setup -2.4 ps at 5 endpoints (`m_axi_wready` into
   `u_write.u_w.out_data`, a load select over the register's whole width) and 9 pins over 150 ps (worst 157.7 ps)
