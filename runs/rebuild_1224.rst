@@ -390,8 +390,9 @@ route reached 5 of its 6 pins); the stage now runs a repair again with such a ne
 repairs held 10 nets in all (5 in ``repair_design``, 5 in the setup repair). It added 70 and resized 58 of 66,186
 cells, routed 183 nets again, ``net20231`` among them as named, and the route ended at 0 violations (999, 478,
 472, 40, 1, 1, 0). The stage read setup -6.2 ps before and -3.0 ps after at SS, hold -5.9 and -4.3 ps at FF: its
-hold repair stopped at -4.6 ps with 6 buffers (RSZ-0064), since each further buffer on ``m_axi_rdata`` broke the
-setup margin of the same input paths.
+hold repair stopped at -4.6 ps with 6 buffers (RSZ-0064), although the same ``m_axi_rdata`` paths have 163.3 ps
+of setup slack at SS at sign-off; the resizer gave up on them, and a delay buffer at each endpoint's D pin
+(``insert_buffer -load_pins``) is the next step.
 
 Sign-off (run ``kite_fe_eco2``): ``SIGNOFF FAIL``, 25 checks passed, among them DRC, LVS, equivalence, gatesim 20
 of 20, power (20.91 mW) and IR (0.72% on VDD and 0.57% on VSS against 1.0%); the routing and transition checks

@@ -147,8 +147,8 @@ Open:
 - The fill/evict partition rebuilt with the new pin plan (runs/rebuild_1224.rst): its round `eco2` misses setup by
   3.7 ps at 31 endpoints (`m_axi_arready` into `u_read.u_ar.count` and the AR output register's load select) and
   hold by 3.7 ps at FF at 11 endpoints (`m_axi_rdata` into `u_read.buffer_data`); the round's hold repair stopped
-  at -4.6 ps on its own reading, since each further buffer on those inputs broke their setup margin, so the input
-  budgets of these AXI paths leave a window narrower than an ECO round can meet. Its route now ends at 0
+  at -4.6 ps on its own reading with 6 buffers (RSZ-0064), though those paths have 163 ps of setup slack at SS;
+  a delay buffer at each endpoint's D pin is the next step. Its route now ends at 0
   violations; a round's resizer can stop on RSZ-0074 (a net whose global route misses a pin), which the stage now
   meets by holding that net and repairing again (10 nets held in `eco2`).
 - The top on the new views (runs/rebuild_1224.rst): its ECO round on the slice's `eco7` and the fill/evict
