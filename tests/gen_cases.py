@@ -818,6 +818,13 @@ def case_functions(seed):
     for address in (0x010, 0x0FC, 0x10C, 0x17C, 0x180, 0x20C, 0x23C, 0x240, 0x3F0, 0xFFC, 0x002, 0x101, 0x207):
         case.read(address)
         case.write(address, 0xFFFFFFFF)
+
+    # misaligned addresses: each low address bit alone and both, at registers of every region
+    for register in (km.REG_ID, km.REG_FLUSH, km.REG_SURF_BASE + 0x20, km.REG_SURF_BASE + 0x78, km.REG_TEST_BASE,
+                     km.REG_TEST_BASE + 0x38):
+        for offset in (1, 2, 3):
+            case.read(register + offset)
+            case.write(register + offset, 0xFFFFFFFF)
     case.write(km.REG_ID, 0)
     case.read(km.REG_ID)
     for address in case.model.registers.configuration_addresses():

@@ -18,7 +18,7 @@ registers (`interface.rst`), the review table (`design_review.rst`), integration
 (`integration.rst`), the protocol models (`protocol_models.rst`) and the slice's ECO note for revision B
 (`eco_kite_zs.rst`, generated).
 
-**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix, bench case and slice sign-off in, the fill/evict partition's and the top's sign-off open; issue 28's partition checks run, the slice's revision read; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. The slice after the fix is signed off: its variant `eco7` reads SIGNOFF PASS (setup +15.9 ps, hold +8.1 ps at FF, no pin over 150 ps, port skew 26.4 ps, power 25.32 mW, IR 0.65% on VDD and 0.63% on VSS; run `kite_zs_eco7`), its scan chains shift on its final netlist and its hand-off set is written. The fill/evict partition's second round `eco2` (run `kite_fe_eco2`) passes every check but slack: setup -3.7 ps at SS (31 endpoints, `m_axi_arready` into the AR output register) and hold -3.7 ps at FF (11 endpoints, `m_axi_rdata` into the read buffer); power 20.91 mW, IR 0.72% and 0.57%. The top is routed on the new views (0 violations) and its ECO round ran on the slice's `eco7` and the fill/evict partition's `eco` views; its sign-off (run `kite_zc_eco`) reads SIGNOFF FAIL: setup -51.8 ps (AXI inputs into the fill/evict partition), hold -5.7 ps at FF (2 endpoints), 124 pins over 150 ps (the configuration bus to the lower slices), 3 supply shorts of the round's repeaters, and IR 2.93% on VDD, which is sign-off's one-node model of a partition's current (a 'tool:' row; `make ir-strap-share` reads 0.69% and 0.74%); the clock check (port skew 38.0 ps), DRC, equivalence, bench, gatesim and power pass. The slice's stepping-B revision on `eco7` reads power 25.32 mW and IR 0.65% and 0.63% (issue 28), changes 0.91% of cells, and misses hold by 1.7 ps at FF at one endpoint and the 110 ps limit at 36 pins (run `kite_zs_revb`, second attempt; doc/eco_kite_zs.rst). No level but the slice reads SIGNOFF PASS; the fill/evict partition's and the top's revisions and ECO notes, their hand-off sets and release 1.0 are not done; the slice's ECO note is doc/eco_kite_zs.rst. A second top round (`eco2`, on the fill/evict partition's `eco2` views, the three shorted repeater nets routed again) was running at this landing; it has no figure here.
+**Status at this landing (commit named in the closing note of the landing; issue 23 resolved; issue 24's RTL fix, bench case and slice sign-off in, the fill/evict partition's and the top's sign-off open; issue 28's partition checks run, the slice's revision read; figures from the runs named in runs/rebuild_1224.rst, runs/partitions_56.rst, runs/top_56.rst and runs/eco_rounds_1223.rst, signed off with signoff 1.6d):** the slice's RTL changed after the freeze for issue 24 (commit 121252a: a hit that waits only for the write-back in TB reads at the next edge; the bench case `interlock` failed before it), so every slice layout before it is of the old RTL. The slice after the fix is signed off: its variant `eco7` reads SIGNOFF PASS (setup +15.9 ps, hold +8.1 ps at FF, no pin over 150 ps, port skew 26.4 ps, power 25.32 mW, IR 0.65% on VDD and 0.63% on VSS; run `kite_zs_eco7`), its scan chains shift on its final netlist and its hand-off set is written. The fill/evict partition's second round `eco2` (run `kite_fe_eco2`) passes every check but slack: setup -3.7 ps at SS (31 endpoints, `m_axi_arready` into the AR output register) and hold -3.7 ps at FF (11 endpoints, `m_axi_rdata` into the read buffer); power 20.91 mW, IR 0.72% and 0.57%. The top is routed on the new views (0 violations) and its ECO round ran on the slice's `eco7` and the fill/evict partition's `eco` views; its sign-off (run `kite_zc_eco`) reads SIGNOFF FAIL: setup -51.8 ps (AXI inputs into the fill/evict partition), hold -5.7 ps at FF (2 endpoints), 124 pins over 150 ps (the configuration bus to the lower slices), 3 supply shorts of the round's repeaters, and IR 2.93% on VDD, which is sign-off's one-node model of a partition's current (a 'tool:' row; `make ir-strap-share` reads 0.69% and 0.74%); the clock check (port skew 38.0 ps), DRC, equivalence, bench, gatesim and power pass. The slice's stepping-B revision on `eco7` reads power 25.32 mW and IR 0.65% and 0.63% (issue 28), changes 0.91% of cells, and misses hold by 1.7 ps at FF at one endpoint and the 110 ps limit at 36 pins (run `kite_zs_revb`, second attempt; doc/eco_kite_zs.rst). No level but the slice reads SIGNOFF PASS; the fill/evict partition's and the top's revisions and ECO notes, their hand-off sets and release 1.0 are not done; the slice's ECO note is doc/eco_kite_zs.rst. A second top round (`eco2`, on the fill/evict partition's `eco2` views, the three shorted repeater nets routed again) did not finish before its build folder was lost with its machine; it has no figure here. Issue 33: the bench case `functions` now reads and writes misaligned addresses in every register region, and the top's function checks pass with it (`make test-function` at the commit of this landing: bench 16 of 16, lines 99.18%, branches 99.14%, mutants 26 of 30 and 18 of 20, the same survivors).
 
 ## Targets and measured results
 
@@ -69,6 +69,12 @@ the frozen RTL (latency 11 for 10 at `LANES` = 8, 14 for 13 at 4) and passes on 
 from 2026-12-24 on (runs/rebuild_1224.rst) come from it; the fill/evict partition and the top are unchanged.
 
 Closed:
+- Issue 33: the bench case `functions` reads and writes (with 0xFFFFFFFF) each register address plus 1, 2 and 3 at
+  ID, FLUSH, SURF_BASE_LO[2], SURF_PITCH[7], DEPTH_CTRL[0] and STENCIL_BACK[3], and expects `pslverr` on each access and 0
+  from each read (doc/interface.rst, section Registers). The test region's alignment check cut to `address[1:1]` in
+  rtl/zc/kite_zc_regs.sv passed the case before (run here) and now fails `functions` at the read of 0x201 (`pslverr` 0);
+  the same check cut to bit 0 alone, and the control and surface regions' checks cut to bit 1 alone, fail it as
+  well (each tried by hand on a copy of the RTL, not committed).
 - Issue 24, the slice: signed off on variant `eco7` (SIGNOFF PASS, run `kite_zs_eco7`; check-final passes at 56.7%).
   The rounds `eco6` (from `eco4`) and `eco7` ran with the ECO stage that routes only the nets it changes: `eco6`
   mended the two pins over 150 ps and missed hold by 3.6 ps at one endpoint, `eco7` mended that (runs/rebuild_1224.rst).
