@@ -135,11 +135,10 @@ the top level was built on it.
        crossings of an assumed chip M8 pitch of 40 um, stated in the specification. The top level's supply layer
        is locked at M7.
      - Sign-off power and IR drop at every level.
-     - open: the routed top's sign-off run drops 11.07% (VDD) and 13.73% (VSS) against 2%, with each partition's
-       current on one node at its centre and a slice at 112.5 mW (the limit's macro figure added to Liberty
-       power). The project's strap check (``make ir-strap-share``) with each partition's current spread over its
-       area reads 0.76% (VDD) and 1.98% (VSS) with the requirements' macro powers, and 3.59% and 9.41% with
-       sign-off's. VSS is set by the die's south 40 um, fed from one end by the assumed M8 VSS straps
+     - open: sign-off's IR run of the routed top (run ``kite_zc_eco``, each partition at its own run's power,
+       130.4 mW in all) reads 2.93% (VDD) and 1.87% (VSS) against 2%, at the one node where it puts the whole
+       current of ``u_zs2`` (pending row ``kite_zc:ir``). The project's strap check (``make ir-strap-share``)
+       with each partition's current spread over its area at the same powers reads 0.69% (VDD) and 0.74% (VSS).
    * - DR-12
      - The middle of the strip carries about 1,130 bits. At 40 um that is 78% of the M4 and M6 tracks, and the
        1.6:1 outline held only if the strip did not grow.
@@ -224,11 +223,10 @@ the top level was built on it.
        crossings (at 56%: 288 VDD and 270 VSS points in a slice, 342 a net in the fill/evict partition),
        generated from its floorplan.
      - ``signoff run`` ir of ``kite_zs`` and ``kite_fe`` with the crossing feed points.
-     - open: sign-off now counts each register file at the requirements' power. The signed-off slice (variant
-       ``eco7``) drops 0.65% (VDD) and 0.63% (VSS) against 1%, after the ECO stage moved the register files'
-       clock buffers from row ends fed from one side (1.02% on VSS before, variant ``eco4``); the fill/evict
-       partition's base drops 0.98% and 0.85%, and its sign-off layout is not yet read. A slice's 0.63% (VSS) and
-       the top's strap share of 1.98% on VSS (DR-11) add to 2.61% of the requirements' 3% a rail
+     - open: sign-off counts each register file at the requirements' power. The signed-off slice (variant
+       ``eco7``, run ``kite_zs_eco7``) drops 0.65% (VDD) and 0.63% (VSS) against 1%, and the fill/evict
+       partition's ``eco2`` (run ``kite_fe_eco2``), which is not signed off, 0.72% and 0.57%. With the top's strap
+       share (DR-11) a slice's drops add to 1.34% (VDD) and 1.37% (VSS) of the requirements' 3% a rail.
    * - DR-19
      - The chip's M8 straps are assumed at 20 um (VDD) and 40 um (VSS) above the block's south edge, each every 40
        um. The top level's M7 VSS straps then carry the current of the lower slices and the fill/evict partition

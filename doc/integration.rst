@@ -536,51 +536,36 @@ Things you must not do
 Open items
 ==========
 
-No level is signed off yet. The state of each level and its figures are in the README's table, and every check that
-still fails stands on its own row of ``signoff/pending`` with its figure and cause. These items are open:
+Only the slice is signed off, in its variant ``eco7``. The state of each level, with its figures and the runs that
+made them, is in the README's Status section, and every check that still fails stands on its own row of
+``signoff/pending`` with its figure and cause. These items bear on integration:
 
-* Floorplan. The partitions' outlines have been sized again for 56% utilization from the growth measured between
-  synthesis and route (runs/floorplan_56.rst), and both partitions are being rebuilt at them. How far each has got
-  is in the README. The top's outline is still to be derived
-  again on them (strip height from global route, channels of at most 10 um, the M7 strap rule of the review's
-  DR-18) and reviewed against the requirements before its runs. Until then the outline, the pin positions and the
-  positions of the M7 straps and M8 crossings in the LEF are not final. The edges, pin order and layers in these
-  notes stay.
-* Top layout. The top is to be rebuilt on the partitions' routed sign-off views, in place of their clock-tree
-  views, with its clock tree balanced to their routed clock latencies. Its layout on the clock-tree views has LVS
-  shorts, DRC markers and LEF differences in the north slices' south band and misses the port skew limit. One of the
-  shorts joins the top's VSS to wires inside ``u_zs2`` and ``u_zs3`` and is not yet located. The top's repair
-  round stalled in detailed route and left no database.
-* Top timing. Setup and hold misses at the raster input ports, and transition misses on the configuration
-  broadcast (``cfg_wdata``) and other long top nets, are to be fixed by the top's own flow repair.
-* Flat timing. The flat timing of the assembled block disagrees with the views. Part of the gap is a fault of the
-  flat-timing script, where a partition's SPEF replaced the top's part of nets at its edge, and a corrected script
-  is written but not applied (runs/flat_timing_gap.rst). Flat timing at SS and FF on the final layouts, clean in
-  setup and hold, is still to be run.
-* Fill/evict partition timing. Setup misses on the slot select into the address lookup and at the ``s3_fd_data``
-  outputs, hold misses at FF into the register files' write data, and transition misses at clock-gate enables and
-  on long single-load wires. Their causes and fixes are in runs/fe_timing_causes.rst. Its repair round's detailed
-  route stopped at a pin without an access point (DRT-1231). The swing in setup that its repair at global route
-  once caused was not reproduced on the saved database, so its cause is not known.
+* Layout. The routed layouts have a die of 449.496 x 272.430 um, slices of 167.022 x 97.740 um and a fill/evict
+  partition of 99.252 x 205.200 um. The fill/evict partition and the top are not signed off. The top's layout has
+  two supply shorts in LVS, on the wires of three repeaters that its ECO round placed at the upper slices' north
+  edge. The ECO rounds still to run change cells and wires inside the outlines, not the outlines or the pins.
+* Timing. The fill/evict partition misses setup at ``m_axi_arready`` and hold at ``m_axi_rdata`` by a few
+  picoseconds. The top misses setup at the AXI inputs and on the crossbar into ``u_zs2``, hold at ``rp0_qp``, and
+  the transition limit on the configuration bus to the lower slices. Flat timing of the assembled block reads the
+  routed layouts with one joined SPEF (``make -f mk/flow.mk flat-timing``) and does not yet pass.
 * IR drop. Sign-off reads each partition's register files at the requirements' power (the locked macro figures
   on a register-file Liberty without power of its own, built by ``make regfile-libs``). The signed-off slice
-  reads 0.65% (VDD) and 0.63% (VSS) against its 1.0% share, the fill/evict partition's base 0.98% and 0.85%; the
-  worst points are the register files' clock buffers, which the ECO stage moves next to their rails' supply
-  feeds where a row ends at a macro. Sign-off's IR run of the top draws each partition's current at one node
-  (runs/floorplan_56.rst), and the project's own ``make ir-strap-share``, which spreads it over the partition,
-  stands in for the top's share (pending row ``kite_zc:ir``). The top grid's VSS along the
-  south edge is fed from one end only, since the first assumed M8 VSS strap is 40 um above that edge. The fix may
-  change the assumed M8 offsets, and these notes will then follow ``flow/power.mk``. DR-11 and DR-18 of the review
-  stay open on the IR figures.
+  reads 0.65% (VDD) and 0.63% (VSS) against its 1.0% share, and the fill/evict partition's ``eco2`` 0.72% and
+  0.57%; the ECO stage moves the register files' clock buffers next to their rails' supply feeds where a row ends
+  at a macro. Sign-off's IR run of the top draws each partition's current at one node (runs/floorplan_56.rst),
+  and the project's own ``make ir-strap-share``, which spreads it over the partition, stands in for the top's
+  share (pending row ``kite_zc:ir``). The top grid's VSS along the south edge is fed from one end only, since the
+  first assumed M8 VSS strap is 40 um above that edge. The fix may change the assumed M8 offsets, and these notes
+  will then follow ``flow/power.mk``. DR-11 and DR-18 of the review stay open on the IR figures.
 * Cell counts. Every level is above its cell estimate, with storage and timing copies, not padding
   (runs/cell_counts.rst).
 * Verification. The surviving mutants need better tests, or a proof that each is equivalent.
-* Revision B. Its constraints, ECO stage, sign-off configurations and hand-off target exist. The revision has not
-  yet been made from signed-off base databases, and no revision sign-off has run. The one-page ECO note of each
-  level is not written yet.
+* Revision B. The slice's revision is made from its signed-off ``eco7`` and misses hold by 1.7 ps at one endpoint
+  and the 110 ps transition limit at 36 pins; its one-page note is the ECO note of kite_zs, revision B. The
+  revisions of the fill/evict partition and the top are not made, since neither base is signed off, and their
+  notes are not written.
 * Hand-off and release. ``make handoff-LEVEL`` writes one set at a time, and one target that writes all six sets
-  does not exist yet. No set has been built from signed-off databases. Release 1.0, a clean-checkout
-  ``make signoff`` of both revisions at every level with ``signoff run --release``, is not recorded. Once a level
-  is signed off, the README, runs/ and the Makefile are to name the variant that is its signed-off layout.
+  does not exist yet. The slice's base set is built from its signed-off ``eco7``. Release 1.0, a clean-checkout
+  ``make signoff`` of both revisions at every level with ``signoff run --release``, is not recorded.
 * Flow. ``mk/flow.mk`` and each level's configuration are inputs of the floorplan stage, so a change to either
   runs the level again from its floorplan, and the top's flow stages follow the partitions' view files by date.

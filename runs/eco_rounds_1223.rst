@@ -61,13 +61,13 @@ Fill/evict partition: the third round (variant ``eco3``)
 42 cells added and 12 resized of 65,134), signed off as run ``kite_fe_eco3``: ``SIGNOFF OPEN``, every check but
 power, IR, slack and electrical passing.
 
-=========================  ==========================  ==========================
+=========================  ===========================  ===========================
 figure                     ``eco2`` (run kite_fe_eco2)  ``eco3`` (run kite_fe_eco3)
-=========================  ==========================  ==========================
-setup WNS, func            -2.4 ps, 5 endpoints        -3.3 ps, 33 endpoints
-pins over 150 ps           9 (157.7 ps)                1 (151.6 ps)
-hold WNS                   +0.8 ps                     +0.6 ps
-=========================  ==========================  ==========================
+=========================  ===========================  ===========================
+setup WNS, func            -2.4 ps, 5 endpoints         -3.3 ps, 33 endpoints
+pins over 150 ps           9 (157.7 ps)                 1 (151.6 ps)
+hold WNS                   +0.8 ps                      +0.6 ps
+=========================  ===========================  ===========================
 
 The setup miss is the same in all three rounds: ``m_axi_wready`` into ``u_write.u_w.out_data``, the load select
 of the W output register over its whole width, against the partition's 30% input budget. Each round's detailed
@@ -102,4 +102,4 @@ pins over 110 ps at SS (worst ``place10752/A`` 130.6 ps), one clock pin at 60.5 
 (``u_pipe.rd_pixels[81]``, against 60 ps; the clock tree is frozen in the revision) and the same 2 router markers
 at ``u_fifo.g_fifo_bank[4]``. Power and IR stand on their 'tool:' rows. Check-final of ``revb``: utilization
 56.9%, SLVT 3.81%, hold buffers 9.32% of cell area (base ``eco4``: 3.77% and 8.64%). The ECO note of the slice
-was not generated at this landing.
+was not generated when this record was written.

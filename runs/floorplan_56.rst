@@ -73,7 +73,8 @@ Fill/evict partition at 56%
 
 Same commit, placed and routed globally (6 threads). After the tree and repair: setup -22.5 ps (u_write.u_w
 output register, 349 endpoints at -20.9 ps in the repair's last line), hold -0.80 ps. Its detailed route has not
-started: the flow's own fixes for setup, the clock-gate enables and hold (issue items 2 and 3) come first.
+started: the flow's setup repair after the clock tree, the timing of the clock-gate enables and the hold repair
+come first.
 
 Register-file power
 -------------------

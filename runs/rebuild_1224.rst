@@ -110,7 +110,7 @@ register stays within 40 ps after the mean (``6937762``). The first round (flow/
 threads) gave ``u_write.u_w.u_out_gate`` and ``u_write.u_aw.u_out_gate`` one buffer each (their latest port
 registers 9.8 ps before and 2.0 ps after the mean), and the early gates of slices 0 and 2's fill links and of
 delivery link 0 one, two and two; it added 400 cells and resized 103 of 65,786, and its detailed route had not
-finished at the landing of that session, which stopped it.
+finished when that session ended and stopped it.
 
 The round ran again in the next session from ``base`` with the same stage and threads, and made the same changes
 (400 added, 103 resized, 1 moved). Its detailed route took 9,071 s and ended at 0 violations after 10 passes
@@ -158,8 +158,8 @@ With the stage of ``e547e2b``:
   the router stopped with DRT-1231 on ``u_evict_table.g_slot[22].key_q[19]``'s D pin, a pin that the removed
   check would have looked for before the route; the stage's loop destroyed that net's wires and started the route
   again, whose first pass ended at 3,753 violations (so it too kept the other nets' wires). That route was still
-  running at this landing. A pin access check that does not break the incremental route (for example in a
-  session of its own) is the next step for the stage;
+  running when this part of the record was written. A pin access check that does not break the incremental
+  route (for example in a session of its own) is the next step for the stage;
 - a slice round from ``eco4`` (variant ``eco6``, 3 threads; 4 cells added and 2 resized, 8 nets routed again)
   stood at 85 violations at 40% of its first pass when it was stopped, since with the fill/evict partition's
   route beside it the machine had 6 GB of its 47 GB left.
@@ -302,7 +302,7 @@ In the next session this checkout was new, so every source file was newer than t
 ``make route-kite_zc`` began the top again from synthesis by ORFS's file dates (its stage hashes were unchanged);
 it was stopped in synthesis and its partial output removed. The detailed route ran instead as ORFS's own steps
 from the saved global route (``do-5_2_route do-5_3_fillcell do-5_route``, 10 threads); its first pass stood at
-11,837 violations at 80% after 13.5 minutes (16.5 GB), and it was still running at that session's landing.
+11,837 violations at 80% after 13.5 minutes (16.5 GB), and it was still running when that session ended.
 
 The top routed and repaired on the new views
 --------------------------------------------
@@ -404,6 +404,10 @@ now pass (their pending rows were removed), and the slack is open:
     hold/func/FF   -3.7 ps  m_axi_rdata[154] to u_read.buffer_data[154]; 11 of 26,214 endpoints, 17.2 ps in all
 
 The top's round and sign-off above read this partition's ``eco`` views and GDS, since ``eco2`` ended after them.
+A second top round on this partition's ``eco2`` views (``make eco-kite_zc ECO_FROM=eco ECO_VARIANT=eco2
+ECO_REROUTE="kite_eco_repeater_net_14 kite_eco_repeater_net_30 kite_eco_repeater_net_94" FLOW_THREADS=12``, the
+nets of the three shorted repeaters routed again) was started, and the build folder that held it was lost before
+it ended. It has no figure.
 
 Scan, reset and hand-off on the new layouts
 -------------------------------------------
@@ -428,7 +432,8 @@ signoff/kite_zs_revb.toml -D base_variant=eco7 -D base_setup_slack_ns=0.0159``:
 figure                        hold margin 10 ps           hold margin 2 ps            hold margin 5 ps
                               (stage of ``e4ed077``)      (stage of ``e4ed077``)      (stage of ``f9f15c2``)
 ============================  ==========================  ==========================  ==========================
-before the repair             927 pins over 110 ps at SS, hold met at the revised uncertainty
+before the repair             927 pins over 110 ps at     927 pins over 110 ps at     927 pins over 110 ps at
+                              SS, hold met                SS, hold met                SS, hold met
 hold repair                   880 buffers, 952 endpoints  (not logged apart)          3 buffers, 13 endpoints
 cells added / resized         1,043 / 196 (3.31%):        142 / 196 (0.90%)           145 / 196 (0.91%)
                               stopped before the route
